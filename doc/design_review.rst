@@ -1,0 +1,222 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Fuxin-SD plan review findings and their fixes
+.. ----------------------------------------------------------------------------
+
+========================
+Fuxin-SD Design Review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across the block edge
+and the corners, the clock and power plans, and the hazards of the design
+itself. Findings R1 to R14 come from that review and are fixed in the
+specification. Findings R15 to R22 were found later by working cases through
+the specification. Each finding is listed in the following table with its
+failing case, severity, fix and the testbench run or flow step that covers it.
+Bench runs are named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The SLOT_START of slot n+1 reloads layer count, modulation and LLR shift
+       while up to 256 REs of slot n are still queued, so they are detected
+       with the next slot's constellation and scaling.
+     - serious
+     - Two setting sets indexed by bank, each loaded at its own bank's
+       SLOT_START. The bank bit travels with each RE through whitening,
+       search and LLR stages.
+     - ``test=modes``
+   * - R2
+     - The tap recognises a SLOT_START by the carrier number, so an instance
+       moved from carrier 0 to carrier 2 by copying the number at a slot start
+       never starts while carrier 0 is idle. Using the live register instead
+       retargets the tap mid-slot on a write or a configuration reset.
+     - serious
+     - Carrier and enable go to the core directly. The carrier can change only
+       while disabled, an enabled instance starts at its carrier's next
+       SLOT_START, and a disable finishes the current slot first.
+     - ``test=registers``, ``test=cfg_reset``
+   * - R3
+     - An interval of 112 cycles was derived from two-layer bundles. A
+       one-layer bundle of 12 residuals and one channel beat is 104 cycles, so
+       the matrix unit falls 8 cycles behind per bundle, 1,088 cycles over 137
+       bundles, and bundles are lost.
+     - serious
+     - Interval budget of 104 cycles. The bus contract spaces the beats of a
+       carrier 8 cycles apart with at least 12 residuals per bundle, and a
+       closer beat is flagged. The covariance hand-off is two deep.
+     - ``test=dense`` (no bundle lost), measured interval in the unit's
+       simulation
+   * - R4
+     - Bundle 136 receives the channel beat of layer 0 but not layer 1. Its
+       REs queue and wait at the head for a factorization that never starts,
+       the buffer fills in 2,048 cycles and the rest of the slot is dropped.
+     - serious
+     - A bundle is present only when all channel beats of the slot's layer
+       count have arrived. An incomplete bundle is closed at its next
+       non-channel beat and marked broken, and its REs are dropped and counted
+       at entry and at the head.
+     - ``test=rules``
+   * - R5
+     - The block took the whole 2% IR allowance at its own pins, while drops
+       add across levels. 13 mV in the block and 5 mV in the modem grid make
+       2.6%.
+     - serious
+     - The block's share is 1% per rail (7 mV at 0.7 V), locked as
+       ``ir_drop_pct``. The integration notes give the split.
+     - ``signoff ir`` on the routed block
+   * - R6
+     - K is set to bring the cell count nearest 50,000. At K = 8 the detection
+       rate equals the densest bus rate (125 M RE/s), so a stall in a dense
+       symbol never drains, the insertion loop grows to 8 compares, and an
+       outline sized at K = 6 no longer gives 54%.
+     - serious
+     - The rule stays, since K is the sizing parameter of the requirements.
+       The outline is derived at the chosen K, the specification states the
+       K = 8 stall behaviour, and the loop depth is checked at the chosen K.
+     - Synthesis cell count in runs/, ``test=overflow``, placed timing of the
+       insertion loop
+   * - R7
+     - A trunk built by hand leaves gated branches unbalanced (84 ps with 72
+       gates on ASAP7), and the plan had hundreds of gates, so skew exceeds
+       80 ps.
+     - serious
+     - First tree from the flow's builder at the corner pins with clock-wire
+       RC on M5 and M6, a few dozen gates per unit and group, and a custom
+       trunk only if insertion misses.
+     - First CTS run, scripts/check_clocks
+   * - R8
+     - A 145 um trunk plus about 230 um to SRAM clock pins at the top of the
+       north row, through a gate and two buffer levels, gives 360 to 400 ps
+       with the 5% derate, over the 350 ps limit.
+     - serious
+     - Budget taken with the late derate. SRAMs flipped so their clock pins
+       are at the south end, no flops in the SRAM channels, large clock
+       buffers and SLVT clock buffers if needed.
+     - First CTS run, scripts/check_clocks
+   * - R9
+     - clk_cfg sinks near the corner see about 90 ps of insertion against
+       320 ps on clk_core, so the cfg-to-core paths launch 220 ps early and
+       each bit needs hold buffers.
+     - minor
+     - clk_cfg balanced to clk_core's insertion within 30 ps.
+     - scripts/check_clocks
+   * - R10
+     - (9,000 + 9,831) / (150 x 225) is 55.8%, not 54%, so the floorplan
+       check fails at a rounded outline.
+     - minor
+     - Outline computed from the netlist, rounded only to the site and row
+       grid.
+     - scripts/check_floorplan
+   * - R11
+     - A 42 um RE-buffer macro below the 84 um SRAM row spans y = 99 to
+       141 um, across the mid-height bus band and the west bus pins.
+     - minor
+     - RE buffer against the west edge below the bus band.
+     - scripts/check_floorplan
+   * - R12
+     - With a two-flop synchronizer, readies stay high for up to two edges
+       after the reset port falls, so an AW and W handshake completes and its
+       response is lost.
+     - serious
+     - Reset windows defined in clock edges from the port. The handshake
+       outputs are forced low by the synchronized reset, and a presented LLR
+       beat is discarded at a core reset, as the specification states.
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - R13
+     - A register group whose clock-gate enable is 0 or unknown during reset
+       receives no edge and stays unknown after reset.
+     - serious
+     - Each gate's enable is ORed with its domain's synchronized reset.
+     - Four-state reset simulation (Icarus)
+   * - R14
+     - A toggle command resets to 0 in one domain and is seen as a new command
+       by the other. A core event raised during a configuration reset is lost.
+     - minor
+     - Commands are levels that act the same in both core cycles. Counters and
+       sticky bits live in the core domain and are read directly.
+     - ``test=core_reset``, ``test=cfg_reset``
+   * - R15
+     - K = 4 at 256-QAM: each parent yields 4 of its 16 points per level. The
+       K best of a level can't contain more than K children of one parent, so
+       the selection stays exact. A bit whose other value was pruned at an
+       early level gets an LLR of +31 or -31.
+     - none
+     - No change. The clipped LLR of a missing counter-hypothesis is the
+       max-log rule that the requirements fix.
+     - ``test=modes`` at the chosen K
+   * - R16
+     - Slot A on bank 0 hands bundle 5 to the matrix unit. A SLOT_START for
+       bank 1 and then for bank 0 follow within 16 cycles, the new bundle 5 is
+       complete 104 cycles later, and the old bundle's write then sets
+       ready[0][5]. The new slot's REs of bundle 5 are issued with the old
+       matrix.
+     - minor
+     - Bus contract rule 7: a bank is reused only after the last bundle of its
+       previous slot has been written. A break is not detected and leaves the
+       new slot's LLRs unspecified. Slots of one bank are 1 ms apart in use.
+     - None, the break lies outside the bus contract
+   * - R17
+     - After a SLOT_REUSE with llr_tready held low, the new slot completes
+       bundle 0 while old REs of bundle 0 are still queued. The complete bit
+       is set again, so the old REs are detected with the new matrix instead
+       of being dropped at the head.
+     - minor
+     - The specification gives both outcomes after a SLOT_REUSE. Order, count
+       and tuser fields still hold, and the event is flagged.
+     - ``test=rules``
+   * - R18
+     - llr_tlast is 1 on every beat and does not mark the end of a slot. The
+       consumer sees the slot end only when the first beat of the next slot
+       arrives with the other bank bit.
+     - minor
+     - No change. The modem's LLR consumer knows each slot's allocation and
+       counts REs, and one-beat packets are never split by a reset.
+     - All bench runs check llr_tlast
+   * - R19
+     - The 4-bit sequence number counts transferred beats, so a dropped RE
+       leaves no gap. After 16n beats a core reset restarts it at 0, which
+       follows 15 and looks continuous.
+     - minor
+     - No change. Drops are reported by DROPPED, STATUS and cfg_irq, and the
+       modem drives rst_core_n itself.
+     - ``test=core_reset`` (sequence 0 after the reset)
+   * - R20
+     - Bundle 5 is open with 12 residuals and no channel beat when a residual
+       of bundle 3 arrives: INCOMPLETE and ORDER in one beat. With a head drop
+       in the same cycle, RULE_BREAKS must grow by 3. A counter that adds one
+       per cycle undercounts.
+     - minor
+     - The counters count events, up to 3 for RULE_BREAKS and 2 for DROPPED
+       in one cycle.
+     - ``test=rules`` (RULE_BREAKS and DROPPED expected)
+   * - R21
+     - An instance in a slot on carrier 0 is disabled, and carrier 0 then
+       stops. The tap waits in ACTIVE for a SLOT_START of carrier 0. Software
+       writes carrier 2 and enables, and the instance never starts.
+     - serious
+     - While ENABLE is 1 and CTRL.CARRIER differs from the latched carrier, a
+       SLOT_START of the new carrier starts a slot on it. A configuration reset
+       clears ENABLE, so it still lets the slot in progress finish.
+     - ``test=registers`` (move while ACTIVE with the old carrier silent)
+   * - R22
+     - The repeater has no reset. In the array of four, the clocks start with
+       the resets low, and instance 3's input register holds a known
+       bus_in_valid only from the seventh edge. A core reset released after 3
+       cycles lets its tap sample an unknown valid.
+     - minor
+     - Instance 0's bus_in_valid is driven 0 from the first clock edge, and
+       rst_core_n is held low for at least 12 cycles after the clocks start
+       (integration notes).
+     - Four-state reset simulation (Icarus) of one instance. The array is not
+       simulated.

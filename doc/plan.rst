@@ -1,0 +1,906 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Fuxin-SD specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+==============================
+Fuxin-SD Block Specification
+==============================
+
+1 Design
+========
+
+Fuxin-SD is the interference-whitened MU-MIMO sphere detector of one component
+carrier in a 5G NR handset modem. It detects up to two own layers on four receive
+antennas, at up to 256-QAM, and delivers 6-bit max-log LLRs. The block is hardened
+as one flat ASAP7 macro, closed at 1.0 GHz at the SS corner (0.63 V, 100 C). The
+modem places four identical instances in a row, one per carrier, and a 141-bit
+broadcast bus runs through all of them from west to east.
+
+Everything seen at the ports and registers, including the bus contract and
+the reset behaviour, is specified in the interface document
+(doc/interface.rst).
+
+1.1 Data flow
+-------------
+
+Each bus beat is registered at the west edge and again at the east edge, and
+leaves the block two cycles after it entered. The tap beside the input register
+keeps the beats of the instance's carrier. Channel estimates and DMRS residuals go
+to the covariance accumulator and the matrix unit, which write one 384-bit word per
+PRB bundle into the matrix store. Data REs wait in the RE buffer until their
+bundle's word is written, and then pass through the whitening stage, the four
+search levels and the LLR unit. They leave on the AXI4-Stream port in the order in
+which they arrived.
+
+The units are listed below in data-flow order. The module names are fixed.
+
+=================== ================ ==================================================
+Unit                Module           Function
+=================== ================ ==================================================
+Bus repeater, tap   ``bus_tap``      Two-stage repeater, carrier filter, beat decode,
+                                     bundle completeness and ordering checks
+Covariance          ``cov_accum``    Residual outer products per bundle, scaling by
+                                     the residual count, diagonal loading
+Matrix unit         ``matrix_unit``  Cholesky factor, whitened channel, 2x2 R and
+                                     2x4 whitening-rotation matrix W
+Matrix store        ``matrix_store`` Six 256x128 SRAMs, two banks of three slices
+RE buffer           ``re_buffer``    Two 256x64 SRAMs as one 256-RE FIFO, run queue,
+                                     head checks and issue
+Whitening           ``whiten``       y~ = W y per RE
+K-best search       ``kbest_level``  Four real-valued levels, sorted insertion
+LLR unit            ``llr_unit``     Max-log LLRs, output FIFO, AXI4-Stream master
+Register file       ``cfg_regs``     AXI4-Lite slave on clk_cfg, status and counters
+=================== ================ ==================================================
+
+1.2 Rates and the sizing parameter K
+------------------------------------
+
+K, the number of paths kept per search level, is a top-level parameter of
+``fuxin_sd``. It is planned at 6 and accepted from 4 to 8. After the first
+synthesis it is set within that range so that the placed cell count comes nearest
+to the planned 50,000, and the outline is then derived from the netlist at that K.
+The chosen value is K = @@K@@.
+
+One RE leaves every K cycles, which is 1000/K RE/us at 1.0 GHz. The bus delivers
+at most one beat of a carrier every 8 cycles (125 RE/us), and a 100 MHz carrier at
+30 kHz subcarrier spacing needs 273 PRBs x 12 subcarriers x 14 symbols per 0.5 ms,
+which is 91.7 M RE/s. The detection rate at each accepted K is compared with both
+figures in the table below.
+
+=== ========= =========== ==============
+K   RE/us     vs carrier  vs bus maximum
+=== ========= =========== ==============
+4   250.0     2.73        2.00
+5   200.0     2.18        1.60
+6   166.7     1.82        1.33
+7   142.9     1.56        1.14
+8   125.0     1.36        1.00
+=== ========= =========== ==============
+
+At K = 8 the detector runs exactly at the densest RE rate of the bus. REs that
+gather during an llr_tready stall in a dense data symbol are then held by the RE
+buffer until the symbol ends, because issue can't run faster than arrival. At
+K <= 7 the backlog drains during the symbol.
+
+2 Arithmetic
+============
+
+This specification fixes all widths, roundings and saturations, so that the
+netlist matches the reference model bit for bit. The K-best principle and the
+partial Euclidean distances (PEDs) follow the reference paper on energy-efficient
+adaptive K-best MIMO decoders, Section II. The input word lengths (received
+signal 16 bits, channel 14 bits) follow its Section III-A. Its adaptive word
+length is not used.
+
+2.1 Notation
+------------
+
+All values are two's-complement integers with an implied scale. The operators
+used in this section are defined in the following table.
+
+================ ==============================================================
+Notation         Meaning
+================ ==============================================================
+f=N              value = integer x 2^-N
+rnd(x, s)        (x + 2^(s-1)) >> s with an arithmetic (floor) shift, s >= 1,
+                 which is round-half-up
+satW(x)          x clamped to [-2^(W-1), 2^(W-1) - 1]
+usatW(x)         x clamped to [0, 2^W - 1]
+rsqrt(x)         isqrt(floor(2^38 / x)) for an integer x in [1, 2^24 - 1],
+                 with isqrt the exact integer square root (floor)
+conj(), \|z\|^2  complex conjugate, I^2 + Q^2
+================ ==============================================================
+
+Complex values are (I, Q) = (real, imaginary). Complex products and sums are
+exact, and each sum is formed over all its terms before it is rounded once, so
+the order of accumulation never changes a result. The result of rsqrt is at most
+2^19 (20 bits unsigned). It is the largest integer u with u*u*x <= 2^38,
+which a radix-2 or radix-4 digit recurrence gives exactly. Callers clamp x into
+range first.
+
+The main signals and their formats are listed below.
+
+=========================== ========= ======= ====================================
+Signal                      Bits      Scale   Note
+=========================== ========= ======= ====================================
+Received RE y, residual e   16 I/Q    f=15    per antenna
+Channel H                   14 I/Q    f=13    in the integer constellation scale
+Covariance C                24        f=22    10 values, 16 real components
+Cholesky factor L           18 I/Q    f=15
+Pivot inverse inv_j         20 u      f=8
+Inverse T = L^-1            22 I/Q    f=8
+Whitened channel G          20 I/Q    f=10
+r00, r11, r01               16        f=4
+inv_r00, inv_r11            20 u      f=16
+Whitening matrix W          16 I/Q    f=7     2 x 4
+Whitened RE y~              16 I/Q    f=4
+PED                         20 u      f=4     saturates at 2^20 - 1
+LLR                         6         f=0     saturates at +-31
+=========================== ========= ======= ====================================
+
+2.2 Covariance accumulator
+--------------------------
+
+A bundle carries n residual vectors e (12 <= n <= 255). The accumulator forms
+the interference-plus-noise covariance as follows, for antennas a and b::
+
+    acc_aa  = sum(eI_a^2 + eQ_a^2)                                 f=30
+    acc_ab  = sum(e_a conj(e_b)),  a > b
+              Re = eI_a eI_b + eQ_a eQ_b,  Im = eQ_a eI_b - eI_a eQ_b
+    recip   = floor(2^24 / n)
+    C_x     = sat24(rnd(acc_x * recip, 32))     each real component, f=22
+    C_aa    = min(C_aa + loading, 2^23 - 1)     loading 16 bits unsigned, f=22
+
+The loading is the slot's diagonal loading (interface document, LOADING
+register). The hand-off word to the matrix unit holds C in the order c00, c11,
+c22, c33 (real), then c10, c20, c30, c21, c31, c32 (Re before Im), value v at
+bits [24v+23:24v]. It also holds H as h[l][a] for layer l = 0..1 and antenna
+a = 0..3, with I at [28(4l+a)+13 : 28(4l+a)] and Q at
+[28(4l+a)+27 : 28(4l+a)+14]. An absent layer is zero.
+
+The accumulator takes a residual every 8 cycles without a stall. Its hand-off
+to the matrix unit is two bundles deep.
+
+2.3 Matrix unit
+---------------
+
+The matrix unit takes C, H and the layer count, and computes the store word.
+Each step below is a function of these inputs only, and a non-positive pivot is
+clamped as written.
+
+Step A, Cholesky factor, for j = 0..3::
+
+    d_j   = max(1, rnd((C_jj << 8) - sum_{k<j} |L_jk|^2, 8))       f=22
+            (d_0 = max(1, C_00))
+    inv_j = rsqrt(min(d_j, 2^24 - 1))                               f=8
+    for i > j:
+      s_ij = rnd((C_ij << 8) - sum_{k<j} L_ik conj(L_jk), 8)        f=22, per component
+      L_ij = sat18(rnd(s_ij * inv_j, 15))                           f=15
+
+Step B, inverse T = L^-1, lower triangular, with T_jj = inv_j (real)::
+
+    for i > j:
+      u_ij = rnd(sum_{k=j}^{i-1} L_ik T_kj, 15)                     f=8
+      T_ij = sat22(rnd(-(inv_i * u_ij), 8))                         f=8
+
+Step C, whitened channel G = T H, 4 x layers::
+
+    G_il = sat20(rnd(sum_{k<=i} T_ik H_kl, 11))                     f=10
+
+Step D, triangular R::
+
+    a00     = max(1, min(2^24 - 1, rnd(sum_i |G_i0|^2, 14)))        f=6
+    inv_r00 = rsqrt(a00)                                            f=16
+    r00     = sat16(rnd(a00 * inv_r00, 18))                         f=4
+
+With two layers::
+
+    a01     = rnd(sum_i conj(G_i0) G_i1, 14)                        f=6
+    r01     = sat16(rnd(a01 * inv_r00, 18))                         f=4
+    a11     = rnd(sum_i |G_i1|^2, 14)                               f=6
+    d_r     = min(2^24 - 1, max(1, rnd((a11 << 2) - |r01|^2, 2)))
+    inv_r11 = rsqrt(d_r)
+    r11     = sat16(rnd(d_r * inv_r11, 18))
+
+With one layer, r01, r11 and inv_r11 are 0.
+
+Step E, whitening-rotation matrix W = Q^H L^-1, 2 x 4::
+
+    P_lc = rnd(sum_{i>=c} conj(G_il) T_ic, 8)                       f=10
+    W_0c = sat16(rnd(P_0c * inv_r00, 19))                           f=7
+    t_c  = rnd((P_1c << 1) - conj(r01) * W_0c, 1)                   f=10, two layers
+    W_1c = sat16(rnd(t_c * inv_r11, 19))                            f=7, two layers
+
+With one layer, W_1c is 0.
+
+The matrix unit accepts a new bundle at least every 104 cycles and writes its
+word at most 1,000 cycles after the hand-off (section 4). A write that meets a
+read of the same bank waits, and the matrix unit holds the word until it is
+taken.
+
+2.4 Store word
+--------------
+
+The word of one bundle is 384 bits, held as three 128-bit slices. Its layout
+is given in the following table.
+
+======= ============= =========================================================
+Slice   Bits          Content
+======= ============= =========================================================
+0       [32c+31:32c]  W_0c, c = 0..3, Re in [32c+15:32c], Im in [32c+31:32c+16]
+1       [32c+31:32c]  W_1c, same layout
+2       [15:0]        r00
+2       [31:16]       r11
+2       [47:32]       Re r01
+2       [63:48]       Im r01
+2       [83:64]       inv_r00
+2       [103:84]      inv_r11
+2       [104]         two_layers
+2       [127:105]     zero
+======= ============= =========================================================
+
+2.5 Whitening
+-------------
+
+For each RE the whitening stage forms the two whitened layer values::
+
+    y~_l = sat16(rnd(sum_c W_lc y_c, 18))                           f=4
+
+It accepts at most one RE every K cycles.
+
+2.6 K-best search
+-----------------
+
+The search runs over four real-valued levels, in the order given below. Each
+symbol is an odd integer x in [-(P-1), P-1], with P = 2^m and m = 1, 2, 3, 4 for
+QPSK, 16-QAM, 64-QAM and 256-QAM. In the table, b is the level's target, r its
+diagonal element and rr the reciprocal used for the first child.
+
+===== ============ ======================================== ======= =========
+Level Symbol       b                                        r       rr
+===== ============ ======================================== ======= =========
+1     x1I = Re s1  Re y~_1                                  r11     inv_r11
+2     x1Q = Im s1  Im y~_1                                  r11     inv_r11
+3     x0I = Re s0  Re y~_0 - (Re r01 x1I - Im r01 x1Q)      r00     inv_r00
+4     x0Q = Im s0  Im y~_0 - (Im r01 x1I + Re r01 x1Q)      r00     inv_r00
+===== ============ ======================================== ======= =========
+
+For a one-layer RE, levels 1 and 2 have a single point x = 0 with a PED
+increment of 0.
+
+The children of one parent are generated in Schnorr-Euchner order::
+
+    z     = b * rr                                                  f=20
+    x0    = 2 * (z >>> 21) + 1, clamped to [-(P-1), P-1]
+    delta = +2 if z >= (x0 << 20), else -2
+    order x0, x0+delta, x0-delta, x0+2 delta, x0-2 delta, ...
+          skipping points outside the range; the first min(K, P) are the children
+    e     = sat18(b - r * x)                                        f=4
+    inc   = min(2^20 - 1, (e * e + 8) >> 4)
+    PED   = min(2^20 - 1, parent PED + inc)
+
+No parent can place more than K children among the K best of a level, so
+min(K, P) children per parent are enough. Each child list is computed in a
+pipeline ahead of the merge, one parent per cycle, so that no multiplier sits
+inside the merge loop.
+
+The sort key is {invalid, PED}, 21 bits. An invalid entry has the key 2^20 and
+sorts after all valid ones. Each level holds two K-entry lists in flops and
+uses them alternately for successive REs. The merge of one RE runs as follows:
+
+1. Parents arrive in the order in which the previous level emits its survivors.
+   Level 1 receives the root (valid, PED 0) followed by K-1 invalid parents.
+2. Fill. The first child of each arriving parent is inserted into the filling
+   list. An invalid parent gives an invalid entry. A new entry is placed after
+   all held entries whose keys are less than or equal to its key.
+3. Drain, K cycles. In each cycle the head (smallest) entry is removed and
+   emitted as a survivor, and the next child of that entry's parent is inserted
+   among the remaining K-1 entries by the same rule. If that parent has no
+   further child, or the head is invalid, an invalid entry is inserted.
+
+Survivors carry their validity, PED and the symbols chosen so far. The sorted
+insertion (compare the new entry with all held entries, then shift) is the only
+one-cycle loop in the design. Everything else is pipelined around it.
+
+2.7 LLR computation
+-------------------
+
+For each RE the LLR unit takes the valid final survivors. The bits of one PAM
+component x with P = 2^m follow the mapping of 3GPP TS 38.211::
+
+    c_0 = (x < 0);  u = |x|
+    for k = 1..m-1:  c_k = (u > 2^(m-k));  u = |u - 2^(m-k)|
+    symbol bits:     b_2k = c_k(I),  b_2k+1 = c_k(Q)
+
+For each layer l in use and each symbol bit j = 0..2m-1, d0 and d1 are the least
+PEDs among the valid survivors with bit j equal to 0 and to 1. The LLR is then
+computed as follows::
+
+    both seen:       LLR = clamp(rs(d1 - d0, llr_shift), -31, 31)
+                     rs(v, 0) = v,  rs(v, s) = (v + 2^(s-1)) >>> s
+    only 0 seen:     LLR = +31
+    only 1 seen:     LLR = -31
+
+Layer 0 is s0 and layer 1 is s1. The placement of the LLRs on the stream is
+given in the interface document.
+
+3 Control and storage
+=====================
+
+3.1 Bus tap
+-----------
+
+The tap decodes the beats of the instance's carrier and applies the bus
+contract of the interface document. It holds the state listed below.
+
+=========================== =========== ==================================================
+State                       Size        Use
+=========================== =========== ==================================================
+Tap state                   IDLE/ACTIVE Whether a slot is in progress
+Latched carrier             2 bits      Carrier of the slot in progress
+Current bank                1 bit       Bank of the slot in progress
+Settings sets               2 x 7 bits  two_layers, modulation, llr_shift per bank
+Loading                     2 x 16 bits Diagonal loading per bank
+Open bundle                 index,      Residual count (saturating at 255), channel
+                            flags       columns received, broken flag
+Last bundle index           8 bits      For the increasing-index rule, per slot
+Spacing counter             3 bits      Cycles since the last accepted beat, up to 8
+Complete bits               2 x 256     Bundle present with all channel beats
+=========================== =========== ==================================================
+
+The settings are held per bank and loaded at the slot-start beat of that bank.
+Each RE carries its bank bit through the RE buffer, whitening, search and LLR
+stages, and each stage uses the settings of that bank. The last REs of a slot
+are therefore detected with their own slot's settings while the next slot's
+bundles are being factored.
+
+3.2 RE buffer and issue
+-----------------------
+
+The RE buffer is one 256-entry FIFO of 128-bit REs, built from two 256x64 SRAMs
+(antennas 0 and 1 in ``u_low``, antennas 2 and 3 in ``u_high``). A flop queue of
+32 runs records {bank, bundle, count} for consecutive REs of one bundle. An RE
+that finds 256 REs held, or whose run can't be queued because 32 runs are held,
+is dropped and counted as an overflow.
+
+The head RE is examined as follows:
+
+1. If the bundle's complete bit is clear, the RE is dropped (head drop).
+2. If the bundle is complete and its matrix-store ready bit is set, the RE is
+   issued when the LLR unit grants a credit and at least K cycles have passed
+   since the last issue.
+3. If the bundle is complete and not ready, the head waits. The matrix unit is
+   still factoring the bundle.
+
+At issue the RE buffer reads the matrix store. The RE, its bank, bundle and its
+bank's settings appear on ``re_*`` two cycles after the issue, aligned with the
+store's read word. A write and a read of one RE-buffer SRAM in the same cycle
+are resolved in favour of the write, and the issue waits one cycle.
+
+3.3 Matrix store
+----------------
+
+Bank b holds the bundles of the slots whose slot-start beat selected bank b,
+addressed by bundle index. Each bank has three 256x128 SRAMs, one per slice
+(``u_bank0_slice0`` to ``u_bank1_slice2``), and 256 ready bits in flops. A
+slot-start beat for bank b clears that bank's ready bits. A store write sets the
+bundle's ready bit.
+
+A read returns the 384-bit word two cycles after ``read_enable``, one cycle in
+the SRAM and one in the registered bank multiplexer. The macros are single-port,
+so a write and a read of one bank in the same cycle are resolved in favour of
+the read. The write waits one cycle. Because reads come at most once every K
+cycles, a write never waits longer than one cycle.
+
+3.4 Output FIFO and credit
+--------------------------
+
+Because the bus can't be stopped, backpressure on the LLR stream is absorbed
+before issue. The depth of the output FIFO is set by the credit rule::
+
+    depth = ceil(L_issue / K) + 2
+
+Here L_issue is the latency in cycles from issue to the FIFO write. An RE is
+issued only when the FIFO has room for it and for all REs already in flight. The
+two entries beyond the REs in flight keep issue running at one RE per K cycles
+while the port holds a beat. With llr_tready low, issue stops once the credits
+run out, and REs gather in the RE buffer. The stream never loses or repeats a
+beat that it has presented, except at a clk_core reset, which discards it.
+
+For K = @@K@@, L_issue is @@ISSUE_TO_FIFO_CYCLES@@ cycles and the FIFO is
+@@FIFO_DEPTH@@ entries deep.
+
+3.5 Register file and the clock boundary
+----------------------------------------
+
+The register file ``cfg_regs`` is the only module with both clocks. Its
+AXI4-Lite slave and the configuration registers run on clk_cfg. The sticky
+status bits and the counters run on clk_core and are read directly. The carrier
+number, enable and loading go to the core directly. Because the rising edge of
+clk_cfg coincides with every other rising edge of clk_core, each path between
+the domains is an ordinary synchronous path and no synchronizer is used.
+
+A command from clk_cfg to clk_core is a level held for one clk_cfg cycle, which
+is two clk_core cycles. A level does the same in both core cycles, and a clear
+can't be seen twice. Events from the core are held in core-domain flops and are
+kept while clk_cfg is in reset.
+
+4 Budgets
+=========
+
+The derived budgets are listed in the following table. Each is shown by a
+testbench run or a flow report, as the last column says.
+
+======================= ======================= ======================= ====================
+Budget                  Figure                  Basis                   Shown by
+======================= ======================= ======================= ====================
+Bus latency             2 cycles, fixed         At most 3 allowed       All bench runs
+Detection rate          1000/K RE/us            One RE per K cycles     ``test=workload``
+Matrix unit interval    <= 104 cycles           13 beats x 8 cycles     ``test=dense``
+Matrix unit latency     <= 1,000 cycles         RE buffer depth         ``test=dense``
+RE buffer               256 REs, 32 runs        Latency and stalls      ``test=overflow``
+Output FIFO             ceil(L_issue/K) + 2     Credit rule             ``test=backpressure``
+Cells                   @@CELL_COUNT@@          Planned 50,000          Synthesis in runs/
+Flip-flops              @@FLOP_COUNT@@          About 13,000 at K = 6   Synthesis in runs/
+======================= ======================= ======================= ====================
+
+4.1 Matrix unit interval
+------------------------
+
+The bus contract spaces the beats of one carrier at least 8 cycles apart and
+gives each bundle at least 12 residual vectors. The shortest bundle is therefore
+a one-layer bundle of 12 residuals and one channel beat, 13 beats or 104 cycles.
+A matrix unit that takes longer falls behind by the difference on each bundle.
+Over a DMRS symbol of 137 bundles, an interval of 112 cycles (derived from
+two-layer bundles) would lose 136 x 8 = 1,088 cycles, and the first data symbol
+would then overflow the RE buffer. The interval must therefore be 104 cycles or
+less. The covariance hand-off is two deep, so a bundle can wait while the
+matrix unit finishes the previous one.
+
+4.2 Matrix unit latency against the RE buffer
+---------------------------------------------
+
+While a bundle is being factored its REs wait at the head, and REs of later
+bundles queue behind them. At the densest spacing of 8 cycles, 1,000 cycles of
+latency bring in 125 REs, which is less than half of the 256 entries. The
+remaining 131 entries cover an llr_tready stall of about 1,000 cycles at the
+densest arrival rate. An empty buffer covers 256 x 8 = 2,048 cycles.
+
+4.3 Bus latency
+---------------
+
+With two register stages and no other state, the repeater's west-to-east
+latency is 2 cycles in all instances, whatever the state of the logic and
+during either reset. The input register stands against the west pins and the
+output register against the east pins. The path between them crosses the core
+width (about 152 um at the estimate) on M6 within one cycle. The port budgets of the
+bus are derived in section 8.2.
+
+4.4 Scan capacity
+-----------------
+
+Full scan uses 48 chains of at most 400 flops, which holds 48 x 400 = 19,200
+flops. The estimate of 13,000 flops at K = 6 gives an average chain of 271 flops
+and leaves 32% of the capacity free. At the chosen K the netlist has
+@@FLOP_COUNT@@ flops and the longest chain has @@LONGEST_CHAIN@@ flops. One load
+of 400 bits at the 200 MHz shift clock takes 2 us.
+
+5 Clocks, resets and test
+=========================
+
+5.1 Clocks
+----------
+
+clk_core (1.0 ns) and clk_cfg (2.0 ns) are divided from one source at the modem
+top. The rising edge of clk_cfg coincides with every other rising edge of
+clk_core, and the two clocks are timed together in both modes. Both clock pins
+are at the southwest corner, where the modem's clock trunk runs.
+
+The limits on the two trees are listed below. They are measured on the routed
+database at SS with the 5% late derate.
+
+=================================== =========== ==========================================
+Quantity                            Limit       Reason
+=================================== =========== ==========================================
+Insertion delay, both clocks        <= 350 ps   The top balances the four instances
+Skew, each clock                    <= 80 ps    Requirements
+clk_cfg insertion vs clk_core       <= 30 ps    Paths from clk_cfg to clk_core are
+                                                timed with both arrivals
+=================================== =========== ==========================================
+
+At the estimated outline the farthest sinks lie about 290 um (Manhattan) from
+the clock pins, in the northeast corner of the logic just below the SRAM row.
+The SRAM clock pins of slice 1, at about (132, 145) um, are 277 um away because
+the macros are flipped to put the clock pin at their south end. Without the
+flip they would be 360 um away, and the tree would reach 360 to 400 ps with the
+derate. No flops are placed in the SRAM channels.
+
+The first tree is built by the flow's tree builder from the corner pins, with
+the clock-wire RC set for M5 and M6 and large clock buffers. SLVT clock buffers
+are used if the LVT tree misses the insertion limit, since they are few cells
+against the SLVT cap. clk_cfg is balanced to clk_core's insertion within the
+30 ps above, because a clk_cfg tree near the corner would otherwise launch
+the cfg-to-core paths about 220 ps early, and each bit would need hold buffers.
+A custom trunk is built only if the insertion misses, and then all gated
+nets are listed and balanced.
+
+5.2 Clock gating
+----------------
+
+Clock gates are instantiated through the ``clock_gate`` wrapper (ports clk,
+enable, test_enable, gated_clk), which holds one ICGx1_ASAP7_75t_R cell. They are
+placed per unit and per register group of at least 16 flops, a few dozen in
+all. Pipeline data registers behind a valid bit are the usual groups. Each
+gate's enable is ORed with its domain's synchronized reset, so that each gated
+group receives edges during reset. Each gate's test enable is scan_en.
+
+5.3 Resets
+----------
+
+Each reset port is asserted asynchronously and passes a ``reset_sync`` wrapper
+of two plain flops on its own clock. The synchronized reset is active high and
+is used synchronously everywhere else. The ASAP7 scan flops have no
+asynchronous reset, so no other flop has one. Valid bits, state registers
+and counters have a reset. Datapath registers have none. The bus repeater has no
+reset and passes the bus with the same latency while the instance is in reset.
+
+The handshake outputs of a domain are forced low combinationally by its
+synchronized reset, so no transfer completes at an edge at which the logic
+behind the port is in reset. The reset windows in clock edges and what each
+reset alone does are given in the interface document.
+
+5.4 Scan
+--------
+
+Scan flops are swapped in after synthesis and stitched by location after global
+placement, by a project script, because the flow's own scan insertion doesn't
+serve ASAP7. The chains are listed below.
+
+=========================== ================================================
+Item                        Rule
+=========================== ================================================
+Chains                      48, scan_in[i] to scan_out[i]
+Length                      At most 400 flops
+clk_cfg flops               On chains of their own
+Synchronizer first stage    Never the last flop of a chain
+Clock gates                 Test enable is scan_en
+Shift mode                  Both clocks at 5.0 ns, scan_en held at 1
+=========================== ================================================
+
+In the RTL, scan_in is unused and scan_out is tied low until the chains are
+stitched.
+
+6 Memories
+==========
+
+The memories are listed below. The fakeram views are abstract and typical-only,
+so all figures that depend on them (SRAM timing, power and IR drop) are
+estimates.
+
+===================== ================= ===== ================ =================================
+Instances             Macro             Count Size (um)        Content
+===================== ================= ===== ================ =================================
+u_bank{0,1}_slice0    fakeram_256x128   2     16.72 x 84.0     W row 0
+u_bank{0,1}_slice1    fakeram_256x128   2     16.72 x 84.0     W row 1
+u_bank{0,1}_slice2    fakeram_256x128   2     16.72 x 84.0     R, reciprocals, two_layers
+u_low, u_high         fakeram_256x64    2     16.72 x 42.0     Antennas 0-1 and 2-3 of an RE
+===================== ================= ===== ================ =================================
+
+The SRAMs are reached only through the ``sram_256x128`` and ``sram_256x64``
+wrappers (clk, chip_enable, write_enable, address, write_data, read_data). The
+fakeram read data appears one cycle after the edge that samples the enable.
+The typical view gives 218 ps from clock to read data, or 240 ps with the 10%
+derate, which leaves room for the bank multiplexer and a register within the
+cycle.
+
+The macro area is 6 x 16.72 x 84 + 2 x 16.72 x 42 = 9,831.4 um2.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is a rectangle 1.5 times as tall as it is wide, at 54% starting
+utilization over standard cells and macros. With A_cells the cell area of the
+synthesized netlist at the chosen K and A_macros = 9,831.4 um2, the outline is
+computed as follows::
+
+    A_core = (A_cells + A_macros) / 0.54
+    W      = sqrt(A_core / 1.5)
+    H      = 1.5 W
+
+W and H are rounded only to the site width (0.054 um) and the row height
+(0.270 um), which moves the utilization by less than 0.2%. A rounded outline
+would not do: 150 x 225 um at the estimate gives 55.8%. The estimate and the
+result at the chosen K are compared in the following table.
+
+======================= ================== ======================
+Quantity                Estimate           K = @@K@@
+======================= ================== ======================
+Cell area               9,000 um2          @@CELL_AREA_UM2@@ um2
+Macro area              9,831.4 um2        9,831.4 um2
+Core area               34,872.9 um2       @@CORE_AREA_UM2@@ um2
+Core width W            152.5 um           @@CORE_WIDTH_UM@@ um
+Core height H           228.7 um           @@CORE_HEIGHT_UM@@ um
+Macro share of core     28.2%              @@MACRO_SHARE_PCT@@%
+======================= ================== ======================
+
+The die adds a margin of @@CORE_MARGIN_UM@@ um to the core on each side for
+pin access.
+
+7.2 Macro placement
+-------------------
+
+The six matrix-store SRAMs form one row along the north edge, in three pairs.
+Each pair holds one slice, bank 0 to the west and bank 1 to the east. The
+native fakeram pins are on the west edge of the macro and the clock pin is at
+its north end. The bank 0 macro is rotated by 180 degrees (R180) and the bank 1
+macro is mirrored about the horizontal axis (MX). The pins of a pair then face
+each other across a channel of about 12 um, which holds that slice's bank read
+multiplexer, and both clock pins are at the south end, nearest the clock root
+and the logic.
+
+From west to east the pairs hold slice 0 (W row 0), slice 2 (R) and slice 1
+(W row 1). The read registers, write staging and whitening for each row of W
+then sit below their slice, and R sits in the middle above the first search
+levels. The width of the row is derived as follows::
+
+    6 x 16.72 um + 3 x 12 um  = 136.3 um
+    W - 136.3 um              = 16.2 um at the estimate, four gaps of about 4 um
+
+The gaps (at the two side edges and between pairs) face only the pinless backs
+of the macros. The row spans y = H - 84 um to H, and at the estimate its south
+edge is at 144.7 um.
+
+The two RE-buffer SRAMs stand one above the other against the west edge,
+oriented so that their pins face east towards the tap. The upper macro stays
+below the bus band.
+
+Halos keep cells away from the macro edges, and soft blockages keep flops out of
+the pair channels.
+
+7.3 Logic regions and the bus band
+----------------------------------
+
+The bus band crosses the block at mid-height. The input register stands against
+the west pins and the output register against the east pins, and the band's
+wires run on M6. The RE buffer stands against the west edge below the band,
+with the tap above it. The covariance accumulator and the matrix unit occupy the
+west half. The search levels run from the middle of the die down towards the
+south edge, and the LLR unit and output FIFO stand against the LLR stream pins.
+The register file stands in the southwest, beside the clock pins and the
+AXI4-Lite pins.
+
+The 384-bit matrix read that feeds the whitening multipliers is the most
+congested region. Splitting it by slice, with each slice's whitening below its
+own pair, keeps each 128-bit read local.
+
+7.4 Pins
+--------
+
+The pins are allotted to the edges as listed below. The committed pin-order
+file holds the order and offsets.
+
+======= ===== ========================================================= ===========
+Edge    Pins  Content, in order                                         Layer
+======= ===== ========================================================= ===========
+West    141   bus_in_valid, bus_in_tag, bus_in_data, in the bus band    M4 and M6
+East    141   bus_out_* at the west offsets                             M4 and M6
+South   355   clk_core, clk_cfg, rst_core_n, rst_cfg_n at the west      M5
+              end, then AXI4-Lite (107), scan (97), LLR stream (147)
+======= ===== ========================================================= ===========
+
+Each east pin has exactly the offset and layer of its west pin. The bus band is
+@@BUS_BAND_UM@@ um tall and centred at mid-height. The 355 south pins on a
+152 um edge leave about 0.43 um, or nine M5 tracks, per pin.
+
+7.5 Power grid and IR drop
+--------------------------
+
+Signals route on M2 to M7. The power grid is built as listed below.
+
+=========== ======================= ================================================
+Layer       Use                     Note
+=========== ======================= ================================================
+M1, M2      Rails along the rows
+M5          Straps                  Cross the SRAMs' M4 supply pins
+M6          Straps
+M7          Straps, supply pins     The modem's M8 and M9 grid lands on them
+=========== ======================= ================================================
+
+The requirements allow a static drop of 2% per rail for the block and the
+modem's grid together, because the two drops add. The block takes 1% of the
+typical supply of 0.7 V, which is 7 mV per rail at its M7 pins, and the modem's
+grid takes the other 1%. The analysis uses 3 mW per 256x128 SRAM and 2 mW per
+256x64 SRAM (22 mW for the eight macros) and the standard-cell power of the
+sustained workload. Nothing is routed or placed above M7.
+
+8 Timing constraints
+====================
+
+8.1 Modes
+---------
+
+The constraints are written by mode and, within a mode, by clock and interface.
+The modes are listed below.
+
+======= ============================== ====================================================
+Mode    Clocks                         Settings
+======= ============================== ====================================================
+func    clk_core 1.0 ns, clk_cfg 2.0   Setup uncertainty 30 ps, hold 10 ps, at SS and FF
+        ns, synchronous 2:1
+shift   Both clocks 5.0 ns             scan_en held at 1 by case analysis
+======= ============================== ====================================================
+
+Cell and net delays carry a 5% derate early and late. The fakeram macros carry
+10%, since they have a typical view only. LVT cells are used freely, and SLVT
+cells are at most 32% of all cells.
+
+8.2 Port budgets
+----------------
+
+The port delays count from the mean clock arrival at the registers. They are
+listed in the following table.
+
+=============================== =========== =============== ====================
+Ports                           Clock       Input delay     Output delay
+=============================== =========== =============== ====================
+bus_in_*                        clk_core    350 ps
+bus_out_*                       clk_core                    650 ps
+llr_tready                      clk_core    450 ps
+llr_tvalid, tdata, tlast, tuser clk_core                    450 ps
+cfg_*                           clk_cfg     1.0 ns          1.0 ns
+scan_en, scan_in, scan_out      clk_core    20% of period   20% of period
+=============================== =========== =============== ====================
+
+The bus output is budgeted with an output delay of 650 ps, which is tighter
+than the 350 ps of the requirements. In a row of abutted instances the driving
+instance's clock-to-pin time (at most 1000 - 650 = 350 ps) is the arrival that
+the receiving instance's 350 ps input delay assumes, so one period holds both
+halves of the crossing. Inputs are driven by a BUFx2_ASAP7_75t_R and outputs
+are loaded with 4 fF.
+
+8.3 Exceptions
+--------------
+
+The reset ports are asynchronous inputs. They are bounded by a maximum delay
+that ignores the clock latency, with the hold check removed, and their
+synchronizers time everything after the first stage. No other exception is
+planned. Each exception carries a written reason in the constraint file.
+
+9 Module interfaces
+===================
+
+Each core-domain module takes clk (clk_core), reset (synchronized, active high)
+and scan_en. Pulses are one cycle wide. The names and widths below are fixed.
+The ports of each unit are listed in the following table, one link to a line.
+
+=============== ======================================================================
+Module          Ports
+=============== ======================================================================
+bus_tap         | in bus_in_valid, bus_in_tag[11:0], bus_in_data[127:0]
+                | out bus_out_valid, bus_out_tag[11:0], bus_out_data[127:0]
+                | in cfg_enable, cfg_carrier[1:0], cfg_loading[15:0]
+                | in bank_busy[1:0]
+                | in complete_query_bank, complete_query_bundle[7:0];
+                  out complete_query_hit (combinational lookup)
+                | out res_valid, res_first, res_data[127:0]
+                  (res_first marks the first residual of a bundle)
+                | out chan_valid, chan_layer, chan_data[127:0]
+                | out done_valid, done_bank, done_bundle[7:0], done_two_layers,
+                  done_loading[15:0] (bundle complete)
+                | out re_in_valid, re_in_data[127:0], re_in_bank, re_in_bundle[7:0]
+                | out slot_start, slot_bank
+                | out set_two_layers[1:0], set_modulation[3:0], set_llr_shift[7:0]
+                  (bank b at [b], [2b+1:2b], [4b+3:4b])
+                | out tap_active
+                | out event_spacing, event_order, event_few_residuals,
+                  event_incomplete, event_bad_channel, event_no_bundle,
+                  event_slot_reuse
+cov_accum       | in res_*, chan_*, done_*
+                | out cov_valid, cov_matrix[383:0], cov_channel[223:0], cov_bank,
+                  cov_bundle[7:0], cov_two_layers; in cov_ready
+matrix_unit     | in cov_*; out cov_ready
+                | out store_write_valid, store_write_bank, store_write_bundle[7:0],
+                  store_write_word[383:0]; in store_write_ready
+matrix_store    | in store_write_*; out store_write_ready
+                | in read_enable, read_bank, read_bundle[7:0];
+                  out read_word[383:0] (2 cycles after read_enable)
+                | in ready_query_bank, ready_query_bundle[7:0];
+                  out ready_query_hit (combinational from flops)
+                | in slot_start, slot_bank
+                | out event_bundle_written
+re_buffer       | in re_in_*; out bank_busy[1:0] (bank b has REs queued)
+                | out complete_query_*; in complete_query_hit
+                | out ready_query_*; in ready_query_hit
+                | out read_enable, read_bank, read_bundle[7:0]
+                | in set_two_layers[1:0], set_modulation[3:0], set_llr_shift[7:0]
+                | in issue_grant; out issue (same cycle as read_enable)
+                | out re_valid, re_data[127:0], re_bank, re_bundle[7:0],
+                  re_two_layers, re_modulation[1:0], re_llr_shift[3:0]
+                  (2 cycles after issue)
+                | out event_overflow, event_head_drop
+whiten          | in re_*, word[383:0] (the store's read_word)
+llr_unit        | in issue; out issue_grant
+                | out llr_tvalid, llr_tdata[127:0], llr_tlast, llr_tuser[15:0];
+                  in llr_tready
+                | out event_detected (one per transferred beat)
+cfg_regs        | clk_cfg, reset_cfg, clk_core, reset_core, scan_en
+                | cfg_* AXI4-Lite ports, cfg_irq
+                | out cfg_enable, cfg_carrier[1:0], cfg_loading[15:0]
+                | in the event pulses, tap_active
+=============== ======================================================================
+
+The links between ``whiten``, the four ``kbest_level`` instances and
+``llr_unit`` belong to the search unit and carry the RE context (y~, r00, r11,
+r01, inv_r00, inv_r11, two_layers, modulation, llr_shift, bank, bundle) with each
+RE.
+
+The wrappers are listed below. Each SRAM wrapper instantiates its fakeram macro
+with the kit's port names (clk, ce_in, we_in, addr_in, wd_in, rd_out).
+
+=============== ===============================================================
+Wrapper         Ports
+=============== ===============================================================
+reset_sync      clk, rst_n, reset
+clock_gate      clk, enable, test_enable, gated_clk
+sram_256x128    clk, chip_enable, write_enable, address[7:0], write_data[127:0],
+                read_data[127:0]
+sram_256x64     clk, chip_enable, write_enable, address[7:0], write_data[63:0],
+                read_data[63:0]
+=============== ===============================================================
+
+10 Verification
+===============
+
+This specification and a bit-exact reference model (Python with NumPy) come
+before the RTL. The model writes the test vectors into tests/cases/ with their
+generator. The self-checking testbench is written from this specification by an
+author other than the RTL's, reads those vectors and compares every LLR beat.
+It also checks the bus repeater latency and the stream and AXI4-Lite protocols
+in all runs. Its runs are listed below.
+
+=================== ==========================================================
+Run                 Content
+=================== ==========================================================
+``workload``        Two slots at 256-QAM with two layers at sustained issue,
+                    prints ``FIGURE re_per_us`` and gives the power activity
+``backpressure``    Random llr_tready
+``modes``           All modulations and layer counts, changed at slot
+                    boundaries while REs of the old slot are queued
+``dense``           Densest one-layer DMRS symbol, no bundle lost
+``rules``           Each rule break of the bus contract, later bundles still
+                    detected
+``overflow``        RE-buffer overflow with llr_tready held low
+``core_reset``      clk_core reset alone in mid-traffic, first access after it
+``cfg_reset``       clk_cfg reset alone in mid-traffic, first access after it
+``registers``       Register collisions, counter clear, carrier change, ID
+=================== ==========================================================
+
+The checks that the sign-off command doesn't make are short project scripts.
+Their bars are listed below.
+
+=================== ==============================================================
+Check               Bar
+=================== ==============================================================
+Floorplan           54% starting utilization, aspect 1.5, macros inside and
+                    oriented as in section 7.2, keep-outs, pin sides and layers,
+                    routing layers M1 to M7, chain count and length
+Clock latency       Section 5.1, on the routed database
+Vt share            SLVT at most 32% of cells
+Pin offsets         West and east bus pins equal in offset and layer
+Abutted pair        Two instances timed from Liberty and from extracted netlists
+                    agree within 5 ps on every port path at SS, TT and FF
+Scan shift          A pattern shifted through every chain of the final netlist
+Reset               Four-state Icarus run, no control output unknown after either
+                    reset
+=================== ==============================================================
+
+11 References
+=============
+
+1. Paper on energy-efficient adaptive K-best MIMO decoders: Section II (K-best
+   sphere decoding and partial Euclidean distances) and Section III-A (word
+   lengths of the received signal and the channel).
+2. 3GPP TS 38.211, NR physical channels and modulation: modulation mapping.
