@@ -1,0 +1,664 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py  Stimulus scaling and test case generator
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+import fuxin_block as fb
+import fuxin_model as fm
+
+# ----------------------------------------------------------------------------
+# Stimulus scaling
+# ----------------------------------------------------------------------------
+
+# Received amplitude of one layer at one antenna (RMS, complex, full scale 1.0).
+# Two 256-QAM layers then reach 1.0 per component on about one sample in 10^6.
+SIGNAL_RMS = 0.2
+SNR_DB = 30.0
+INR_DB = 10.0
+RESIDUAL_COUNT = 16
+
+NOISE_VARIANCE = SIGNAL_RMS ** 2 / 10 ** (SNR_DB / 10)
+
+# Diagonal loading of a quarter of the noise variance, f=22
+LOADING = round(0.25 * NOISE_VARIANCE * 2 ** 22)
+
+# Own-carrier beats of a phase are placed this many cycles apart
+SPACING = 8
+
+# Shift that puts a typical |LLR| of a reliable bit near the middle of the 6-bit range
+LLR_SHIFT = (12, 10, 8, 6)
+
+
+def symbol_energy(modulation):
+    points = 2 << modulation
+    return 2 * (points * points - 1) / 3
+
+
+def quantize(values, frac, width):
+    scaled = np.round(np.asarray(values) * 2 ** frac).astype(np.int64)
+    return np.clip(scaled, -(1 << (width - 1)), (1 << (width - 1)) - 1)
+
+
+def complex_ints(values, frac, width):
+    re = quantize(np.real(values), frac, width)
+    im = quantize(np.imag(values), frac, width)
+    return [(int(a), int(b)) for a, b in zip(re, im)]
+
+
+def complex_normal(rng, shape, variance=1.0):
+    scale = np.sqrt(variance / 2)
+    return rng.normal(0, scale, shape) + 1j * rng.normal(0, scale, shape)
+
+
+# ----------------------------------------------------------------------------
+# Bundles and data REs
+# ----------------------------------------------------------------------------
+
+def make_bundle(rng, modulation, two_layers, residual_count=RESIDUAL_COUNT,
+                snr_db=SNR_DB, inr_db=INR_DB):
+    """Random channel and interferer of one bundle, with its DMRS residuals."""
+    noise_variance = SIGNAL_RMS ** 2 / 10 ** (snr_db / 10)
+    layers = 2 if two_layers else 1
+    channel = complex_normal(rng, (4, layers)) * SIGNAL_RMS / np.sqrt(symbol_energy(modulation))
+    interferer = complex_normal(rng, 4, noise_variance * 10 ** (inr_db / 10))
+
+    residuals = []
+    residual_floats = []
+    for _ in range(residual_count):
+        e = interferer * complex_normal(rng, 1)[0] + complex_normal(rng, 4, noise_variance)
+        residual_floats.append(e)
+        residuals.append(complex_ints(e, 15, 16))
+
+    H = [[(0, 0)] * 4 for _ in range(2)]
+    for layer in range(layers):
+        H[layer] = complex_ints(channel[:, layer], 13, 14)
+
+    return {"modulation": modulation, "two_layers": two_layers, "channel": channel,
+            "interferer": interferer, "noise_variance": noise_variance,
+            "residuals": residuals, "residual_floats": residual_floats, "H": H}
+
+
+def make_data_re(rng, bundle):
+    """Random symbols sent over the bundle's channel -> (y, symbols)."""
+    points = 2 << bundle["modulation"]
+    layers = 2 if bundle["two_layers"] else 1
+    x = 2 * rng.integers(0, points, (layers, 2)) - (points - 1)
+    s = x[:, 0] + 1j * x[:, 1]
+    received = (bundle["channel"] @ s
+                + bundle["interferer"] * complex_normal(rng, 1)[0]
+                + complex_normal(rng, 4, bundle["noise_variance"]))
+    y = complex_ints(received, 15, 16)
+    if layers == 2:
+        symbols = (int(x[1, 0]), int(x[1, 1]), int(x[0, 0]), int(x[0, 1]))
+    else:
+        symbols = (0, 0, int(x[0, 0]), int(x[0, 1]))
+    return y, symbols, received
+
+
+def bundle_beats(bundle, carrier, index):
+    beats = [(fm.make_tag(carrier, fm.KIND_RESIDUAL, index), fm.pack_antennas(e))
+             for e in bundle["residuals"]]
+    for layer in range(2 if bundle["two_layers"] else 1):
+        beats.append((fm.make_tag(carrier, fm.KIND_CHANNEL, index),
+                      fm.pack_channel(bundle["H"][layer], layer)))
+    return beats
+
+
+def random_re(seed, modulation=None, two_layers=None):
+    """One bundle and one data RE at the default scaling."""
+    rng = np.random.default_rng(seed)
+    if modulation is None:
+        modulation = int(rng.integers(0, 4))
+    if two_layers is None:
+        two_layers = int(rng.integers(0, 2))
+    bundle = make_bundle(rng, modulation, two_layers)
+    y, symbols, _ = make_data_re(rng, bundle)
+    shift = LLR_SHIFT[modulation]
+
+    beats = [(fm.make_tag(0, fm.KIND_CONTROL, fm.SLOT_START),
+              fm.pack_slot_start(0, two_layers, modulation, shift))]
+    beats += bundle_beats(bundle, 0, 0)
+    beats.append((fm.make_tag(0, fm.KIND_DATA, 0), fm.pack_antennas(y)))
+    return {"modulation": modulation, "two_layers": two_layers, "llr_shift": shift,
+            "loading": LOADING, "residuals": bundle["residuals"], "H": bundle["H"],
+            "y": y, "symbols": symbols, "beats": beats}
+
+
+# ----------------------------------------------------------------------------
+# Beat schedule
+# ----------------------------------------------------------------------------
+
+class Schedule:
+    """Own-carrier beats of one phase, SPACING cycles apart."""
+
+    def __init__(self, phase, carrier, rng, cycle=0):
+        self.phase = phase
+        self.carrier = carrier
+        self.rng = rng
+        self.cycle = cycle
+
+    def put(self, kind, index, data, spacing=SPACING):
+        self.phase.beat(self.cycle, fm.make_tag(self.carrier, kind, index), data)
+        self.cycle += spacing
+
+    def slot_start(self, bank, two_layers, modulation, shift=None):
+        if shift is None:
+            shift = LLR_SHIFT[modulation]
+        self.put(fm.KIND_CONTROL, fm.SLOT_START, fm.pack_slot_start(bank, two_layers, modulation, shift))
+
+    def residuals(self, bundle, index, start=0, stop=None):
+        for e in bundle["residuals"][start:stop]:
+            self.put(fm.KIND_RESIDUAL, index, fm.pack_antennas(e))
+
+    def channel(self, bundle, index, layer):
+        self.put(fm.KIND_CHANNEL, index, fm.pack_channel(bundle["H"][layer], layer))
+
+    def bundle(self, bundle, index):
+        self.residuals(bundle, index)
+        for layer in range(2 if bundle["two_layers"] else 1):
+            self.channel(bundle, index, layer)
+
+    def data(self, bundle, index, count=1):
+        for _ in range(count):
+            y, _, _ = make_data_re(self.rng, bundle)
+            self.put(fm.KIND_DATA, index, fm.pack_antennas(y))
+
+    def junk(self, kind, index, spacing=SPACING):
+        vector = complex_ints(complex_normal(self.rng, 4, 0.01), 15, 16)
+        self.put(kind, index, fm.pack_antennas(vector), spacing)
+
+
+def other_carrier(phase, carrier, rng, end, modulation=1, two_layers=1):
+    """A live slot of another carrier, placed in cycles that the own beats leave free."""
+    schedule = Schedule(phase, carrier, rng, 4)
+    schedule.slot_start(int(rng.integers(0, 2)), two_layers, modulation)
+    index = 0
+    while schedule.cycle < end:
+        bundle = make_bundle(rng, modulation, two_layers, 12)
+        schedule.bundle(bundle, index)
+        schedule.data(bundle, index, 6)
+        index = (index + 1) % 256
+
+    own = {cycle for cycle, tag, _ in phase.beats if fm.split_tag(tag)[0] != carrier}
+    phase.beats = [(cycle, tag, data) for cycle, tag, data in phase.beats
+                   if fm.split_tag(tag)[0] != carrier or (cycle < end and cycle not in own)]
+
+
+def new_bundles(rng, count, modulation, two_layers, residual_count=RESIDUAL_COUNT):
+    return [make_bundle(rng, modulation, two_layers, residual_count) for _ in range(count)]
+
+
+def last_cycle(phase):
+    return max(cycle for cycle, _, _ in phase.beats)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, K, seed):
+        self.block = fb.Block(K)
+        self.rng = np.random.default_rng(seed)
+        self.description = []
+        self.phases = []
+
+    def phase(self, name, *comments, **options):
+        phase = fb.Phase(name, **options)
+        phase.comments = list(comments)
+        self.phases.append(phase)
+        return phase
+
+    def run(self, phase, **options):
+        self.block.run_phase(phase, **options)
+
+
+def enable(carrier):
+    return (fb.CTRL, 0x01 | carrier << 4)
+
+
+def case_workload(K):
+    case = Case(K, 11)
+    case.description = [
+        "Sustained workload: two slots of 256-QAM with two layers (banks 0 and 1), eight bundles",
+        "each and 480 data REs each at the densest spacing, carrier 0, with a carrier 1 slot beside it.",
+        "The bench measures FIGURE re_per_us over the busy window that starts when llr_tready rises."]
+    hold = 0
+    phase = case.phase("workload")
+    phase.reg_writes = [(fb.LOADING, LOADING), enable(0)]
+    schedule = Schedule(phase, 0, case.rng)
+    for bank in (0, 1):
+        schedule.slot_start(bank, 1, 3)
+        bundles = new_bundles(case.rng, 8, 3, 1)
+        for n, bundle in enumerate(bundles):
+            schedule.bundle(bundle, 2 * n)
+        if bank == 0:
+            hold = schedule.cycle + 232 * SPACING
+        for n, bundle in enumerate(bundles):
+            schedule.data(bundle, 2 * n, 60)
+    phase.hold_until = hold
+    phase.comments = [
+        "The bench holds llr_tready low from the phase start until cycle %d, so that 232 REs" % hold,
+        "gather, and then keeps it high. The detector then runs at one RE per K cycles for at least",
+        "2,000 cycles, because the REs keep arriving at one per 8 cycles."]
+    other_carrier(phase, 1, case.rng, last_cycle(phase))
+    case.run(phase)
+    return case
+
+
+def case_backpressure(K):
+    case = Case(K, 12)
+    case.description = [
+        "Random backpressure: a 64-QAM one-layer slot (bank 0) and a 256-QAM two-layer slot",
+        "(bank 1) on carrier 2, 120 REs each, with carrier 0 traffic beside them. The bench drives",
+        "llr_tready at random from +seed. The 240 REs fit in the RE buffer, so none may be lost."]
+    phase = case.phase("backpressure", random_ready=True)
+    phase.reg_writes = [(fb.LOADING, LOADING), enable(2)]
+    schedule = Schedule(phase, 2, case.rng)
+    for bank, two_layers, modulation in ((0, 0, 2), (1, 1, 3)):
+        schedule.slot_start(bank, two_layers, modulation)
+        for n, bundle in enumerate(new_bundles(case.rng, 6, modulation, two_layers)):
+            schedule.bundle(bundle, 5 + 3 * n)
+            schedule.data(bundle, 5 + 3 * n, 20)
+    other_carrier(phase, 0, case.rng, last_cycle(phase))
+    case.run(phase)
+    return case
+
+
+def case_modes(K):
+    case = Case(K, 13)
+    case.description = [
+        "Every modulation with both layer counts in eight back-to-back slots on carrier 1, banks",
+        "alternating, LLR shifts and layer counts changing at every slot start, with carrier 3",
+        "traffic beside them. The REs of each slot's last bundle come just before the next slot",
+        "start, so they are still queued (waiting for the matrix unit) when the settings change.",
+        "The bench keeps llr_tready high."]
+    loading = 100
+    phase = case.phase("modes")
+    phase.reg_writes = [(fb.LOADING, loading), enable(1)]
+    schedule = Schedule(phase, 1, case.rng)
+    order = ((0, 0), (1, 1), (2, 0), (3, 1), (0, 1), (1, 0), (2, 1), (3, 0))
+    for slot, (modulation, two_layers) in enumerate(order):
+        schedule.slot_start(slot % 2, two_layers, modulation, LLR_SHIFT[modulation] + slot % 3 - 1)
+        bundles = new_bundles(case.rng, 5, modulation, two_layers)
+        first = int(case.rng.integers(0, 40))
+        indices = [first + 7 * n for n in range(5)]
+        for bundle, index in zip(bundles[:4], indices):
+            schedule.bundle(bundle, index)
+        for bundle, index in zip(bundles[:4], indices):
+            schedule.data(bundle, index, 20)
+        schedule.bundle(bundles[4], indices[4])
+        schedule.data(bundles[4], indices[4], 10)
+    other_carrier(phase, 3, case.rng, last_cycle(phase))
+    case.run(phase)
+    return case
+
+
+def case_dense(K):
+    case = Case(K, 14)
+    count = 137
+    case.description = [
+        "Densest one-layer DMRS symbol on carrier 3: %d bundles of 12 residuals and one channel" % count,
+        "beat, every beat 8 cycles after the last, then four 16-QAM data REs of every bundle. No",
+        "bundle may be lost, so BUNDLES reads %d. Carrier 0 traffic runs beside it." % count,
+        "The bench keeps llr_tready high."]
+    phase = case.phase("dense")
+    phase.reg_writes = [(fb.LOADING, 0), enable(3)]
+    schedule = Schedule(phase, 3, case.rng)
+    schedule.slot_start(0, 0, 1)
+    bundles = new_bundles(case.rng, count, 1, 0, 12)
+    for index, bundle in enumerate(bundles):
+        schedule.bundle(bundle, index)
+    for index, bundle in enumerate(bundles):
+        schedule.data(bundle, index, 4)
+    other_carrier(phase, 0, case.rng, last_cycle(phase), modulation=3)
+    case.run(phase)
+    return case
+
+
+def case_rules(K):
+    case = Case(K, 15)
+    case.description = [
+        "Every break of the bus contract on carrier 0, with carrier 2 traffic beside it. Phase",
+        "breaks has a one-layer 16-QAM slot (bank 0) and a two-layer 64-QAM slot (bank 1); the good",
+        "bundles between the broken ones must be detected. Phase reuse starts bank 0 again while",
+        "its REs are still queued."]
+    rng = case.rng
+    phase = case.phase("breaks", "The bench keeps llr_tready high.")
+    phase.reg_writes = [(fb.LOADING, LOADING), enable(0)]
+    schedule = Schedule(phase, 0, rng)
+
+    # One-layer slot
+    schedule.slot_start(0, 0, 1)
+    bundles = new_bundles(rng, 14, 1, 0)
+    schedule.bundle(bundles[0], 0)
+    schedule.data(bundles[0], 0, 4)
+
+    # Residual 3 cycles after the last accepted beat
+    schedule.residuals(bundles[1], 1, 0, 6)
+    schedule.cycle -= SPACING - 3
+    schedule.junk(fm.KIND_RESIDUAL, 1, SPACING - 3)
+    schedule.residuals(bundles[1], 1, 6)
+    schedule.channel(bundles[1], 1, 0)
+    schedule.data(bundles[1], 1, 4)
+
+    # Residual of an earlier bundle
+    schedule.junk(fm.KIND_RESIDUAL, 0)
+
+    # Eleven residuals only
+    schedule.residuals(bundles[3], 3, 0, 11)
+    schedule.channel(bundles[3], 3, 0)
+    schedule.data(bundles[3], 3, 2)
+
+    # Layer 1 in a one-layer slot, then layer 0 absorbed
+    schedule.residuals(bundles[4], 4)
+    schedule.channel(bundles[4], 4, 1)
+    schedule.channel(bundles[4], 4, 0)
+    schedule.data(bundles[4], 4, 2)
+
+    # Channel beat with no open bundle, RE of a bundle never sent, unknown opcode
+    schedule.channel(bundles[9], 9, 0)
+    schedule.data(bundles[7], 7, 1)
+    schedule.put(fm.KIND_CONTROL, 0x02, fm.pack_slot_start(1, 1, 3, 0))
+
+    # Good bundles after the breaks, one with 260 residuals
+    schedule.bundle(bundles[10], 10)
+    schedule.data(bundles[10], 10, 4)
+    long_bundle = make_bundle(rng, 1, 0, 260)
+    schedule.bundle(long_bundle, 11)
+    schedule.data(long_bundle, 11, 4)
+
+    # Bundle left open by the slot start
+    schedule.residuals(bundles[13], 13, 0, 12)
+
+    # Two-layer slot
+    schedule.slot_start(1, 1, 2)
+    bundles = new_bundles(rng, 13, 2, 1)
+
+    # Layer 1 missing when an RE arrives
+    schedule.residuals(bundles[2], 2)
+    schedule.channel(bundles[2], 2, 0)
+    schedule.data(bundles[2], 2, 1)
+
+    # Layer 0 twice
+    schedule.residuals(bundles[5], 5)
+    schedule.channel(bundles[5], 5, 0)
+    schedule.channel(bundles[5], 5, 0)
+    schedule.channel(bundles[5], 5, 1)
+    schedule.data(bundles[5], 5, 1)
+
+    # Good bundles, one with its layers in reverse order
+    schedule.bundle(bundles[6], 6)
+    schedule.data(bundles[6], 6, 4)
+    schedule.residuals(bundles[8], 8)
+    schedule.channel(bundles[8], 8, 1)
+    schedule.channel(bundles[8], 8, 0)
+    schedule.data(bundles[8], 8, 4)
+
+    # Residual after a channel beat of the same bundle
+    schedule.residuals(bundles[9], 9)
+    schedule.channel(bundles[9], 9, 0)
+    schedule.junk(fm.KIND_RESIDUAL, 9)
+
+    schedule.bundle(bundles[12], 12)
+    schedule.data(bundles[12], 12, 4)
+    other_carrier(phase, 2, rng, last_cycle(phase))
+    case.run(phase)
+
+    phase = case.phase("reuse")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1)]
+    schedule = Schedule(phase, 0, rng)
+    schedule.slot_start(0, 0, 0)
+    old = make_bundle(rng, 0, 0)
+    schedule.bundle(old, 20)
+    schedule.data(old, 20, 100)
+    schedule.slot_start(1, 0, 1)
+    other = make_bundle(rng, 1, 0)
+    schedule.bundle(other, 5)
+    schedule.data(other, 5, 10)
+    schedule.cycle += 100
+    restart = schedule.cycle
+    schedule.slot_start(0, 1, 2)
+    new = make_bundle(rng, 2, 1)
+    schedule.bundle(new, 30)
+    schedule.data(new, 30, 10)
+    phase.hold_until = last_cycle(phase) + 1
+    phase.comments = [
+        "The bench holds llr_tready low until the phase's last beat has been sent, then high.",
+        "Bank 0 restarts at cycle %d with most of its 100 REs of bundle 20 still queued. Those" % restart,
+        "not yet issued are dropped at the head, and bundles 5 and 30 are detected."]
+    case.run(phase)
+    return case
+
+
+def case_overflow(K):
+    case = Case(K, 16)
+    case.description = [
+        "RE buffer overflow on carrier 1 with carrier 0 traffic beside it. In phases fill and runs",
+        "the bench holds llr_tready low until the phase's last beat has been sent, then high; phase",
+        "after keeps it high and must be detected in full."]
+    rng = case.rng
+    phase = case.phase("fill", "400 REs of four bundles at the densest spacing overflow the 256-entry buffer.",
+                       overflow=fb.RE_BUFFER_DEPTH)
+    phase.reg_writes = [(fb.LOADING, LOADING), enable(1)]
+    schedule = Schedule(phase, 1, rng)
+    schedule.slot_start(0, 0, 2)
+    bundles = new_bundles(rng, 4, 2, 0)
+    for n, bundle in enumerate(bundles):
+        schedule.bundle(bundle, n)
+    for n, bundle in enumerate(bundles):
+        schedule.data(bundle, n, 100)
+    phase.hold_until = last_cycle(phase) + 1
+    other_carrier(phase, 0, rng, last_cycle(phase))
+    case.run(phase)
+
+    phase = case.phase("runs", "120 REs alternating between two bundles overflow the 32-entry run queue.",
+                       overflow=fb.RUN_QUEUE_DEPTH)
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1)]
+    schedule = Schedule(phase, 1, rng)
+    schedule.slot_start(1, 0, 0)
+    bundles = new_bundles(rng, 2, 0, 0)
+    for n, bundle in enumerate(bundles):
+        schedule.bundle(bundle, 40 + n)
+    for n in range(120):
+        schedule.data(bundles[n % 2], 40 + n % 2)
+    phase.hold_until = last_cycle(phase) + 1
+    case.run(phase)
+
+    phase = case.phase("after", "A normal slot after the overflows.")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1)]
+    schedule = Schedule(phase, 1, rng)
+    schedule.slot_start(0, 1, 3)
+    for n, bundle in enumerate(new_bundles(rng, 3, 3, 1)):
+        schedule.bundle(bundle, 2 * n)
+        schedule.data(bundle, 2 * n, 10)
+    case.run(phase)
+    return case
+
+
+def case_core_reset(K):
+    case = Case(K, 17)
+    case.description = [
+        "clk_core reset alone in mid-traffic, carrier 2 with carrier 1 traffic beside it. The bench",
+        "keeps llr_tready high and asserts rst_core_n once during phase before, for 20 cycles",
+        "starting between cycles 1,000 and 2,000, while REs are being detected. Phase after may",
+        "start in the first cycle after the reset in which a transfer can complete."]
+    rng = case.rng
+    phase = case.phase("before", "Only a prefix of the LLR beats appears, and the counters read 0 afterwards.",
+                       prefix=True)
+    phase.reg_writes = [(fb.LOADING, LOADING), enable(2)]
+    schedule = Schedule(phase, 2, rng)
+    schedule.slot_start(0, 1, 3)
+    for n, bundle in enumerate(new_bundles(rng, 6, 3, 1)):
+        schedule.bundle(bundle, 10 + n)
+        schedule.data(bundle, 10 + n, 30)
+    other_carrier(phase, 1, rng, last_cycle(phase))
+    case.run(phase, expect=(fb.CTRL, fb.STATUS, fb.DETECTED, fb.DROPPED, fb.BUNDLES, fb.RULE_BREAKS),
+             reset="core")
+
+    phase = case.phase("after", "A new slot in the same bank, detected in full; tuser counts from 0 again.")
+    schedule = Schedule(phase, 2, rng)
+    schedule.slot_start(0, 0, 1)
+    for n, bundle in enumerate(new_bundles(rng, 3, 1, 0)):
+        schedule.bundle(bundle, 3 * n)
+        schedule.data(bundle, 3 * n, 10)
+    other_carrier(phase, 1, rng, last_cycle(phase))
+    case.run(phase)
+    return case
+
+
+def case_cfg_reset(K):
+    case = Case(K, 18)
+    case.description = [
+        "clk_cfg reset alone in mid-slot on carrier 1, with carrier 0 traffic beside it. The bench",
+        "keeps llr_tready high and asserts rst_cfg_n once during phase slot, for 10 clk_cfg cycles",
+        "starting between cycles 300 and 900. The slot completes with its own settings, the next",
+        "slot start of carrier 1 (phase stopped) stops the tap, and nothing more is detected until",
+        "phase restart enables the block again."]
+    rng = case.rng
+    loading = 200
+    expect = (fb.CTRL, fb.LOADING, fb.STATUS, fb.DETECTED, fb.DROPPED, fb.BUNDLES, fb.RULE_BREAKS)
+    phase = case.phase("slot")
+    phase.reg_writes = [(fb.LOADING, loading), enable(1)]
+    schedule = Schedule(phase, 1, rng)
+    schedule.slot_start(0, 1, 1)
+    for n, bundle in enumerate(new_bundles(rng, 6, 1, 1)):
+        schedule.bundle(bundle, n)
+        schedule.data(bundle, n, 20)
+    other_carrier(phase, 0, rng, last_cycle(phase))
+    case.run(phase, expect=expect, reset="cfg")
+
+    phase = case.phase("stopped", "Carrier 1 and carrier 0 traffic while disabled, all ignored.")
+    schedule = Schedule(phase, 1, rng)
+    schedule.slot_start(1, 0, 2)
+    for n, bundle in enumerate(new_bundles(rng, 2, 2, 0)):
+        schedule.bundle(bundle, n)
+        schedule.data(bundle, n, 10)
+    other_carrier(phase, 0, rng, last_cycle(phase))
+    case.run(phase, expect=expect)
+
+    phase = case.phase("restart")
+    phase.reg_writes = [(fb.LOADING, loading), enable(1)]
+    schedule = Schedule(phase, 1, rng)
+    schedule.slot_start(1, 0, 2)
+    for n, bundle in enumerate(new_bundles(rng, 3, 2, 0)):
+        schedule.bundle(bundle, n)
+        schedule.data(bundle, n, 10)
+    case.run(phase, expect=expect)
+    return case
+
+
+def case_registers(K):
+    case = Case(K, 19)
+    case.description = [
+        "Register behaviour around a small slot. The bench adds its own register collisions,",
+        "W1C and counter-clear checks between phases, and clears the counters and STATUS it",
+        "disturbs before the next phase. Phase carrier moves the block from carrier 0 to",
+        "carrier 3 while disabled and only carrier 0 is active, then enables it; the write of",
+        "carrier 1 while enabled is ignored. The bench keeps llr_tready high."]
+    rng = case.rng
+    phase = case.phase("slot")
+    phase.reg_writes = [(fb.LOADING, LOADING), enable(0)]
+    schedule = Schedule(phase, 0, rng)
+    schedule.slot_start(0, 0, 0)
+    for n, bundle in enumerate(new_bundles(rng, 2, 0, 0)):
+        schedule.bundle(bundle, n)
+        schedule.data(bundle, n, 4)
+    case.run(phase, expect=(fb.CTRL, fb.LOADING, fb.STATUS, fb.DETECTED, fb.DROPPED, fb.BUNDLES,
+                            fb.RULE_BREAKS, fb.ID))
+
+    phase = case.phase("disable", "The slot start of carrier 0 ends the slot and nothing after it is taken.")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1), (fb.CTRL, 0x00)]
+    schedule = Schedule(phase, 0, rng)
+    schedule.slot_start(1, 0, 0)
+    bundle = make_bundle(rng, 0, 0)
+    schedule.bundle(bundle, 0)
+    schedule.data(bundle, 0, 4)
+    case.run(phase)
+
+    phase = case.phase("carrier")
+    phase.reg_writes = [(fb.CTRL, 0x30), (fb.CTRL, 0x31), (fb.CTRL, 0x11)]
+    start = 400
+    schedule = Schedule(phase, 3, rng, start)
+    schedule.slot_start(1, 1, 1)
+    for n, bundle in enumerate(new_bundles(rng, 2, 1, 1)):
+        schedule.bundle(bundle, 7 + n)
+        schedule.data(bundle, 7 + n, 4)
+    other_carrier(phase, 0, rng, last_cycle(phase))
+    phase.comments = ["Carrier 3 starts at cycle %d, after carrier 0 traffic has run alone." % start]
+    case.run(phase)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "backpressure": case_backpressure,
+    "modes": case_modes,
+    "dense": case_dense,
+    "rules": case_rules,
+    "overflow": case_overflow,
+    "core_reset": case_core_reset,
+    "cfg_reset": case_cfg_reset,
+    "registers": case_registers,
+}
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+FORMAT_NOTES = [
+    "Beat cycles count from the phase start. Every phase starts at least %d cycles after the" % fb.DRAIN_GAP,
+    "previous phase's last beat, once the LLR stream has drained, or at any time after a core reset.",
+    "Lines beyond the base format:",
+    "  phase NAME subsequence: every LLR beat that appears must equal the next expected beat at",
+    "    or after the current position; expected beats may be skipped.",
+    "  reg_sum A B DATA: after the drain, register A plus register B (32 bits) equals DATA.",
+    "  reg_range A MIN MAX: after the drain, MIN <= register A <= MAX.",
+    "In a prefix or subsequence phase, and in later phases up to the next core reset,",
+    "llr_tuser[15:12] is compared with the bench's own count of transferred beats since the",
+    "last core reset (modulo 16) instead of the value written here.",
+]
+
+
+def write_case(directory, name, K):
+    case = CASES[name](K)
+    lines = ["# generated by model/gen_cases.py, do not edit"]
+    lines += ["# " + text for text in case.description]
+    lines += ["# " + text for text in FORMAT_NOTES]
+    lines.append("k %d" % K)
+    for phase in case.phases:
+        lines += phase.lines()
+    os.makedirs(os.path.join(directory, name), exist_ok=True)
+    with open(os.path.join(directory, name, "case.txt"), "w") as output:
+        output.write("\n".join(lines) + "\n")
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases for one K")
+    parser.add_argument("--k", type=int, default=6, choices=range(4, 9))
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+
+    for name in args.cases:
+        began = time.time()
+        case = write_case(args.out, name, args.k)
+        llr = sum(len(phase.llr) for phase in case.phases)
+        beats = sum(len(phase.beats) for phase in case.phases)
+        cycles = sum(last_cycle(phase) for phase in case.phases)
+        print("%-13s phases %d  beats %6d  llr %5d  cycles %6d  %.1f s" % (
+            name, len(case.phases), beats, llr, cycles, time.time() - began))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
