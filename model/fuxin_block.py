@@ -271,13 +271,14 @@ class Block:
 
     def beat(self, cycle, tag, data):
         carrier, kind, index = fm.split_tag(tag)
-        if not self.active:
+        if not self.active or carrier != self.own_carrier:
+            # A moved tap leaves its latched carrier at the first slot start of the live one,
+            # because the old carrier may never send another.
             if carrier == self.carrier and kind == fm.KIND_CONTROL and index == fm.SLOT_START and self.enable:
+                self.close_bundle()
                 self.own_carrier = self.carrier
                 self.last_cycle = cycle
                 self.start_slot(cycle, data)
-            return
-        if carrier != self.own_carrier:
             return
 
         if self.last_cycle is not None and cycle - self.last_cycle < MIN_SPACING:

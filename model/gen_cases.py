@@ -562,7 +562,11 @@ def case_registers(K):
         "W1C and counter-clear checks between phases, and clears the counters and STATUS it",
         "disturbs before the next phase. Phase carrier moves the block from carrier 0 to",
         "carrier 3 while disabled and only carrier 0 is active, then enables it; the write of",
-        "carrier 1 while enabled is ignored. The bench keeps llr_tready high."]
+        "carrier 1 while enabled is ignored. Phases move and retarget move the block while its",
+        "tap is still in a slot. Phase move enables carrier 0 during the carrier 3 slot. Phase",
+        "retarget disables the block in mid-slot on carrier 0 and enables it on carrier 2, and",
+        "carrier 0 sends nothing more. Each time the tap must start at the next slot start of",
+        "the new carrier. CTRL is written only by the phases. The bench keeps llr_tready high."]
     rng = case.rng
     phase = case.phase("slot")
     phase.reg_writes = [(fb.LOADING, LOADING), enable(0)]
@@ -593,6 +597,46 @@ def case_registers(K):
         schedule.data(bundle, 7 + n, 4)
     other_carrier(phase, 0, rng, last_cycle(phase))
     phase.comments = ["Carrier 3 starts at cycle %d, after carrier 0 traffic has run alone." % start]
+    case.run(phase)
+
+    # Move to carrier 0 inside the carrier 3 slot
+    phase = case.phase("move")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1), (fb.CTRL, 0x00), enable(0)]
+    old = Schedule(phase, 3, rng)
+    bundle = make_bundle(rng, 1, 1)
+    old.bundle(bundle, 20)
+    old.data(bundle, 20, 4)
+    start = old.cycle + 4
+    new = Schedule(phase, 0, rng, start)
+    new.slot_start(0, 0, 0)
+    bundle = make_bundle(rng, 0, 0)
+    new.bundle(bundle, 3)
+    new.data(bundle, 3, 4)
+    new.residuals(make_bundle(rng, 0, 0), 4, 0, 12)
+    bundle = make_bundle(rng, 1, 1)
+    old.cycle = start + 4
+    old.bundle(bundle, 21)
+    old.data(bundle, 21, 4)
+    phase.comments = [
+        "Carrier 3 is detected in its slot until carrier 0 starts one at cycle %d, and ignored" % start,
+        "after it. Carrier 0 leaves bundle 4 open."]
+    case.run(phase)
+
+    # Move to carrier 2 while carrier 0 is silent
+    phase = case.phase("retarget")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1), (fb.CTRL, 0x00), enable(2)]
+    schedule = Schedule(phase, 2, rng)
+    bundle = make_bundle(rng, 1, 1, 12)
+    schedule.bundle(bundle, 40)
+    schedule.data(bundle, 40, 36)
+    start = schedule.cycle
+    schedule.slot_start(1, 1, 2)
+    for n, bundle in enumerate(new_bundles(rng, 2, 2, 1)):
+        schedule.bundle(bundle, n)
+        schedule.data(bundle, n, 4)
+    phase.comments = [
+        "Carrier 2 beats before its slot start at cycle %d are ignored. That slot start closes" % start,
+        "bundle 4 of carrier 0, which flags INCOMPLETE."]
     case.run(phase)
     return case
 
