@@ -1,0 +1,324 @@
+// ----------------------------------------------------------------------------
+// llr_unit.sv  Max-log LLRs, output FIFO and stream master
+// ----------------------------------------------------------------------------
+
+module llr_unit #(
+  parameter int K = 6
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         survivor_valid,
+  input  logic         survivor_first,
+  input  logic         survivor_alive,
+  input  logic [19:0]  survivor_ped,
+  input  logic [19:0]  survivor_symbols,
+
+  input  logic         in_two_layers,
+  input  logic [1:0]   in_modulation,
+  input  logic [3:0]   in_llr_shift,
+  input  logic         in_bank,
+  input  logic [7:0]   in_bundle,
+
+  input  logic         issue,
+  output logic         issue_grant,
+
+  output logic         llr_tvalid,
+  output logic [127:0] llr_tdata,
+  output logic         llr_tlast,
+  output logic [15:0]  llr_tuser,
+  input  logic         llr_tready,
+
+  output logic         event_detected
+);
+
+  // Cycles from issue to the FIFO write: 2 to re_valid, 7 in whiten, 11 + K in
+  // levels 1 and 2, 10 + K in levels 3 and 4, and K + 1 here. The FIFO holds
+  // every RE that can be in flight over that time, plus two.
+  localparam int ISSUE_TO_FIFO = 2 + 7 + 2 * (11 + K) + 2 * (10 + K) + K + 1;
+  localparam int IN_FLIGHT     = (ISSUE_TO_FIFO + K) / K;
+  localparam int DEPTH         = IN_FLIGHT + 2;
+  localparam int POINTER       = $clog2(DEPTH);
+
+  localparam logic [20:0] NONE = 21'h100000;
+  localparam logic [2:0]  LAST = 3'(K - 1);
+
+  // --------------------------------------------------------------------------
+  // Survivor bits
+  // --------------------------------------------------------------------------
+
+  // Gray-mapped PAM bits of one component, c_0 first
+  function automatic logic [3:0] pam_bits(input logic signed [4:0] x, input logic [1:0] modulation);
+    logic [4:0] u;
+    logic [4:0] threshold;
+    logic [3:0] bits;
+    bits    = '0;
+    bits[0] = x[4];
+    u       = x[4] ? 5'(-x) : 5'(x);
+    for (int k = 1; k < 4; k++) begin
+      if (k <= int'(modulation)) begin
+        threshold = 5'd1 << (int'(modulation) + 1 - k);
+        bits[k]   = u > threshold;
+        u         = (u > threshold) ? u - threshold : threshold - u;
+      end
+    end
+    return bits;
+  endfunction
+
+  logic       context_clk;
+  logic       two_layers;
+  logic [1:0] modulation;
+  logic [3:0] llr_shift;
+  logic       bank;
+  logic [7:0] bundle;
+  logic [1:0] current_modulation;
+  logic [2:0] survivor_count;
+  logic       arrive;
+
+  assign arrive             = survivor_valid && survivor_first;
+  assign current_modulation = arrive ? in_modulation : modulation;
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (arrive | reset),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    two_layers <= in_two_layers;
+    modulation <= in_modulation;
+    llr_shift  <= in_llr_shift;
+    bank       <= in_bank;
+    bundle     <= in_bundle;
+  end
+
+  // Field n = 8l + j holds bit j of layer l, where layer 0 is s0 (levels 3, 4)
+  logic [15:0] bit_value;
+  logic [3:0]  bits_x0_re;
+  logic [3:0]  bits_x0_im;
+  logic [3:0]  bits_x1_re;
+  logic [3:0]  bits_x1_im;
+
+  assign bits_x1_re = pam_bits(survivor_symbols[4:0],   current_modulation);
+  assign bits_x1_im = pam_bits(survivor_symbols[9:5],   current_modulation);
+  assign bits_x0_re = pam_bits(survivor_symbols[14:10], current_modulation);
+  assign bits_x0_im = pam_bits(survivor_symbols[19:15], current_modulation);
+
+  for (genvar k = 0; k < 4; k++) begin : g_bits
+    assign bit_value[2*k]       = bits_x0_re[k];
+    assign bit_value[2*k+1]     = bits_x0_im[k];
+    assign bit_value[8 + 2*k]   = bits_x1_re[k];
+    assign bit_value[8 + 2*k+1] = bits_x1_im[k];
+  end
+
+  // --------------------------------------------------------------------------
+  // Running minima
+  // --------------------------------------------------------------------------
+
+  logic        minimum_clk;
+  logic [20:0] least [2][16];
+  logic        last_survivor;
+  logic        minima_done;
+
+  clock_gate u_minimum_gate (
+    .clk         (clk),
+    .enable      (survivor_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (minimum_clk)
+  );
+
+  for (genvar n = 0; n < 16; n++) begin : g_field
+    for (genvar value = 0; value < 2; value++) begin : g_value
+      logic candidate;
+
+      assign candidate = survivor_alive && (bit_value[n] == 1'(value));
+
+      always_ff @(posedge minimum_clk) begin
+        if (survivor_first)
+          least[value][n] <= candidate ? {1'b0, survivor_ped} : NONE;
+        else if (candidate && {1'b0, survivor_ped} < least[value][n])
+          least[value][n] <= {1'b0, survivor_ped};
+      end
+    end
+  end
+
+  assign last_survivor = survivor_valid && (survivor_first ? LAST == 3'd0 : survivor_count == LAST - 3'd1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      survivor_count <= '0;
+      minima_done    <= 1'b0;
+    end else begin
+      if (survivor_valid)
+        survivor_count <= survivor_first ? 3'd0 : survivor_count + 3'd1;
+      minima_done <= last_survivor;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Differences
+  // --------------------------------------------------------------------------
+
+  logic               difference_clk;
+  logic               difference_done;
+  logic signed [20:0] difference [16];
+  logic [15:0]        seen_zero;
+  logic [15:0]        seen_one;
+  logic               result_two_layers;
+  logic [1:0]         result_modulation;
+  logic [3:0]         result_llr_shift;
+  logic               result_bank;
+  logic [7:0]         result_bundle;
+
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (minima_done | reset),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  for (genvar n = 0; n < 16; n++) begin : g_difference
+    always_ff @(posedge difference_clk) begin
+      difference[n] <= $signed(least[1][n]) - $signed(least[0][n]);
+      seen_zero[n]  <= !least[0][n][20];
+      seen_one[n]   <= !least[1][n][20];
+    end
+  end
+
+  // The context register takes the next RE at the edge that ends this cycle,
+  // so the fields are copied along with the differences.
+  always_ff @(posedge difference_clk) begin
+    result_two_layers <= two_layers;
+    result_modulation <= modulation;
+    result_llr_shift  <= llr_shift;
+    result_bank       <= bank;
+    result_bundle     <= bundle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      difference_done <= 1'b0;
+    else
+      difference_done <= minima_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // LLRs
+  // --------------------------------------------------------------------------
+
+  logic [95:0] llr_fields;
+
+  for (genvar n = 0; n < 16; n++) begin : g_llr
+    logic signed [21:0] scaled;
+    logic signed [21:0] rounded;
+    logic signed [5:0]  value;
+    logic               used;
+
+    // rs(v, s) = (v + 2^(s-1)) >>> s is formed as ((v >>> (s-1)) + 1) >>> 1
+    always_comb begin
+      if (result_llr_shift == 4'd0) begin
+        scaled  = 22'(difference[n]);
+        rounded = scaled;
+      end else begin
+        scaled  = 22'(difference[n]) >>> (result_llr_shift - 4'd1);
+        rounded = (scaled + 22'sd1) >>> 1;
+      end
+
+      if (seen_zero[n] && seen_one[n])
+        value = (rounded > 22'sd31) ? 6'sd31 : (rounded < -22'sd31) ? -6'sd31 : rounded[5:0];
+      else if (seen_zero[n])
+        value = 6'sd31;
+      else
+        value = -6'sd31;
+    end
+
+    assign used = ((n % 8) < 2 * (int'(result_modulation) + 1)) && (n < 8 || result_two_layers);
+
+    assign llr_fields[6*n +: 6] = used ? value : 6'd0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Output FIFO
+  // --------------------------------------------------------------------------
+
+  logic [107:0]       fifo_entry [DEPTH];
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER:0]   fifo_count;
+  logic [POINTER:0]   committed;
+  logic               push;
+  logic               pop;
+
+  assign push = difference_done;
+  assign pop  = llr_tvalid && llr_tready;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         entry_clk;
+    logic [107:0] stored;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((push && write_pointer == POINTER'(e)) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      stored <= {result_modulation, result_two_layers, result_bank, result_bundle, llr_fields};
+
+    assign fifo_entry[e] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fifo_count    <= '0;
+    end else begin
+      if (push)
+        write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      fifo_count <= fifo_count + (POINTER+1)'(push) - (POINTER+1)'(pop);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  // A credit is taken at issue and returned when the beat leaves, so the FIFO
+  // always has room for every RE between issue and the stream.
+  always_ff @(posedge clk) begin
+    if (reset)
+      committed <= '0;
+    else
+      committed <= committed + (POINTER+1)'(issue) - (POINTER+1)'(pop);
+  end
+
+  assign issue_grant = !reset && committed < (POINTER+1)'(DEPTH);
+
+  // --------------------------------------------------------------------------
+  // Stream
+  // --------------------------------------------------------------------------
+
+  logic [3:0]   sequence_number;
+  logic [107:0] head;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      sequence_number <= '0;
+    else if (pop)
+      sequence_number <= sequence_number + 4'd1;
+  end
+
+  assign head           = fifo_entry[read_pointer];
+  assign llr_tvalid     = !reset && fifo_count != '0;
+  assign llr_tdata      = {32'd0, head[95:0]};
+  assign llr_tuser      = {sequence_number, head[107:96]};
+  assign llr_tlast      = 1'b1;
+  assign event_detected = pop;
+
+endmodule

@@ -1,0 +1,213 @@
+// ----------------------------------------------------------------------------
+// whiten.sv  Per-RE whitening y~ = W y
+// ----------------------------------------------------------------------------
+
+module whiten #(
+  parameter int K = 6
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         re_valid,
+  input  logic [127:0] re_data,
+  input  logic         re_bank,
+  input  logic [7:0]   re_bundle,
+  input  logic         re_two_layers,
+  input  logic [1:0]   re_modulation,
+  input  logic [3:0]   re_llr_shift,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [383:0] word,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic         root_valid,
+  output logic         root_first,
+  output logic         root_alive,
+
+  output logic [63:0]  out_ytilde,
+  output logic [15:0]  out_r00,
+  output logic [15:0]  out_r11,
+  output logic [31:0]  out_r01,
+  output logic [19:0]  out_inv_r00,
+  output logic [19:0]  out_inv_r11,
+  output logic         out_two_layers,
+  output logic [1:0]   out_modulation,
+  output logic [3:0]   out_llr_shift,
+  output logic         out_bank,
+  output logic [7:0]   out_bundle
+);
+
+  localparam logic [2:0] LAST = 3'(K - 1);
+
+  // --------------------------------------------------------------------------
+  // Capture
+  // --------------------------------------------------------------------------
+
+  // The store word is valid only in the re_valid cycle, so W, y and R are
+  // copied here and the products run from the copy over four cycles.
+  logic         capture_clk;
+  logic [127:0] y;
+  logic [255:0] w;
+  logic [103:0] r_fields;
+  logic [15:0]  re_fields;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (re_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    y         <= re_data;
+    w         <= word[255:0];
+    r_fields  <= word[359:256];
+    re_fields <= {re_bank, re_bundle, re_two_layers, re_modulation, re_llr_shift};
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencing
+  // --------------------------------------------------------------------------
+
+  // Phase 0..3 forms Re y~0, Im y~0, Re y~1, Im y~1
+  logic [3:0] multiply_phase;
+  logic [3:0] sum_phase;
+  logic [3:0] round_phase;
+  logic       busy;
+  logic       sequence_clk;
+
+  assign busy = re_valid | (|multiply_phase) | (|sum_phase) | (|round_phase);
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (busy | reset),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (reset) begin
+      multiply_phase <= '0;
+      sum_phase      <= '0;
+      round_phase    <= '0;
+    end else begin
+      multiply_phase <= {multiply_phase[2:0], re_valid};
+      sum_phase      <= multiply_phase;
+      round_phase    <= sum_phase;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Products
+  // --------------------------------------------------------------------------
+
+  logic        layer;
+  logic        imaginary;
+  logic [31:0] product [8];
+
+  assign layer     = multiply_phase[2] | multiply_phase[3];
+  assign imaginary = multiply_phase[1] | multiply_phase[3];
+
+  // Real part: W_I y_I - W_Q y_Q. Imaginary part: W_I y_Q + W_Q y_I.
+  for (genvar c = 0; c < 4; c++) begin : g_antenna
+    logic signed [15:0] w_re;
+    logic signed [15:0] w_im;
+    logic signed [15:0] y_re;
+    logic signed [15:0] y_im;
+    logic signed [15:0] y_first;
+    logic signed [15:0] y_second;
+
+    assign w_re = layer ? w[128 + 32*c +: 16] : w[32*c +: 16];
+    assign w_im = layer ? w[128 + 32*c + 16 +: 16] : w[32*c + 16 +: 16];
+    assign y_re = y[32*c +: 16];
+    assign y_im = y[32*c + 16 +: 16];
+
+    assign y_first  = imaginary ? y_im : y_re;
+    assign y_second = imaginary ? y_re : y_im;
+
+    always_ff @(posedge sequence_clk) begin
+      product[2*c]   <= w_re * y_first;
+      product[2*c+1] <= w_im * y_second;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sums
+  // --------------------------------------------------------------------------
+
+  logic               subtract;
+  logic signed [33:0] partial [2];
+
+  assign subtract = sum_phase[0] | sum_phase[2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_partial
+    logic signed [33:0] first_pair;
+    logic signed [33:0] second_pair;
+
+    assign first_pair  = subtract ? 34'($signed(product[4*half]))   - 34'($signed(product[4*half+1]))
+                                  : 34'($signed(product[4*half]))   + 34'($signed(product[4*half+1]));
+    assign second_pair = subtract ? 34'($signed(product[4*half+2])) - 34'($signed(product[4*half+3]))
+                                  : 34'($signed(product[4*half+2])) + 34'($signed(product[4*half+3]));
+
+    always_ff @(posedge sequence_clk)
+      partial[half] <= first_pair + second_pair;
+  end
+
+  // --------------------------------------------------------------------------
+  // Round and saturate
+  // --------------------------------------------------------------------------
+
+  logic signed [34:0] total;
+  logic signed [16:0] rounded;
+  logic signed [15:0] result;
+
+  assign total   = 35'(partial[0]) + 35'(partial[1]) + 35'sd131072;
+  assign rounded = 17'(total >>> 18);
+  assign result  = (rounded > 17'sd32767) ? 16'sh7FFF : (rounded < -17'sd32768) ? 16'sh8000 : rounded[15:0];
+
+  for (genvar p = 0; p < 4; p++) begin : g_ytilde
+    always_ff @(posedge sequence_clk)
+      if (round_phase[p])
+        out_ytilde[16*p +: 16] <= result;
+  end
+
+  // --------------------------------------------------------------------------
+  // Context
+  // --------------------------------------------------------------------------
+
+  // Copied in the last product cycle, while the capture still holds this RE
+  always_ff @(posedge sequence_clk) begin
+    if (multiply_phase[3]) begin
+      {out_inv_r11, out_inv_r00, out_r01, out_r11, out_r00} <= r_fields;
+      {out_bank, out_bundle, out_two_layers, out_modulation, out_llr_shift} <= re_fields;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Root parents
+  // --------------------------------------------------------------------------
+
+  // The root goes first and the other K-1 parents of level 1 are invalid
+  logic [2:0] root_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      root_valid <= 1'b0;
+      root_first <= 1'b0;
+      root_count <= '0;
+    end else if (round_phase[3]) begin
+      root_valid <= 1'b1;
+      root_first <= 1'b1;
+      root_count <= '0;
+    end else begin
+      root_first <= 1'b0;
+      if (root_valid) begin
+        root_valid <= root_count != LAST;
+        root_count <= root_count + 3'd1;
+      end
+    end
+  end
+
+  assign root_alive = root_first;
+
+endmodule
