@@ -25,7 +25,8 @@ module kbest_children #(
   output logic [TAG_WIDTH-1:0] out_tag,
   output logic [LANES*21-1:0]  out_key,
   output logic signed [4:0]    out_x0,
-  output logic                 out_up
+  output logic                 out_up,
+  output logic [LANES*5-1:0]   out_symbol
 );
 
   localparam logic [19:0] PED_MAX     = 20'hFFFFF;
@@ -261,6 +262,19 @@ module kbest_children #(
       magnitude_4[k] <= error[22] ? negated : error[11:0];
       large_4[k]     <= (error >= 23'sd4096) || (error <= -23'sd4096);
     end
+  end
+
+  logic [LANES*5-1:0] symbol_4;
+  logic [LANES*5-1:0] symbol_5;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_symbol_4
+    always_ff @(posedge gated_clk)
+      symbol_4[5*k +: 5] <= x_3[k];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    symbol_5   <= symbol_4;
+    out_symbol <= symbol_5;
   end
 
   always_ff @(posedge gated_clk) begin

@@ -33,10 +33,10 @@ module llr_unit #(
   output logic         event_detected
 );
 
-  // Cycles from issue to the FIFO write: 2 to re_valid, 7 in whiten, 11 + K in
-  // levels 1 and 2, 10 + K in levels 3 and 4, and K + 1 here. The FIFO holds
-  // every RE that can be in flight over that time, plus two.
-  localparam int ISSUE_TO_FIFO = 2 + 7 + 2 * (11 + K) + 2 * (10 + K) + K + 1;
+  // Cycles from issue to the FIFO write: 2 to re_valid, 7 in whiten, 7 in
+  // level 1, 9 + K in level 2, 10 + K in levels 3 and 4, and K + 5 here. The
+  // FIFO holds every RE that can be in flight over that time, plus two.
+  localparam int ISSUE_TO_FIFO = 2 + 7 + 7 + (9 + K) + 2 * (10 + K) + K + 5;
   localparam int IN_FLIGHT     = (ISSUE_TO_FIFO + K) / K;
   localparam int DEPTH         = IN_FLIGHT + 2;
   localparam int POINTER       = $clog2(DEPTH);
@@ -117,8 +117,13 @@ module llr_unit #(
   // Running minima
   // --------------------------------------------------------------------------
 
+  // The least PED of the RE and its bits decide one side of every bit, so
+  // only the least PED of the other side is kept per bit.
   logic        minimum_clk;
-  logic [20:0] least [2][16];
+  logic [20:0] best;
+  logic [15:0] best_bits;
+  logic [20:0] other [16];
+  logic        better;
   logic        last_survivor;
   logic        minima_done;
 
@@ -129,18 +134,30 @@ module llr_unit #(
     .gated_clk   (minimum_clk)
   );
 
+  assign better = survivor_alive && ({1'b0, survivor_ped} < best);
+
+  always_ff @(posedge minimum_clk) begin
+    if (survivor_first) begin
+      best      <= survivor_alive ? {1'b0, survivor_ped} : NONE;
+      best_bits <= bit_value;
+    end else if (better) begin
+      best      <= {1'b0, survivor_ped};
+      best_bits <= bit_value;
+    end
+  end
+
   for (genvar n = 0; n < 16; n++) begin : g_field
-    for (genvar value = 0; value < 2; value++) begin : g_value
-      logic candidate;
+    logic differs;
 
-      assign candidate = survivor_alive && (bit_value[n] == 1'(value));
+    assign differs = bit_value[n] != best_bits[n];
 
-      always_ff @(posedge minimum_clk) begin
-        if (survivor_first)
-          least[value][n] <= candidate ? {1'b0, survivor_ped} : NONE;
-        else if (candidate && {1'b0, survivor_ped} < least[value][n])
-          least[value][n] <= {1'b0, survivor_ped};
-      end
+    always_ff @(posedge minimum_clk) begin
+      if (survivor_first)
+        other[n] <= NONE;
+      else if (better && differs)
+        other[n] <= best;
+      else if (!better && survivor_alive && differs && {1'b0, survivor_ped} < other[n])
+        other[n] <= {1'b0, survivor_ped};
     end
   end
 
@@ -158,38 +175,32 @@ module llr_unit #(
   end
 
   // --------------------------------------------------------------------------
-  // Differences
+  // Result copy
   // --------------------------------------------------------------------------
 
-  logic               difference_clk;
-  logic               difference_done;
-  logic signed [20:0] difference [16];
-  logic [15:0]        seen_zero;
-  logic [15:0]        seen_one;
-  logic               result_two_layers;
-  logic [1:0]         result_modulation;
-  logic [3:0]         result_llr_shift;
-  logic               result_bank;
-  logic [7:0]         result_bundle;
+  // The minima take the next RE at the edge that ends this cycle, so they are
+  // copied along with the context.
+  logic        result_clk;
+  logic [20:0] result_best;
+  logic [15:0] result_bits;
+  logic [20:0] result_other [16];
+  logic        result_two_layers;
+  logic [1:0]  result_modulation;
+  logic [3:0]  result_llr_shift;
+  logic        result_bank;
+  logic [7:0]  result_bundle;
 
-  clock_gate u_difference_gate (
+  clock_gate u_result_gate (
     .clk         (clk),
     .enable      (minima_done | reset),
     .test_enable (scan_en),
-    .gated_clk   (difference_clk)
+    .gated_clk   (result_clk)
   );
 
-  for (genvar n = 0; n < 16; n++) begin : g_difference
-    always_ff @(posedge difference_clk) begin
-      difference[n] <= $signed(least[1][n]) - $signed(least[0][n]);
-      seen_zero[n]  <= !least[0][n][20];
-      seen_one[n]   <= !least[1][n][20];
-    end
-  end
-
-  // The context register takes the next RE at the edge that ends this cycle,
-  // so the fields are copied along with the differences.
-  always_ff @(posedge difference_clk) begin
+  always_ff @(posedge result_clk) begin
+    result_best       <= best;
+    result_bits       <= best_bits;
+    result_other      <= other;
     result_two_layers <= two_layers;
     result_modulation <= modulation;
     result_llr_shift  <= llr_shift;
@@ -197,47 +208,116 @@ module llr_unit #(
     result_bundle     <= bundle;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      difference_done <= 1'b0;
-    else
-      difference_done <= minima_done;
-  end
-
   // --------------------------------------------------------------------------
   // LLRs
   // --------------------------------------------------------------------------
 
+  // Four fields per cycle over four cycles, which REs at least K >= 4 apart
+  // allow: d1 - d0 in the first stage, shift and saturation in the second.
+  logic [4:0]  group;
+  logic        lane_clk;
+  logic        group_clk;
+  logic [1:0]  number;
+  logic [1:0]  lane_number;
+  logic [71:0] early_fields;
+  logic [23:0] group_fields;
   logic [95:0] llr_fields;
 
-  for (genvar n = 0; n < 16; n++) begin : g_llr
+  always_ff @(posedge clk) begin
+    if (reset)
+      group <= '0;
+    else
+      group <= {group[3:0], minima_done};
+  end
+
+  assign number = {group[2] | group[3], group[1] | group[3]};
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      ((|group[3:0]) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // The second stage and the FIFO write run one cycle past the next result
+  // copy when K = 4, so they take the context from their own copy.
+  logic       lane_two_layers;
+  logic [1:0] lane_modulation;
+  logic [3:0] lane_llr_shift;
+  logic       lane_bank;
+  logic [7:0] lane_bundle;
+
+  always_ff @(posedge lane_clk) begin
+    lane_number <= number;
+    if (group[0]) begin
+      lane_two_layers <= result_two_layers;
+      lane_modulation <= result_modulation;
+      lane_llr_shift  <= result_llr_shift;
+      lane_bank       <= result_bank;
+      lane_bundle     <= result_bundle;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [3:0]         field;
+    logic [20:0]        other_ped;
+    logic               bit_one;
+    logic signed [20:0] difference;
+    logic               seen_both;
+    logic               seen_zero;
+    logic [3:0]         lane_field;
     logic signed [21:0] scaled;
     logic signed [21:0] rounded;
     logic signed [5:0]  value;
     logic               used;
 
+    assign field     = {number, 2'(lane)};
+    assign other_ped = result_other[field];
+    assign bit_one   = result_bits[field];
+
+    // The sign of d1 - d0 comes from the bit of the least PED
+    always_ff @(posedge lane_clk) begin
+      difference <= bit_one ? $signed(result_best) - $signed(other_ped) : $signed(other_ped) - $signed(result_best);
+      seen_both  <= !result_best[20] && !other_ped[20];
+      seen_zero  <= !result_best[20] && !bit_one;
+    end
+
+    assign lane_field = {lane_number, 2'(lane)};
+
     // rs(v, s) = (v + 2^(s-1)) >>> s is formed as ((v >>> (s-1)) + 1) >>> 1
     always_comb begin
-      if (result_llr_shift == 4'd0) begin
-        scaled  = 22'(difference[n]);
+      if (lane_llr_shift == 4'd0) begin
+        scaled  = 22'(difference);
         rounded = scaled;
       end else begin
-        scaled  = 22'(difference[n]) >>> (result_llr_shift - 4'd1);
+        scaled  = 22'(difference) >>> (lane_llr_shift - 4'd1);
         rounded = (scaled + 22'sd1) >>> 1;
       end
 
-      if (seen_zero[n] && seen_one[n])
+      if (seen_both)
         value = (rounded > 22'sd31) ? 6'sd31 : (rounded < -22'sd31) ? -6'sd31 : rounded[5:0];
-      else if (seen_zero[n])
+      else if (seen_zero)
         value = 6'sd31;
       else
         value = -6'sd31;
     end
 
-    assign used = ((n % 8) < 2 * (int'(result_modulation) + 1)) && (n < 8 || result_two_layers);
+    assign used = ({1'b0, lane_field[2:0]} < 4'(2 * (int'(lane_modulation) + 1))) && (!lane_field[3] || lane_two_layers);
 
-    assign llr_fields[6*n +: 6] = used ? value : 6'd0;
+    assign group_fields[6*lane +: 6] = used ? value : 6'd0;
   end
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      ((|group[3:1]) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk)
+    early_fields <= {group_fields, early_fields[71:24]};
+
+  assign llr_fields = {group_fields, early_fields};
 
   // --------------------------------------------------------------------------
   // Output FIFO
@@ -251,7 +331,7 @@ module llr_unit #(
   logic               push;
   logic               pop;
 
-  assign push = difference_done;
+  assign push = group[4];
   assign pop  = llr_tvalid && llr_tready;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -266,7 +346,7 @@ module llr_unit #(
     );
 
     always_ff @(posedge entry_clk)
-      stored <= {result_modulation, result_two_layers, result_bank, result_bundle, llr_fields};
+      stored <= {lane_modulation, lane_two_layers, lane_bank, lane_bundle, llr_fields};
 
     assign fifo_entry[e] = stored;
   end
