@@ -1,0 +1,1076 @@
+// ----------------------------------------------------------------------------
+// matrix_engine.sv  Factorization engine for one bundle at a time
+// ----------------------------------------------------------------------------
+
+module matrix_engine (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic [383:0] cov_matrix,
+  input  logic [223:0] cov_channel,
+  input  logic         cov_bank,
+  input  logic [7:0]   cov_bundle,
+  input  logic         cov_two_layers,
+  output logic         busy,
+  output logic         result_valid,
+  output logic         result_bank,
+  output logic [7:0]   result_bundle,
+  output logic [383:0] result_word,
+  input  logic         release_word
+);
+
+  // --------------------------------------------------------------------------
+  // Value identifiers
+  // --------------------------------------------------------------------------
+
+  // Lower-triangle values are indexed by pair p in the order (1,0) (2,0)
+  // (2,1) (3,0) (3,1) (3,2), channel and G values by 4*layer + row.
+  localparam logic [6:0] ID_ZERO   = 7'd0;
+  localparam logic [6:0] ID_COFF   = 7'd1;
+  localparam logic [6:0] ID_L      = 7'd7;
+  localparam logic [6:0] ID_S21    = 7'd13;
+  localparam logic [6:0] ID_S31    = 7'd14;
+  localparam logic [6:0] ID_S32    = 7'd15;
+  localparam logic [6:0] ID_INV    = 7'd16;
+  localparam logic [6:0] ID_U      = 7'd20;
+  localparam logic [6:0] ID_T      = 7'd26;
+  localparam logic [6:0] ID_G      = 7'd32;
+  localparam logic [6:0] ID_P0     = 7'd40;
+  localparam logic [6:0] ID_P1     = 7'd44;
+  localparam logic [6:0] ID_W0     = 7'd48;
+  localparam logic [6:0] ID_TC     = 7'd52;
+  localparam logic [6:0] ID_A00    = 7'd56;
+  localparam logic [6:0] ID_INVR00 = 7'd57;
+  localparam logic [6:0] ID_A01    = 7'd58;
+  localparam logic [6:0] ID_R01    = 7'd59;
+  localparam logic [6:0] ID_A11    = 7'd60;
+  localparam logic [6:0] ID_DR     = 7'd61;
+  localparam logic [6:0] ID_INVR11 = 7'd62;
+  localparam logic [6:0] ID_H      = 7'd64;
+  localparam logic [6:0] ID_CDIAG  = 7'd72;
+  localparam logic [6:0] ID_D      = 7'd76;
+  localparam logic [6:0] ID_R00    = 7'd80;
+  localparam logic [6:0] ID_R11    = 7'd81;
+  localparam logic [6:0] ID_W1     = 7'd82;
+  localparam logic [6:0] ID_END    = 7'd127;
+
+  // --------------------------------------------------------------------------
+  // Program
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [6:0] result;
+    logic [2:0] count;
+    logic [6:0] x0;
+    logic [6:0] y0;
+    logic [6:0] x1;
+    logic [6:0] y1;
+    logic [6:0] x2;
+    logic [6:0] y2;
+    logic [6:0] x3;
+    logic [6:0] y3;
+  } step_t;
+
+  function automatic step_t op(input logic [6:0] result, input logic [2:0] count,
+                               input logic [6:0] x0, input logic [6:0] y0,
+                               input logic [6:0] x1, input logic [6:0] y1,
+                               input logic [6:0] x2, input logic [6:0] y2,
+                               input logic [6:0] x3, input logic [6:0] y3);
+    return '{result, count, x0, y0, x1, y1, x2, y2, x3, y3};
+  endfunction
+
+  // Each pivot op sits where its inputs have just been written, and
+  // independent work fills the reciprocal square root wait behind it.
+  // A result that reuses a slot (P over G, W0 over P0, t and W1 over P1)
+  // must come after the last reader of the old value.
+  function automatic step_t program_step(input logic [5:0] index);
+    step_t entry;
+    case (index)
+      6'd0:    entry = op(ID_D + 0,   1, ID_ZERO,     ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd1:    entry = op(ID_L + 0,   1, ID_COFF + 0, ID_INV + 0, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd2:    entry = op(ID_L + 1,   1, ID_COFF + 1, ID_INV + 0, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd3:    entry = op(ID_L + 3,   1, ID_COFF + 3, ID_INV + 0, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd4:    entry = op(ID_D + 1,   1, ID_L + 0,    ID_L + 0,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd5:    entry = op(ID_S21,     1, ID_L + 1,    ID_L + 0,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd6:    entry = op(ID_S31,     1, ID_L + 3,    ID_L + 0,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd7:    entry = op(ID_U + 0,   1, ID_L + 0,    ID_INV + 0, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd8:    entry = op(ID_G + 0,   1, ID_H + 0,    ID_INV + 0, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd9:    entry = op(ID_G + 4,   1, ID_H + 4,    ID_INV + 0, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd10:   entry = op(ID_L + 2,   1, ID_S21,      ID_INV + 1, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd11:   entry = op(ID_L + 4,   1, ID_S31,      ID_INV + 1, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd12:   entry = op(ID_T + 0,   1, ID_U + 0,    ID_INV + 1, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd13:   entry = op(ID_D + 2,   2, ID_L + 1,    ID_L + 1,   ID_L + 2,  ID_L + 2,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd14:   entry = op(ID_S32,     2, ID_L + 3,    ID_L + 1,   ID_L + 4,  ID_L + 2,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd15:   entry = op(ID_U + 2,   1, ID_L + 2,    ID_INV + 1, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd16:   entry = op(ID_U + 1,   2, ID_L + 1,    ID_INV + 0, ID_L + 2,  ID_T + 0,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd17:   entry = op(ID_G + 1,   2, ID_H + 0,    ID_T + 0,   ID_H + 1,  ID_INV + 1, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd18:   entry = op(ID_L + 5,   1, ID_S32,      ID_INV + 2, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd19:   entry = op(ID_T + 2,   1, ID_U + 2,    ID_INV + 2, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd20:   entry = op(ID_T + 1,   1, ID_U + 1,    ID_INV + 2, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd21:   entry = op(ID_D + 3,   3, ID_L + 3,    ID_L + 3,   ID_L + 4,  ID_L + 4,   ID_L + 5,  ID_L + 5,   ID_ZERO,   ID_ZERO);
+      6'd22:   entry = op(ID_G + 5,   2, ID_H + 4,    ID_T + 0,   ID_H + 5,  ID_INV + 1, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd23:   entry = op(ID_U + 5,   1, ID_L + 5,    ID_INV + 2, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd24:   entry = op(ID_U + 4,   2, ID_L + 4,    ID_INV + 1, ID_L + 5,  ID_T + 2,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd25:   entry = op(ID_U + 3,   3, ID_L + 3,    ID_INV + 0, ID_L + 4,  ID_T + 0,   ID_L + 5,  ID_T + 1,   ID_ZERO,   ID_ZERO);
+      6'd26:   entry = op(ID_G + 2,   3, ID_H + 0,    ID_T + 1,   ID_H + 1,  ID_T + 2,   ID_H + 2,  ID_INV + 2, ID_ZERO,   ID_ZERO);
+      6'd27:   entry = op(ID_T + 3,   1, ID_U + 3,    ID_INV + 3, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd28:   entry = op(ID_T + 4,   1, ID_U + 4,    ID_INV + 3, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd29:   entry = op(ID_T + 5,   1, ID_U + 5,    ID_INV + 3, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd30:   entry = op(ID_G + 6,   3, ID_H + 4,    ID_T + 1,   ID_H + 5,  ID_T + 2,   ID_H + 6,  ID_INV + 2, ID_ZERO,   ID_ZERO);
+      6'd31:   entry = op(ID_G + 3,   4, ID_H + 0,    ID_T + 3,   ID_H + 1,  ID_T + 4,   ID_H + 2,  ID_T + 5,   ID_H + 3,  ID_INV + 3);
+      6'd32:   entry = op(ID_G + 7,   4, ID_H + 4,    ID_T + 3,   ID_H + 5,  ID_T + 4,   ID_H + 6,  ID_T + 5,   ID_H + 7,  ID_INV + 3);
+      6'd33:   entry = op(ID_A00,     4, ID_G + 0,    ID_G + 0,   ID_G + 1,  ID_G + 1,   ID_G + 2,  ID_G + 2,   ID_G + 3,  ID_G + 3);
+      6'd34:   entry = op(ID_A01,     4, ID_G + 0,    ID_G + 4,   ID_G + 1,  ID_G + 5,   ID_G + 2,  ID_G + 6,   ID_G + 3,  ID_G + 7);
+      6'd35:   entry = op(ID_A11,     4, ID_G + 4,    ID_G + 4,   ID_G + 5,  ID_G + 5,   ID_G + 6,  ID_G + 6,   ID_G + 7,  ID_G + 7);
+      6'd36:   entry = op(ID_P0 + 0,  4, ID_G + 0,    ID_INV + 0, ID_G + 1,  ID_T + 0,   ID_G + 2,  ID_T + 1,   ID_G + 3,  ID_T + 3);
+      6'd37:   entry = op(ID_R01,     1, ID_A01,      ID_INVR00,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd38:   entry = op(ID_R00,     1, ID_A00,      ID_INVR00,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd39:   entry = op(ID_W0 + 0,  1, ID_P0 + 0,   ID_INVR00,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd40:   entry = op(ID_DR,      1, ID_R01,      ID_R01,     ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd41:   entry = op(ID_P0 + 1,  3, ID_G + 1,    ID_INV + 1, ID_G + 2,  ID_T + 2,   ID_G + 3,  ID_T + 4,   ID_ZERO,   ID_ZERO);
+      6'd42:   entry = op(ID_P0 + 2,  2, ID_G + 2,    ID_INV + 2, ID_G + 3,  ID_T + 5,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd43:   entry = op(ID_P0 + 3,  1, ID_G + 3,    ID_INV + 3, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd44:   entry = op(ID_W0 + 1,  1, ID_P0 + 1,   ID_INVR00,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd45:   entry = op(ID_W0 + 2,  1, ID_P0 + 2,   ID_INVR00,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd46:   entry = op(ID_W0 + 3,  1, ID_P0 + 3,   ID_INVR00,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd47:   entry = op(ID_P1 + 0,  4, ID_G + 4,    ID_INV + 0, ID_G + 5,  ID_T + 0,   ID_G + 6,  ID_T + 1,   ID_G + 7,  ID_T + 3);
+      6'd48:   entry = op(ID_P1 + 1,  3, ID_G + 5,    ID_INV + 1, ID_G + 6,  ID_T + 2,   ID_G + 7,  ID_T + 4,   ID_ZERO,   ID_ZERO);
+      6'd49:   entry = op(ID_P1 + 2,  2, ID_G + 6,    ID_INV + 2, ID_G + 7,  ID_T + 5,   ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd50:   entry = op(ID_P1 + 3,  1, ID_G + 7,    ID_INV + 3, ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd51:   entry = op(ID_TC + 0,  1, ID_R01,      ID_W0 + 0,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd52:   entry = op(ID_TC + 1,  1, ID_R01,      ID_W0 + 1,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd53:   entry = op(ID_TC + 2,  1, ID_R01,      ID_W0 + 2,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd54:   entry = op(ID_TC + 3,  1, ID_R01,      ID_W0 + 3,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd55:   entry = op(ID_R11,     1, ID_DR,       ID_INVR11,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd56:   entry = op(ID_W1 + 0,  1, ID_TC + 0,   ID_INVR11,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd57:   entry = op(ID_W1 + 1,  1, ID_TC + 1,   ID_INVR11,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd58:   entry = op(ID_W1 + 2,  1, ID_TC + 2,   ID_INVR11,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      6'd59:   entry = op(ID_W1 + 3,  1, ID_TC + 3,   ID_INVR11,  ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+      default: entry = op(ID_END,     1, ID_ZERO,     ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO,    ID_ZERO,   ID_ZERO);
+    endcase
+    return entry;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Operation classes
+  // --------------------------------------------------------------------------
+
+  // Clamp width 0 selects the pivot clamp to [1, 2^24 - 1]. A value that
+  // feeds a scaling (s, u, a01, P, t) is clamped a few bits above the point
+  // where the scaled result saturates for any reciprocal of at least 128,
+  // so the 30-bit clamp never changes a result.
+  typedef struct packed {
+    logic [4:0] shift;
+    logic [5:0] clamp;
+    logic       conj_x;
+    logic       conj_y;
+    logic       negate;
+    logic       real_only;
+    logic       scale;
+    logic       layer1;
+    logic [6:0] init;
+  } class_t;
+
+  function automatic class_t op_class(input logic [6:0] result);
+    class_t c;
+    c = '{shift: 5'd0, clamp: 6'd0, conj_x: 1'b0, conj_y: 1'b0, negate: 1'b0,
+          real_only: 1'b0, scale: 1'b0, layer1: 1'b0, init: ID_ZERO};
+    if (result >= ID_D && result < ID_D + 4) begin
+      c.shift     = 5'd8;
+      c.conj_y    = 1'b1;
+      c.negate    = 1'b1;
+      c.real_only = 1'b1;
+      c.init      = ID_CDIAG + (result - ID_D);
+    end else if (result >= ID_S21 && result <= ID_S32) begin
+      c.shift  = 5'd8;
+      c.clamp  = 6'd28;
+      c.conj_y = 1'b1;
+      c.negate = 1'b1;
+      c.init   = (result == ID_S21) ? ID_COFF + 2 : (result == ID_S31) ? ID_COFF + 4 : ID_COFF + 5;
+    end else if (result >= ID_L && result < ID_L + 6) begin
+      c.shift = 5'd15;
+      c.clamp = 6'd18;
+      c.scale = 1'b1;
+    end else if (result >= ID_U && result < ID_U + 6) begin
+      c.shift = 5'd15;
+      c.clamp = 6'd25;
+    end else if (result >= ID_T && result < ID_T + 6) begin
+      c.shift  = 5'd8;
+      c.clamp  = 6'd22;
+      c.negate = 1'b1;
+      c.scale  = 1'b1;
+    end else if (result >= ID_G && result < ID_G + 8) begin
+      c.shift  = 5'd11;
+      c.clamp  = 6'd20;
+      c.layer1 = (result >= ID_G + 4);
+    end else if (result == ID_A00) begin
+      c.shift     = 5'd14;
+      c.conj_x    = 1'b1;
+      c.real_only = 1'b1;
+    end else if (result == ID_A01) begin
+      c.shift  = 5'd14;
+      c.clamp  = 6'd29;
+      c.conj_x = 1'b1;
+      c.layer1 = 1'b1;
+    end else if (result == ID_A11) begin
+      c.shift     = 5'd14;
+      c.clamp     = 6'd29;
+      c.conj_x    = 1'b1;
+      c.real_only = 1'b1;
+      c.layer1    = 1'b1;
+    end else if (result == ID_R00) begin
+      c.shift = 5'd18;
+      c.clamp = 6'd16;
+      c.scale = 1'b1;
+    end else if (result == ID_R01 || result == ID_R11) begin
+      c.shift  = 5'd18;
+      c.clamp  = 6'd16;
+      c.scale  = 1'b1;
+      c.layer1 = 1'b1;
+    end else if (result == ID_DR) begin
+      c.shift     = 5'd2;
+      c.conj_y    = 1'b1;
+      c.negate    = 1'b1;
+      c.real_only = 1'b1;
+      c.layer1    = 1'b1;
+      c.init      = ID_A11;
+    end else if (result >= ID_P0 && result < ID_P0 + 4) begin
+      c.shift  = 5'd8;
+      c.clamp  = 6'd30;
+      c.conj_x = 1'b1;
+    end else if (result >= ID_P1 && result < ID_P1 + 4) begin
+      c.shift  = 5'd8;
+      c.clamp  = 6'd32;
+      c.conj_x = 1'b1;
+      c.layer1 = 1'b1;
+    end else if (result >= ID_W0 && result < ID_W0 + 4) begin
+      c.shift = 5'd19;
+      c.clamp = 6'd16;
+      c.scale = 1'b1;
+    end else if (result >= ID_TC && result < ID_TC + 4) begin
+      c.shift  = 5'd1;
+      c.clamp  = 6'd30;
+      c.conj_x = 1'b1;
+      c.negate = 1'b1;
+      c.layer1 = 1'b1;
+      c.init   = ID_P1 + (result - ID_TC);
+    end else if (result >= ID_W1 && result < ID_W1 + 4) begin
+      c.shift  = 5'd19;
+      c.clamp  = 6'd16;
+      c.scale  = 1'b1;
+      c.layer1 = 1'b1;
+    end
+    return c;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register file
+  // --------------------------------------------------------------------------
+
+  // Slots are reused: off holds C, s, then L; tri holds u, then T; gpw holds
+  // G, P, then W0 (row 0) or t and W1 (row 1).
+  logic signed [23:0] cdiag [4];
+  logic signed [13:0] h_re [8];
+  logic signed [13:0] h_im [8];
+  logic signed [27:0] off_re [6];
+  logic signed [27:0] off_im [6];
+  logic signed [24:0] tri_re [6];
+  logic signed [24:0] tri_im [6];
+  logic signed [31:0] gpw_re [8];
+  logic signed [31:0] gpw_im [8];
+  logic [19:0]        inv [4];
+  logic [23:0]        a00;
+  logic [19:0]        inv_r00;
+  logic signed [28:0] r01_re;
+  logic signed [28:0] r01_im;
+  logic signed [28:0] a11;
+  logic [23:0]        dr;
+  logic [19:0]        inv_r11;
+  logic signed [15:0] r00;
+  logic signed [15:0] r11;
+  logic               two_layers;
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    SLOT_RE,
+    SLOT_IM,
+    SLOT_CR
+  } slot_t;
+
+  logic       running;
+  logic       finished;
+  logic       rsqrt_busy;
+  logic [5:0] pc;
+  logic [5:0] pc_next;
+  logic [1:0] term;
+  logic       half;
+  step_t      row;
+  logic [6:0] x_id;
+  logic [6:0] y_id;
+  logic       row_end;
+  logic       row_skip;
+  logic       term_real_y;
+  logic       term_two_slots;
+  logic       term_last;
+  logic       slot_first;
+  logic       slot_last;
+  logic       operands_ready;
+  logic       issue;
+  logic       op_advance;
+  slot_t      slot_kind;
+  logic       fetch_clk;
+
+  // Each stage decodes only the class fields it uses.
+  /* verilator lint_off UNUSEDSIGNAL */
+  class_t row_class;
+  class_t partial_class;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Scoreboard
+  logic [127:0] written;
+  logic [127:0] ready_mask;
+
+  always_comb begin
+    ready_mask          = written;
+    ready_mask[ID_ZERO] = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      ready_mask[ID_COFF + 7'(i)] = 1'b1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      ready_mask[ID_H + 7'(i)] = 1'b1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      ready_mask[ID_CDIAG + 7'(i)] = 1'b1;
+    end
+  end
+
+  // Current term
+  always_comb begin
+    case (term)
+      2'd0: begin
+        x_id = row.x0;
+        y_id = row.y0;
+      end
+      2'd1: begin
+        x_id = row.x1;
+        y_id = row.y1;
+      end
+      2'd2: begin
+        x_id = row.x2;
+        y_id = row.y2;
+      end
+      default: begin
+        x_id = row.x3;
+        y_id = row.y3;
+      end
+    endcase
+  end
+
+  // Slot type
+  assign row_end        = (row.result == ID_END);
+  assign row_skip       = row_class.layer1 & ~two_layers;
+  assign term_real_y    = (y_id >= ID_INV) && (y_id < ID_INV + 4);
+  assign term_two_slots = row_class.scale | ~(term_real_y | row_class.real_only);
+  assign term_last      = (3'(term) == row.count - 3'd1);
+  assign slot_first     = (term == 2'd0) & ~half;
+  assign slot_last      = term_last & (half | ~term_two_slots);
+
+  always_comb begin
+    if (row_class.scale || term_real_y) begin
+      slot_kind = SLOT_CR;
+    end else if (half) begin
+      slot_kind = SLOT_IM;
+    end else begin
+      slot_kind = SLOT_RE;
+    end
+  end
+
+  // Issue check
+  assign operands_ready = ready_mask[x_id] & ready_mask[y_id] & (~slot_first | ready_mask[row_class.init]);
+  assign issue          = running & ~row_end & ~row_skip & operands_ready;
+  assign op_advance     = running & ~row_end & (row_skip | (issue & slot_last));
+
+  always_comb begin
+    if (start) begin
+      pc_next = 6'd0;
+    end else if (op_advance) begin
+      pc_next = pc + 6'd1;
+    end else begin
+      pc_next = pc;
+    end
+  end
+
+  // The next row is fetched while the current one issues, so the operand
+  // stage starts from registers.
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (start | op_advance | reset),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    row       <= program_step(pc_next);
+    row_class <= op_class(program_step(pc_next).result);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      pc      <= 6'd0;
+      term    <= 2'd0;
+      half    <= 1'b0;
+    end else begin
+      pc <= pc_next;
+      if (start) begin
+        running <= 1'b1;
+        term    <= 2'd0;
+        half    <= 1'b0;
+      end else if (issue) begin
+        if (term_two_slots && !half) begin
+          half <= 1'b1;
+        end else begin
+          half <= 1'b0;
+          if (term_last) begin
+            term <= 2'd0;
+          end else begin
+            term <= term + 2'd1;
+          end
+        end
+      end else if (finished) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Operand read
+  // --------------------------------------------------------------------------
+
+  logic signed [29:0] x_re;
+  logic signed [29:0] x_im;
+  logic signed [21:0] y_re;
+  logic signed [21:0] y_im;
+
+  always_comb begin
+    x_re = 30'sd0;
+    x_im = 30'sd0;
+    case (x_id) inside
+      [ID_COFF : ID_COFF + 5]: begin
+        x_re = 30'(off_re[3'(x_id - ID_COFF)]);
+        x_im = 30'(off_im[3'(x_id - ID_COFF)]);
+      end
+      [ID_L : ID_L + 5]: begin
+        x_re = 30'(off_re[3'(x_id - ID_L)]);
+        x_im = 30'(off_im[3'(x_id - ID_L)]);
+      end
+      ID_S21: begin
+        x_re = 30'(off_re[2]);
+        x_im = 30'(off_im[2]);
+      end
+      ID_S31: begin
+        x_re = 30'(off_re[4]);
+        x_im = 30'(off_im[4]);
+      end
+      ID_S32: begin
+        x_re = 30'(off_re[5]);
+        x_im = 30'(off_im[5]);
+      end
+      [ID_U : ID_U + 5]: begin
+        x_re = 30'(tri_re[3'(x_id - ID_U)]);
+        x_im = 30'(tri_im[3'(x_id - ID_U)]);
+      end
+      [ID_G : ID_G + 7]: begin
+        x_re = 30'(gpw_re[x_id[2:0]]);
+        x_im = 30'(gpw_im[x_id[2:0]]);
+      end
+      [ID_P0 : ID_P0 + 3]: begin
+        x_re = 30'(gpw_re[{1'b0, x_id[1:0]}]);
+        x_im = 30'(gpw_im[{1'b0, x_id[1:0]}]);
+      end
+      [ID_TC : ID_TC + 3]: begin
+        x_re = 30'(gpw_re[{1'b1, x_id[1:0]}]);
+        x_im = 30'(gpw_im[{1'b1, x_id[1:0]}]);
+      end
+      ID_A00: x_re = {6'd0, a00};
+      ID_A01, ID_R01: begin
+        x_re = 30'(r01_re);
+        x_im = 30'(r01_im);
+      end
+      ID_DR: x_re = {6'd0, dr};
+      [ID_H : ID_H + 7]: begin
+        x_re = 30'(h_re[x_id[2:0]]);
+        x_im = 30'(h_im[x_id[2:0]]);
+      end
+      default: ;
+    endcase
+  end
+
+  always_comb begin
+    y_re = 22'sd0;
+    y_im = 22'sd0;
+    case (y_id) inside
+      [ID_L : ID_L + 5]: begin
+        y_re = 22'(off_re[3'(y_id - ID_L)]);
+        y_im = 22'(off_im[3'(y_id - ID_L)]);
+      end
+      [ID_INV : ID_INV + 3]: y_re = {2'b00, inv[y_id[1:0]]};
+      [ID_T : ID_T + 5]: begin
+        y_re = 22'(tri_re[3'(y_id - ID_T)]);
+        y_im = 22'(tri_im[3'(y_id - ID_T)]);
+      end
+      [ID_G : ID_G + 7]: begin
+        y_re = 22'(gpw_re[y_id[2:0]]);
+        y_im = 22'(gpw_im[y_id[2:0]]);
+      end
+      [ID_W0 : ID_W0 + 3]: begin
+        y_re = 22'(gpw_re[{1'b0, y_id[1:0]}]);
+        y_im = 22'(gpw_im[{1'b0, y_id[1:0]}]);
+      end
+      ID_R01: begin
+        y_re = 22'(r01_re);
+        y_im = 22'(r01_im);
+      end
+      ID_INVR00: y_re = {2'b00, inv_r00};
+      ID_INVR11: y_re = {2'b00, inv_r11};
+      default: ;
+    endcase
+  end
+
+  // Scaling inputs of up to 30 bits pass the 20-bit multiplier port in two
+  // slots, bits 14:0 first and bits 29:15 second.
+  logic signed [19:0] x_re_part;
+  logic signed [19:0] x_im_part;
+
+  always_comb begin
+    if (!row_class.scale) begin
+      x_re_part = x_re[19:0];
+      x_im_part = x_im[19:0];
+    end else if (!half) begin
+      x_re_part = {5'd0, x_re[14:0]};
+      x_im_part = {5'd0, x_im[14:0]};
+    end else begin
+      x_re_part = 20'(signed'(x_re[29:15]));
+      x_im_part = 20'(signed'(x_im[29:15]));
+    end
+  end
+
+  // Conjugation and the op sign become product signs (sx, sy conjugate flags):
+  //   RE  re += x.re*y.re - sx*sy * x.im*y.im
+  //   IM  im += sy * x.re*y.im + sx * x.im*y.re
+  //   CR  re += x.re*y.re, im += sx * x.im*y.re
+  logic minus_first;
+  logic minus_second;
+
+  always_comb begin
+    case (slot_kind)
+      SLOT_RE: begin
+        minus_first  = row_class.negate;
+        minus_second = row_class.negate ^ ~(row_class.conj_x ^ row_class.conj_y);
+      end
+      SLOT_IM: begin
+        minus_first  = row_class.negate ^ row_class.conj_y;
+        minus_second = row_class.negate ^ row_class.conj_x;
+      end
+      default: begin
+        minus_first  = row_class.negate;
+        minus_second = row_class.negate ^ row_class.conj_x;
+      end
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Pipeline registers
+  // --------------------------------------------------------------------------
+
+  logic               pipe_clk;
+  logic               pipe_active;
+  logic               read_valid;
+  logic               read_first;
+  logic               read_last;
+  logic               read_high;
+  slot_t              read_kind;
+  logic [6:0]         read_result;
+  logic signed [19:0] factor_a [2];
+  logic signed [22:0] factor_b [2];
+  logic signed [22:0] y_first;
+  logic signed [22:0] y_second;
+
+  // A negated slot product is made by negating its Y factor, which needs one
+  // more bit because T can be -2^21.
+  assign y_first  = (slot_kind == SLOT_IM) ? 23'(y_im) : 23'(y_re);
+  assign y_second = (slot_kind == SLOT_RE) ? 23'(y_im) : 23'(y_re);
+
+  clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_active | reset),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  // Operand stage
+  always_ff @(posedge pipe_clk) begin
+    factor_a[0]   <= x_re_part;
+    factor_a[1]   <= x_im_part;
+    factor_b[0]   <= minus_first ? -y_first : y_first;
+    factor_b[1]   <= minus_second ? -y_second : y_second;
+    read_first    <= slot_first;
+    read_last     <= slot_last;
+    read_high     <= row_class.scale & half;
+    read_kind     <= slot_kind;
+    read_result   <= row.result;
+  end
+
+  // Partial products, split at bit 11 of the first factor
+  logic signed [34:0] partial_low [2];
+  logic signed [31:0] partial_high [2];
+  logic               partial_valid;
+  logic               partial_first;
+  logic               partial_last;
+  logic               partial_high_pass;
+  slot_t              partial_kind;
+  logic [6:0]         partial_result;
+
+  always_ff @(posedge pipe_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      partial_low[m]  <= signed'({1'b0, factor_a[m][10:0]}) * factor_b[m];
+      partial_high[m] <= signed'(factor_a[m][19:11]) * factor_b[m];
+    end
+    partial_first     <= read_first;
+    partial_last      <= read_last;
+    partial_high_pass <= read_high;
+    partial_kind      <= read_kind;
+    partial_result    <= read_result;
+  end
+
+  // Products, shifted by 15 for the second half of a scaling
+  logic signed [51:0] product_sum [2];
+  logic signed [51:0] product [2];
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  slot_t              product_kind;
+  logic [6:0]         product_result;
+  logic [4:0]         product_shift;
+  logic [5:0]         product_clamp;
+  logic signed [51:0] product_init_re;
+  logic signed [51:0] product_init_im;
+
+  assign partial_class = op_class(partial_result);
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      product_sum[m] = (52'(partial_high[m]) <<< 11) + 52'(partial_low[m]);
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int m = 0; m < 2; m++) begin
+      product[m] <= partial_high_pass ? product_sum[m] <<< 15 : product_sum[m];
+    end
+    product_first  <= partial_first;
+    product_last   <= partial_last;
+    product_kind   <= partial_kind;
+    product_result <= partial_result;
+    product_shift  <= partial_class.shift;
+    product_clamp  <= partial_class.clamp;
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulate stage
+  // --------------------------------------------------------------------------
+
+  logic signed [51:0] re_first;
+  logic signed [51:0] re_second;
+  logic signed [51:0] im_first;
+  logic signed [51:0] im_second;
+  logic signed [51:0] init_re;
+  logic signed [51:0] init_im;
+  logic signed [51:0] round_bit;
+  logic signed [51:0] acc_re;
+  logic signed [51:0] acc_im;
+  logic               acc_done;
+  logic [6:0]         acc_result;
+  logic [4:0]         acc_shift;
+  logic [5:0]         acc_clamp;
+
+  // Slot routing: RE adds both products to re, IM both to im, CR one each.
+  assign re_first  = (product_kind != SLOT_IM) ? product[0] : 52'sd0;
+  assign re_second = (product_kind == SLOT_RE) ? product[1] : 52'sd0;
+  assign im_first  = (product_kind == SLOT_IM) ? product[0] : 52'sd0;
+  assign im_second = (product_kind != SLOT_RE) ? product[1] : 52'sd0;
+
+  // Initial values carry the rounding constant in their low bits, which are
+  // zero after the shift, so it is ORed in rather than added. They are read
+  // one stage ahead, which is safe because the issue check already found
+  // the source written.
+  always_comb begin
+    round_bit = 52'sd1 <<< (partial_class.shift - 5'd1);
+    init_re   = 52'sd0;
+    init_im   = 52'sd0;
+    case (partial_class.init)
+      ID_CDIAG + 0: init_re = 52'(cdiag[0]) <<< 8;
+      ID_CDIAG + 1: init_re = 52'(cdiag[1]) <<< 8;
+      ID_CDIAG + 2: init_re = 52'(cdiag[2]) <<< 8;
+      ID_CDIAG + 3: init_re = 52'(cdiag[3]) <<< 8;
+      ID_COFF + 2: begin
+        init_re = 52'(off_re[2]) <<< 8;
+        init_im = 52'(off_im[2]) <<< 8;
+      end
+      ID_COFF + 4: begin
+        init_re = 52'(off_re[4]) <<< 8;
+        init_im = 52'(off_im[4]) <<< 8;
+      end
+      ID_COFF + 5: begin
+        init_re = 52'(off_re[5]) <<< 8;
+        init_im = 52'(off_im[5]) <<< 8;
+      end
+      ID_P1 + 0, ID_P1 + 1, ID_P1 + 2, ID_P1 + 3: begin
+        init_re = 52'(gpw_re[{1'b1, partial_class.init[1:0]}]) <<< 1;
+        init_im = 52'(gpw_im[{1'b1, partial_class.init[1:0]}]) <<< 1;
+      end
+      ID_A11: init_re = 52'(a11) <<< 2;
+      default: ;
+    endcase
+    init_re = init_re | round_bit;
+    init_im = init_im | round_bit;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    product_init_re <= init_re;
+    product_init_im <= init_im;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (product_valid) begin
+      acc_re <= (product_first ? product_init_re : acc_re) + re_first + re_second;
+      acc_im <= (product_first ? product_init_im : acc_im) + im_first + im_second;
+    end
+    acc_result <= product_result;
+    acc_shift  <= product_shift;
+    acc_clamp  <= product_clamp;
+  end
+
+  // Valid bits
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      read_valid    <= 1'b0;
+      partial_valid <= 1'b0;
+      product_valid <= 1'b0;
+      acc_done      <= 1'b0;
+    end else begin
+      read_valid    <= issue;
+      partial_valid <= read_valid;
+      product_valid <= partial_valid;
+      acc_done      <= product_valid & product_last;
+    end
+  end
+
+  assign pipe_active = issue | read_valid | partial_valid | product_valid | acc_done;
+  assign finished    = row_end & ~read_valid & ~partial_valid & ~product_valid & ~acc_done & ~rsqrt_busy;
+
+  // --------------------------------------------------------------------------
+  // Round and clamp stage
+  // --------------------------------------------------------------------------
+
+  logic signed [51:0] shifted_re;
+  logic signed [51:0] shifted_im;
+  logic signed [51:0] upper;
+  logic signed [51:0] lower;
+  logic signed [31:0] value_re;
+  logic signed [31:0] value_im;
+
+  function automatic logic signed [31:0] clamp(input logic signed [51:0] value,
+                                               input logic signed [51:0] low,
+                                               input logic signed [51:0] high);
+    if (value > high) begin
+      return 32'(high);
+    end else if (value < low) begin
+      return 32'(low);
+    end
+    return 32'(value);
+  endfunction
+
+  assign shifted_re = acc_re >>> acc_shift;
+  assign shifted_im = acc_im >>> acc_shift;
+
+  always_comb begin
+    if (acc_clamp == 6'd0) begin
+      upper = 52'sd16777215;
+      lower = 52'sd1;
+    end else begin
+      upper = (52'sd1 <<< (acc_clamp - 6'd1)) - 52'sd1;
+      lower = -(52'sd1 <<< (acc_clamp - 6'd1));
+    end
+  end
+
+  assign value_re = clamp(shifted_re, lower, upper);
+  assign value_im = clamp(shifted_im, lower, upper);
+
+  // --------------------------------------------------------------------------
+  // Write back
+  // --------------------------------------------------------------------------
+
+  logic        write_off;
+  logic        write_tri;
+  logic        write_gpw;
+  logic        write_misc;
+  logic [2:0]  off_index;
+  logic [2:0]  tri_index;
+  logic [2:0]  gpw_index;
+  logic        rsqrt_start;
+  logic        rsqrt_done;
+  logic [19:0] rsqrt_result;
+  logic [6:0]  rsqrt_target;
+
+  always_comb begin
+    write_off  = 1'b0;
+    write_tri  = 1'b0;
+    write_gpw  = 1'b0;
+    write_misc = 1'b0;
+    off_index  = 3'd0;
+    tri_index  = 3'd0;
+    gpw_index  = 3'd0;
+    if (acc_done) begin
+      case (acc_result) inside
+        [ID_L : ID_L + 5]: begin
+          write_off = 1'b1;
+          off_index = 3'(acc_result - ID_L);
+        end
+        ID_S21: begin
+          write_off = 1'b1;
+          off_index = 3'd2;
+        end
+        ID_S31: begin
+          write_off = 1'b1;
+          off_index = 3'd4;
+        end
+        ID_S32: begin
+          write_off = 1'b1;
+          off_index = 3'd5;
+        end
+        [ID_U : ID_U + 5]: begin
+          write_tri = 1'b1;
+          tri_index = 3'(acc_result - ID_U);
+        end
+        [ID_T : ID_T + 5]: begin
+          write_tri = 1'b1;
+          tri_index = 3'(acc_result - ID_T);
+        end
+        [ID_G : ID_G + 7]: begin
+          write_gpw = 1'b1;
+          gpw_index = acc_result[2:0];
+        end
+        [ID_P0 : ID_P0 + 3], [ID_W0 : ID_W0 + 3]: begin
+          write_gpw = 1'b1;
+          gpw_index = {1'b0, acc_result[1:0]};
+        end
+        [ID_P1 : ID_P1 + 3], [ID_TC : ID_TC + 3]: begin
+          write_gpw = 1'b1;
+          gpw_index = {1'b1, acc_result[1:0]};
+        end
+        [ID_W1 : ID_W1 + 3]: begin
+          write_gpw = 1'b1;
+          gpw_index = {1'b1, 2'(acc_result - ID_W1)};
+        end
+        default: write_misc = 1'b1;
+      endcase
+    end
+  end
+
+  logic load_clk;
+  logic off_clk;
+  logic file_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  clock_gate u_off_gate (
+    .clk         (clk),
+    .enable      (start | write_off | reset),
+    .test_enable (scan_en),
+    .gated_clk   (off_clk)
+  );
+
+  clock_gate u_file_gate (
+    .clk         (clk),
+    .enable      (write_tri | write_gpw | write_misc | rsqrt_done | reset),
+    .test_enable (scan_en),
+    .gated_clk   (file_clk)
+  );
+
+  // Bundle inputs
+  always_ff @(posedge load_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      cdiag[j] <= cov_matrix[24*j +: 24];
+    end
+    for (int n = 0; n < 8; n++) begin
+      h_re[n] <= cov_channel[28*n +: 14];
+      h_im[n] <= cov_channel[28*n+14 +: 14];
+    end
+    two_layers    <= cov_two_layers;
+    result_bank   <= cov_bank;
+    result_bundle <= cov_bundle;
+  end
+
+  // Off-diagonal inputs come from cov_matrix values 4, 6, 10, 8, 12, 14
+  // (real parts) in pair order.
+  localparam int COV_POSITION [6] = '{4, 6, 10, 8, 12, 14};
+
+  always_ff @(posedge off_clk) begin
+    for (int p = 0; p < 6; p++) begin
+      if (start) begin
+        off_re[p] <= 28'(signed'(cov_matrix[24*COV_POSITION[p] +: 24]));
+        off_im[p] <= 28'(signed'(cov_matrix[24*COV_POSITION[p]+24 +: 24]));
+      end else if (write_off && off_index == 3'(p)) begin
+        off_re[p] <= value_re[27:0];
+        off_im[p] <= value_im[27:0];
+      end
+    end
+  end
+
+  always_ff @(posedge file_clk) begin
+    for (int p = 0; p < 6; p++) begin
+      if (write_tri && tri_index == 3'(p)) begin
+        tri_re[p] <= value_re[24:0];
+        tri_im[p] <= value_im[24:0];
+      end
+    end
+  end
+
+  always_ff @(posedge file_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (write_gpw && gpw_index == 3'(n)) begin
+        gpw_re[n] <= value_re;
+        gpw_im[n] <= value_im;
+      end
+    end
+  end
+
+  always_ff @(posedge file_clk) begin
+    if (write_misc) begin
+      case (acc_result)
+        ID_A00: a00 <= value_re[23:0];
+        ID_A01, ID_R01: begin
+          r01_re <= value_re[28:0];
+          r01_im <= value_im[28:0];
+        end
+        ID_A11: a11 <= value_re[28:0];
+        ID_DR:  dr <= value_re[23:0];
+        ID_R00: r00 <= value_re[15:0];
+        ID_R11: r11 <= value_re[15:0];
+        default: ;
+      endcase
+    end
+    if (rsqrt_done) begin
+      case (rsqrt_target)
+        ID_INV + 0: inv[0] <= rsqrt_result;
+        ID_INV + 1: inv[1] <= rsqrt_result;
+        ID_INV + 2: inv[2] <= rsqrt_result;
+        ID_INV + 3: inv[3] <= rsqrt_result;
+        ID_INVR00:  inv_r00 <= rsqrt_result;
+        default:    inv_r11 <= rsqrt_result;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reciprocal square root
+  // --------------------------------------------------------------------------
+
+  // A pivot (d, a00 or the second R pivot) starts the unit as it is written.
+  assign rsqrt_start = acc_done & ((acc_result >= ID_D && acc_result < ID_D + 4) | (acc_result == ID_A00) | (acc_result == ID_DR));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsqrt_busy   <= 1'b0;
+      rsqrt_target <= ID_ZERO;
+    end else if (rsqrt_start) begin
+      rsqrt_busy <= 1'b1;
+      if (acc_result == ID_A00) begin
+        rsqrt_target <= ID_INVR00;
+      end else if (acc_result == ID_DR) begin
+        rsqrt_target <= ID_INVR11;
+      end else begin
+        rsqrt_target <= ID_INV + (acc_result - ID_D);
+      end
+    end else if (rsqrt_done) begin
+      rsqrt_busy <= 1'b0;
+    end
+  end
+
+  rsqrt_unit u_rsqrt (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .start   (rsqrt_start),
+    .operand (value_re[23:0]),
+    .done    (rsqrt_done),
+    .result  (rsqrt_result)
+  );
+
+  // Ready marks
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      written <= '0;
+    end else begin
+      if (acc_done) begin
+        written[acc_result] <= 1'b1;
+      end
+      if (rsqrt_done) begin
+        written[rsqrt_target] <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Result word
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy         <= 1'b0;
+      result_valid <= 1'b0;
+    end else if (start) begin
+      busy         <= 1'b1;
+      result_valid <= 1'b0;
+    end else if (release_word) begin
+      busy         <= 1'b0;
+      result_valid <= 1'b0;
+    end else if (running && finished) begin
+      result_valid <= 1'b1;
+    end
+  end
+
+  // One-layer words carry zeros for W row 1, r11, r01 and the second
+  // reciprocal, whose slots hold stale values.
+  always_comb begin
+    result_word = '0;
+    for (int c = 0; c < 4; c++) begin
+      result_word[32*c +: 16]    = gpw_re[c][15:0];
+      result_word[32*c+16 +: 16] = gpw_im[c][15:0];
+    end
+    result_word[256 +: 16] = r00;
+    result_word[320 +: 20] = inv_r00;
+    result_word[360]       = two_layers;
+    if (two_layers) begin
+      for (int c = 0; c < 4; c++) begin
+        result_word[128+32*c +: 16]    = gpw_re[4+c][15:0];
+        result_word[128+32*c+16 +: 16] = gpw_im[4+c][15:0];
+      end
+      result_word[272 +: 16] = r11;
+      result_word[288 +: 16] = r01_re[15:0];
+      result_word[304 +: 16] = r01_im[15:0];
+      result_word[340 +: 20] = inv_r11;
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.v  Simulation model of the 256x128 kit SRAM
+// ----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  // A write returns the old word, and an idle cycle leaves rd_out unknown
+  // like the macro, so that no design can rely on the output holding.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
