@@ -2,7 +2,7 @@
 # cases.mk  Test vector generation from the reference model
 # ----------------------------------------------------------------------------
 
-K         ?= 6
+K         ?= 4
 CASES_DIR ?= tests/cases
 PYTHON    ?= python3
 

@@ -313,10 +313,17 @@ module cov_accum (
     .gated_clk   (channel_clk)
   );
 
+  // The layer is picked by an if and not by a variable part-select base.
+  // Yosys writes such a base as a 224-bit select of a 14-bit value, and a
+  // simulation of that Verilog in Verilator reads it as zero.
   always_ff @(posedge channel_clk) begin
-    for (int a = 0; a < 4; a++) begin
-      channel_stage[112*chan_layer + 28*a +: 14]      <= chan_data[32*a +: 14];
-      channel_stage[112*chan_layer + 28*a + 14 +: 14] <= chan_data[32*a+16 +: 14];
+    for (int l = 0; l < 2; l++) begin
+      if (chan_layer == 1'(l)) begin
+        for (int a = 0; a < 4; a++) begin
+          channel_stage[112*l + 28*a +: 14]      <= chan_data[32*a +: 14];
+          channel_stage[112*l + 28*a + 14 +: 14] <= chan_data[32*a+16 +: 14];
+        end
+      end
     end
   end
 

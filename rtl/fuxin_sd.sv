@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module fuxin_sd #(
-  parameter int K = 6
+  parameter int K = 4
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,

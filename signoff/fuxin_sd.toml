@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# fuxin_sd.toml  Sign-off configuration of the fuxin_sd macro
+# ----------------------------------------------------------------------------
+
+include = "signoff/fuxin_sd.limits.toml"
+design  = "design.json"
+patience = 4
+
+# clk_cfg is divided from clk_core's source at the modem top, so every clk_cfg
+# edge coincides with a clk_core edge and the two are timed as one.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fuxin_sd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fuxin_sd_shift.sdc"]
+
+# ============================================================================
+# Clocks and crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "outside reset pins, each through a two-flop synchroniser on its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "in scan shift the synchroniser flops are chain members and the resets are held inactive"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement"
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["llr_tlast", "cfg_bresp*", "cfg_rresp*", "llr_tdata[96]", "llr_tdata[97]", "llr_tdata[98]", "llr_tdata[99]",
+          "llr_tdata[10*", "llr_tdata[11*", "llr_tdata[12*"]
+reason = "every RE is one packet, every response is OKAY, and tdata above bit 95 carries no LLR field"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[2*", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb*"]
+reason = "no register has a field above bit 15, and writes are whole words"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
