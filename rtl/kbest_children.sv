@@ -203,10 +203,13 @@ module kbest_children #(
     end
   end
 
-  // multiple_3[i] = (2i + 1) r
+  // multiple_3[i] = (2i + 1) r and negative_3[i] = -(2i + 1) r
   logic signed [19:0] r_wide;
+  logic signed [20:0] r_long;
+  logic signed [20:0] negative_3 [8];
 
   assign r_wide = 20'(r_2);
+  assign r_long = 21'(r_2);
 
   always_ff @(posedge gated_clk) begin
     multiple_3[0] <= r_wide;
@@ -217,6 +220,14 @@ module kbest_children #(
     multiple_3[5] <= (r_wide <<< 3) + (r_wide <<< 1) + r_wide;
     multiple_3[6] <= (r_wide <<< 4) - (r_wide <<< 1) - r_wide;
     multiple_3[7] <= (r_wide <<< 4) - r_wide;
+    negative_3[0] <= -r_long;
+    negative_3[1] <= -((r_long <<< 1) + r_long);
+    negative_3[2] <= -((r_long <<< 2) + r_long);
+    negative_3[3] <= r_long - (r_long <<< 3);
+    negative_3[4] <= -((r_long <<< 3) + r_long);
+    negative_3[5] <= -((r_long <<< 3) + (r_long <<< 1) + r_long);
+    negative_3[6] <= r_long + (r_long <<< 1) - (r_long <<< 4);
+    negative_3[7] <= r_long - (r_long <<< 4);
   end
 
   always_ff @(posedge gated_clk) begin
@@ -234,7 +245,8 @@ module kbest_children #(
 
   // The increment saturates once |e| reaches 4096, so only |e| below that is
   // kept and sat18 never has to be formed. Both b - r x and r x - b are formed
-  // to get |e| without a negation after the subtraction.
+  // to get |e| without a negation after the subtraction. The negative
+  // multiples come from stage 3, so r x is a plain select here.
   logic [11:0]          magnitude_4 [LANES];
   logic [LANES-1:0]     large_4;
   logic [LANES-1:0]     live_4;
@@ -246,15 +258,13 @@ module kbest_children #(
 
   for (genvar k = 0; k < LANES; k++) begin : g_error
     logic [2:0]         odd;
-    logic signed [19:0] multiple;
     logic signed [20:0] product;
     logic signed [22:0] error;
     logic [11:0]        negated;
 
     // For odd x, (|x| - 1) / 2 is x[3:1] when x > 0 and ~x[3:1] when x < 0
     assign odd      = x_3[k][4] ? ~x_3[k][3:1] : x_3[k][3:1];
-    assign multiple = multiple_3[odd];
-    assign product  = x_3[k][4] ? -21'(multiple) : 21'(multiple);
+    assign product  = x_3[k][4] ? negative_3[odd] : 21'(multiple_3[odd]);
     assign error    = 23'(b_3) - 23'(product);
     assign negated  = 12'(product) - 12'(b_3);
 

@@ -58,7 +58,7 @@ module kbest_level #(
 
   // The context of an RE is held from its first parent to its first survivor,
   // which is LATENCY cycles. REs are at least K cycles apart.
-  localparam int         LATENCY   = ROOT ? 7 : SHARED ? 9 + K : 10 + K;
+  localparam int         LATENCY   = ROOT ? 7 : SHARED ? 10 + K : 11 + K;
   localparam int SLOTS     = (LATENCY + K - 1) / K;
   localparam int SLOT_BITS = (SLOTS > 2) ? 2 : 1;
 
@@ -198,6 +198,54 @@ module kbest_level #(
     slot_1    <= parent_first ? write_slot : slot_1;
   end
 
+  // Level operands, picked from the context slot one stage ahead so that no
+  // slot mux sits in front of a multiplier. The first parent of an RE reads
+  // the context inputs because its slot is written at the same edge.
+  localparam int B_FIELD = (LEVEL == 1) ? 32 : (LEVEL == 2) ? 48 : (LEVEL == 3) ? 0 : 16;
+
+  logic signed [15:0] pick_b;
+  logic signed [15:0] pick_r;
+  logic [19:0]        pick_rr;
+  logic [31:0]        pick_r01;
+  logic [1:0]         pick_modulation;
+  logic               pick_two_layers;
+
+  always_comb begin
+    if (arrive) begin
+      pick_b          = in_ytilde[B_FIELD +: 16];
+      pick_r          = (LEVEL <= 2) ? in_r11 : in_r00;
+      pick_rr         = (LEVEL <= 2) ? in_inv_r11 : in_inv_r00;
+      pick_r01        = in_r01;
+      pick_modulation = in_modulation;
+      pick_two_layers = in_two_layers;
+    end else begin
+      pick_b          = slot_ytilde[slot_1][B_FIELD +: 16];
+      pick_r          = (LEVEL <= 2) ? slot_r11[slot_1] : slot_r00[slot_1];
+      pick_rr         = (LEVEL <= 2) ? slot_inv_r11[slot_1] : slot_inv_r00[slot_1];
+      pick_r01        = slot_r01[slot_1];
+      pick_modulation = slot_modulation[slot_1];
+      pick_two_layers = slot_two_layers[slot_1];
+    end
+  end
+
+  logic signed [15:0] level_b_1;
+  logic signed [15:0] level_r_1;
+  logic [19:0]        level_rr_1;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]        level_r01_1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]         level_modulation_1;
+  logic               level_two_layers_1;
+
+  always_ff @(posedge front_clk) begin
+    level_b_1          <= pick_b;
+    level_r_1          <= pick_r;
+    level_rr_1         <= pick_rr;
+    level_r01_1        <= pick_r01;
+    level_modulation_1 <= pick_modulation;
+    level_two_layers_1 <= pick_two_layers;
+  end
+
   logic [SLOT_BITS-1:0] survivor_slot;
 
   if (ROOT) begin : g_root
@@ -220,12 +268,12 @@ module kbest_level #(
       .scan_en       (scan_en),
       .in_valid      (valid_1),
       .in_alive      (1'b1),
-      .in_single     (!slot_two_layers[slot_1]),
+      .in_single     (!level_two_layers_1),
       .in_child      ({1'b0, index_1}),
-      .in_b          (22'($signed(slot_ytilde[slot_1][47:32]))),
-      .in_r          (slot_r11[slot_1]),
-      .in_rr         (slot_inv_r11[slot_1]),
-      .in_modulation (slot_modulation[slot_1]),
+      .in_b          (22'(level_b_1)),
+      .in_r          (level_r_1),
+      .in_rr         (level_rr_1),
+      .in_modulation (level_modulation_1),
       .in_ped        (20'd0),
       .in_tag        ({first_1, slot_1}),
       .out_valid     (survivor_valid),
@@ -260,6 +308,9 @@ module kbest_level #(
     logic [2:0]  index_3;
     logic [1:0]  slot_3;
     logic signed [21:0] b_3;
+    logic signed [15:0] level_r_3;
+    logic [19:0]        level_rr_3;
+    logic [1:0]         level_modulation_3;
 
     // Level 2 has no interference term, so its parents go straight to the children
     if (SHARED) begin : g_direct
@@ -269,7 +320,10 @@ module kbest_level #(
       assign symbols_3 = symbols_1;
       assign index_3   = index_1;
       assign slot_3    = slot_1;
-      assign b_3       = 22'($signed(slot_ytilde[slot_1][63:48]));
+      assign level_r_3          = level_r_1;
+      assign level_rr_3         = level_rr_1;
+      assign level_modulation_3 = level_modulation_1;
+      assign b_3       = 22'(level_b_1);
     end else begin : g_front
       // Stage 2: interference terms of the layer-1 symbols
       logic        first_2;
@@ -282,13 +336,22 @@ module kbest_level #(
       logic signed [20:0] term_a_2;
       logic signed [20:0] term_b_2;
 
+      logic signed [15:0] level_b_2;
+      logic signed [15:0] level_r_2;
+      logic [19:0]        level_rr_2;
+      logic [1:0]         level_modulation_2;
+
       always_ff @(posedge front_clk) begin
-        first_2   <= first_1;
-        alive_2   <= alive_1;
-        ped_2     <= ped_1;
-        symbols_2 <= symbols_1;
-        index_2   <= index_1;
-        slot_2    <= slot_1;
+        first_2            <= first_1;
+        alive_2            <= alive_1;
+        ped_2              <= ped_1;
+        symbols_2          <= symbols_1;
+        index_2            <= index_1;
+        slot_2             <= slot_1;
+        level_b_2          <= level_b_1;
+        level_r_2          <= level_r_1;
+        level_rr_2         <= level_rr_1;
+        level_modulation_2 <= level_modulation_1;
       end
 
       logic signed [15:0] r01_re;
@@ -298,8 +361,8 @@ module kbest_level #(
       logic signed [15:0] factor_a;
       logic signed [15:0] factor_b;
 
-      assign r01_re = slot_r01[slot_1][15:0];
-      assign r01_im = slot_r01[slot_1][31:16];
+      assign r01_re = level_r01_1[15:0];
+      assign r01_im = level_r01_1[31:16];
       assign x1_re  = symbols_1[4:0];
       assign x1_im  = symbols_1[9:5];
 
@@ -316,7 +379,7 @@ module kbest_level #(
       logic signed [15:0] observation;
       logic signed [21:0] interference;
 
-      assign observation = (LEVEL == 3) ? slot_ytilde[slot_2][15:0] : slot_ytilde[slot_2][31:16];
+      assign observation = level_b_2;
 
       assign interference = (LEVEL == 3) ? 22'(term_a_2) - 22'(term_b_2) : 22'(term_a_2) + 22'(term_b_2);
 
@@ -328,6 +391,9 @@ module kbest_level #(
         index_3   <= index_2;
         slot_3    <= slot_2;
         b_3       <= 22'(observation) - interference;
+        level_r_3          <= level_r_2;
+        level_rr_3         <= level_rr_2;
+        level_modulation_3 <= level_modulation_2;
       end
     end
 
@@ -339,9 +405,9 @@ module kbest_level #(
     logic [19:0]        level_rr;
     logic               single;
 
-    assign level_r  = SHARED ? slot_r11[slot_3]     : slot_r00[slot_3];
-    assign level_rr = SHARED ? slot_inv_r11[slot_3] : slot_inv_r00[slot_3];
-    assign single   = SHARED && !slot_two_layers[slot_3];
+    assign level_r  = level_r_3;
+    assign level_rr = level_rr_3;
+    assign single   = SHARED && !level_two_layers_1;
 
     // Fill side of the merge
     logic                  fill_valid;
@@ -398,7 +464,7 @@ module kbest_level #(
         .in_b          (b_3),
         .in_r          (level_r),
         .in_rr         (level_rr),
-        .in_modulation (slot_modulation[slot_3]),
+        .in_modulation (level_modulation_3),
         .in_ped        (20'd0),
         .in_tag        ({alive_3, ped_3, first_3, index_3, slot_3, symbols_3}),
         .out_valid     (children_valid),
@@ -472,7 +538,7 @@ module kbest_level #(
         .in_b          (b_3),
         .in_r          (level_r),
         .in_rr         (level_rr),
-        .in_modulation (slot_modulation[slot_3]),
+        .in_modulation (level_modulation_3),
         .in_ped        (ped_3),
         .in_tag        ({first_3, index_3, slot_3, symbols_3}),
         .out_valid     (fill_valid),

@@ -48,12 +48,12 @@ module kbest_merge #(
   // Child order
   // --------------------------------------------------------------------------
 
-  // Same order as kbest_children, for the child that a pop emits
-  function automatic logic signed [4:0] child_symbol(
+  // Same order as kbest_children, split in two: the distances to the range ends depend on
+  // the parent only and are registered ahead of the step that uses them.
+  function automatic logic [17:0] child_span(
     input logic signed [4:0] x0,
     input logic              up,
-    input logic [1:0]        modulation,
-    input logic [3:0]        k
+    input logic [1:0]        modulation
   );
     logic signed [5:0] half;
     logic signed [5:0] grid;
@@ -62,9 +62,6 @@ module kbest_merge #(
     logic signed [5:0] ahead;
     logic signed [5:0] behind;
     logic signed [5:0] nearest;
-    logic signed [5:0] number;
-    logic signed [5:0] offset;
-    logic signed [4:0] x;
     half    = 6'sd1 <<< modulation;
     grid    = 6'(x0 >>> 1);
     above   = half - 6'sd1 - grid;
@@ -72,7 +69,23 @@ module kbest_merge #(
     ahead   = up ? above : below;
     behind  = up ? below : above;
     nearest = (ahead < behind) ? ahead : behind;
-    number  = 6'(k);
+    return {ahead, behind, nearest};
+  endfunction
+
+  function automatic logic signed [4:0] span_symbol(
+    input logic signed [4:0] x0,
+    input logic              up,
+    input logic [17:0]       span,
+    input logic [3:0]        k
+  );
+    logic signed [5:0] ahead;
+    logic signed [5:0] behind;
+    logic signed [5:0] nearest;
+    logic signed [5:0] number;
+    logic signed [5:0] offset;
+    logic signed [4:0] x;
+    {ahead, behind, nearest} = span;
+    number = 6'(k);
     if (number <= 2 * nearest)
       offset = number[0] ? (number + 6'sd1) >>> 1 : -(number >>> 1);
     else if (ahead < behind)
@@ -172,7 +185,6 @@ module kbest_merge #(
     logic [20:0]       held_next   [K];
     logic [2:0]        held_parent [K];
     logic [2:0]        held_child  [K];
-    logic [K-1:0]      held_ok;
     logic [K-1:0]      precedes;
 
     clock_gate u_list_gate (
@@ -289,16 +301,34 @@ module kbest_merge #(
         assign held_next[m]   = draining[list] ? entry_next[m+1]   : entry_next[m];
         assign held_parent[m] = draining[list] ? entry_parent[m+1] : entry_parent[m];
         assign held_child[m]  = draining[list] ? entry_child[m+1]  : entry_child[m];
-        assign held_ok[m]     = draining[list] || (3'(m) < in_index);
       end else begin : g_end
         assign held_key[m]    = entry_key[m];
         assign held_next[m]   = entry_next[m];
         assign held_parent[m] = entry_parent[m];
         assign held_child[m]  = entry_child[m];
-        assign held_ok[m]     = 1'b0;
+      end
+    end
+
+    // Both compares run side by side and draining only picks the result, so
+    // the key muxes stay out of the insertion loop. An invalid head inserts
+    // INVALID_KEY, which every held key precedes.
+    logic head_invalid;
+
+    assign head_invalid = entry_key[0][20];
+
+    for (genvar m = 0; m < K; m++) begin : g_compare
+      logic fill_precedes;
+      logic drain_precedes;
+
+      if (m < K - 1) begin : g_inner
+        assign fill_precedes  = (3'(m) < in_index) && (entry_key[m] <= in_key0);
+        assign drain_precedes = head_invalid || (entry_key[m+1] <= entry_next[0]);
+      end else begin : g_end
+        assign fill_precedes  = 1'b0;
+        assign drain_precedes = 1'b0;
       end
 
-      assign precedes[m] = held_ok[m] && (held_key[m] <= new_key);
+      assign precedes[m] = draining[list] ? drain_precedes : fill_precedes;
     end
 
     // Sorted insertion: the new entry goes after every held entry with key <= its own
@@ -353,29 +383,58 @@ module kbest_merge #(
   // Survivor output
   // --------------------------------------------------------------------------
 
+  // The head is registered first and its symbol is formed in the next cycle,
+  // to keep the list mux and the child order out of one stage.
   logic              pop_list;
   logic              popping;
+  logic              pop_valid;
+  logic              pop_first;
+  logic              pop_alive;
+  logic [19:0]       pop_ped;
+  logic [19:0]       pop_symbols;
+  logic signed [4:0] pop_x0;
+  logic              pop_up;
+  logic [17:0]       pop_span;
+  logic [2:0]        pop_child;
+  logic [1:0]        pop_slot;
   logic signed [4:0] pop_symbol;
 
-  assign pop_list   = draining[1];
-  assign popping    = draining[0] | draining[1];
-  assign pop_symbol = child_symbol(head_x0[pop_list], head_up[pop_list], list_modulation[pop_list],
-                                   4'(head_child[pop_list]));
+  assign pop_list = draining[1];
+  assign popping  = draining[0] | draining[1];
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      pop_valid <= 1'b0;
       out_valid <= 1'b0;
-    else
-      out_valid <= popping;
+    end else begin
+      pop_valid <= popping;
+      out_valid <= pop_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (popping) begin
-      out_first   <= drain_step[pop_list] == 3'd0;
-      out_alive   <= !head_key[pop_list][20];
-      out_ped     <= head_key[pop_list][19:0];
-      out_symbols <= head_symbols[pop_list] | (20'($unsigned(pop_symbol)) << SHIFT);
-      out_slot    <= list_slot[pop_list];
+      pop_first      <= drain_step[pop_list] == 3'd0;
+      pop_alive      <= !head_key[pop_list][20];
+      pop_ped        <= head_key[pop_list][19:0];
+      pop_symbols    <= head_symbols[pop_list];
+      pop_x0         <= head_x0[pop_list];
+      pop_up         <= head_up[pop_list];
+      pop_span       <= child_span(head_x0[pop_list], head_up[pop_list], list_modulation[pop_list]);
+      pop_child      <= head_child[pop_list];
+      pop_slot       <= list_slot[pop_list];
+    end
+  end
+
+  assign pop_symbol = span_symbol(pop_x0, pop_up, pop_span, 4'(pop_child));
+
+  always_ff @(posedge clk) begin
+    if (pop_valid) begin
+      out_first   <= pop_first;
+      out_alive   <= pop_alive;
+      out_ped     <= pop_ped;
+      out_symbols <= pop_symbols | (20'($unsigned(pop_symbol)) << SHIFT);
+      out_slot    <= pop_slot;
     end
   end
 

@@ -34,9 +34,9 @@ module llr_unit #(
 );
 
   // Cycles from issue to the FIFO write: 2 to re_valid, 7 in whiten, 7 in
-  // level 1, 9 + K in level 2, 10 + K in levels 3 and 4, and K + 5 here. The
+  // level 1, 10 + K in level 2, 11 + K in levels 3 and 4, and K + 5 here. The
   // FIFO holds every RE that can be in flight over that time, plus two.
-  localparam int ISSUE_TO_FIFO = 2 + 7 + 7 + (9 + K) + 2 * (10 + K) + K + 5;
+  localparam int ISSUE_TO_FIFO = 2 + 7 + 7 + (10 + K) + 2 * (11 + K) + K + 5;
   localparam int IN_FLIGHT     = (ISSUE_TO_FIFO + K) / K;
   localparam int DEPTH         = IN_FLIGHT + 2;
   localparam int POINTER       = $clog2(DEPTH);
@@ -243,7 +243,8 @@ module llr_unit #(
   // copy when K = 4, so they take the context from their own copy.
   logic       lane_two_layers;
   logic [1:0] lane_modulation;
-  logic [3:0] lane_llr_shift;
+  logic       lane_shift_zero;
+  logic [3:0] lane_shift_less;
   logic       lane_bank;
   logic [7:0] lane_bundle;
 
@@ -252,7 +253,8 @@ module llr_unit #(
     if (group[0]) begin
       lane_two_layers <= result_two_layers;
       lane_modulation <= result_modulation;
-      lane_llr_shift  <= result_llr_shift;
+      lane_shift_zero <= result_llr_shift == 4'd0;
+      lane_shift_less <= result_llr_shift - 4'd1;
       lane_bank       <= result_bank;
       lane_bundle     <= result_bundle;
     end
@@ -267,7 +269,9 @@ module llr_unit #(
     logic               seen_zero;
     logic [3:0]         lane_field;
     logic signed [21:0] scaled;
-    logic signed [21:0] rounded;
+    logic               high;
+    logic               low;
+    logic [5:0]         rounded;
     logic signed [5:0]  value;
     logic               used;
 
@@ -284,18 +288,24 @@ module llr_unit #(
 
     assign lane_field = {lane_number, 2'(lane)};
 
-    // rs(v, s) = (v + 2^(s-1)) >>> s is formed as ((v >>> (s-1)) + 1) >>> 1
+    // rs(v, s) = (v + 2^(s-1)) >>> s is formed as ((v >>> (s-1)) + 1) >>> 1.
+    // The clamp is decided on the shifted value, so the rounding add is only
+    // seven bits wide and runs beside the compares.
     always_comb begin
-      if (lane_llr_shift == 4'd0) begin
+      if (lane_shift_zero) begin
         scaled  = 22'(difference);
-        rounded = scaled;
+        high    = scaled > 22'sd31;
+        low     = scaled < -22'sd31;
+        rounded = 6'(scaled);
       end else begin
-        scaled  = 22'(difference) >>> (lane_llr_shift - 4'd1);
-        rounded = (scaled + 22'sd1) >>> 1;
+        scaled  = 22'(difference) >>> lane_shift_less;
+        high    = scaled >= 22'sd63;
+        low     = scaled <= -22'sd64;
+        rounded = 6'((7'(scaled) + 7'd1) >> 1);
       end
 
       if (seen_both)
-        value = (rounded > 22'sd31) ? 6'sd31 : (rounded < -22'sd31) ? -6'sd31 : rounded[5:0];
+        value = high ? 6'sd31 : low ? -6'sd31 : rounded;
       else if (seen_zero)
         value = 6'sd31;
       else

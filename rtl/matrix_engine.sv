@@ -650,10 +650,13 @@ module matrix_engine (
   // Products, shifted by 15 for the second half of a scaling
   logic signed [51:0] product_sum [2];
   logic signed [51:0] product [2];
+  logic signed [51:0] re_first;
+  logic signed [51:0] re_second;
+  logic signed [51:0] im_first;
+  logic signed [51:0] im_second;
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  slot_t              product_kind;
   logic [6:0]         product_result;
   logic [4:0]         product_shift;
   logic [5:0]         product_clamp;
@@ -668,13 +671,19 @@ module matrix_engine (
     end
   end
 
+  for (genvar m = 0; m < 2; m++) begin : g_product
+    assign product[m] = partial_high_pass ? product_sum[m] <<< 15 : product_sum[m];
+  end
+
+  // Slot routing is done before the register: RE adds both products to re,
+  // IM both to im, CR one each.
   always_ff @(posedge pipe_clk) begin
-    for (int m = 0; m < 2; m++) begin
-      product[m] <= partial_high_pass ? product_sum[m] <<< 15 : product_sum[m];
-    end
+    re_first       <= (partial_kind != SLOT_IM) ? product[0] : 52'sd0;
+    re_second      <= (partial_kind == SLOT_RE) ? product[1] : 52'sd0;
+    im_first       <= (partial_kind == SLOT_IM) ? product[0] : 52'sd0;
+    im_second      <= (partial_kind != SLOT_RE) ? product[1] : 52'sd0;
     product_first  <= partial_first;
     product_last   <= partial_last;
-    product_kind   <= partial_kind;
     product_result <= partial_result;
     product_shift  <= partial_class.shift;
     product_clamp  <= partial_class.clamp;
@@ -684,10 +693,6 @@ module matrix_engine (
   // Accumulate stage
   // --------------------------------------------------------------------------
 
-  logic signed [51:0] re_first;
-  logic signed [51:0] re_second;
-  logic signed [51:0] im_first;
-  logic signed [51:0] im_second;
   logic signed [51:0] init_re;
   logic signed [51:0] init_im;
   logic signed [51:0] round_bit;
@@ -696,13 +701,13 @@ module matrix_engine (
   logic               acc_done;
   logic [6:0]         acc_result;
   logic [4:0]         acc_shift;
-  logic [5:0]         acc_clamp;
-
-  // Slot routing: RE adds both products to re, IM both to im, CR one each.
-  assign re_first  = (product_kind != SLOT_IM) ? product[0] : 52'sd0;
-  assign re_second = (product_kind == SLOT_RE) ? product[1] : 52'sd0;
-  assign im_first  = (product_kind == SLOT_IM) ? product[0] : 52'sd0;
-  assign im_second = (product_kind != SLOT_RE) ? product[1] : 52'sd0;
+  logic [51:0]        acc_over_mask;
+  logic [51:0]        acc_under_mask;
+  logic               acc_floor_one;
+  logic signed [31:0] acc_upper;
+  logic signed [31:0] acc_lower;
+  logic [5:0]         over_bit;
+  logic [5:0]         under_bit;
 
   // Initial values carry the rounding constant in their low bits, which are
   // zero after the shift, so it is ORed in rather than added. They are read
@@ -752,7 +757,33 @@ module matrix_engine (
     end
     acc_result <= product_result;
     acc_shift  <= product_shift;
-    acc_clamp  <= product_clamp;
+  end
+
+  // Clamp limits of the next stage. For integers M, (a >>> s) > M - 1 holds
+  // exactly when a >= M 2^s and (a >>> s) < M when a < M 2^s, so the clamp
+  // tests look at the accumulator bits at and above a fixed position while
+  // the shift runs beside them. Clamp 0 means the range [1, 2^24 - 1].
+  always_comb begin
+    if (product_clamp == 6'd0) begin
+      over_bit  = 6'd24 + 6'(product_shift);
+      under_bit = 6'(product_shift);
+    end else begin
+      over_bit  = product_clamp - 6'd1 + 6'(product_shift);
+      under_bit = over_bit;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    acc_over_mask  <= ~52'd0 << over_bit;
+    acc_under_mask <= ~52'd0 << under_bit;
+    acc_floor_one  <= product_clamp == 6'd0;
+    if (product_clamp == 6'd0) begin
+      acc_upper <= 32'sd16777215;
+      acc_lower <= 32'sd1;
+    end else begin
+      acc_upper <= 32'((64'sd1 <<< (product_clamp - 6'd1)) - 64'sd1);
+      acc_lower <= 32'(-(64'sd1 <<< (product_clamp - 6'd1)));
+    end
   end
 
   // Valid bits
@@ -777,39 +808,35 @@ module matrix_engine (
   // Round and clamp stage
   // --------------------------------------------------------------------------
 
-  logic signed [51:0] shifted_re;
-  logic signed [51:0] shifted_im;
-  logic signed [51:0] upper;
-  logic signed [51:0] lower;
   logic signed [31:0] value_re;
   logic signed [31:0] value_im;
 
   function automatic logic signed [31:0] clamp(input logic signed [51:0] value,
-                                               input logic signed [51:0] low,
-                                               input logic signed [51:0] high);
-    if (value > high) begin
-      return 32'(high);
-    end else if (value < low) begin
-      return 32'(low);
+                                               input logic [4:0]         shift,
+                                               input logic [51:0]        over_mask,
+                                               input logic [51:0]        under_mask,
+                                               input logic               floor_one,
+                                               input logic signed [31:0] low,
+                                               input logic signed [31:0] high);
+    logic signed [31:0] shifted;
+    logic               over;
+    logic               under;
+    shifted = 32'(value >>> shift);
+    over    = !value[51] && (|(value & over_mask));
+    if (floor_one)
+      under = value[51] || !(|(value & under_mask));
+    else
+      under = value[51] && !(&(value | ~under_mask));
+    if (over) begin
+      return high;
+    end else if (under) begin
+      return low;
     end
-    return 32'(value);
+    return shifted;
   endfunction
 
-  assign shifted_re = acc_re >>> acc_shift;
-  assign shifted_im = acc_im >>> acc_shift;
-
-  always_comb begin
-    if (acc_clamp == 6'd0) begin
-      upper = 52'sd16777215;
-      lower = 52'sd1;
-    end else begin
-      upper = (52'sd1 <<< (acc_clamp - 6'd1)) - 52'sd1;
-      lower = -(52'sd1 <<< (acc_clamp - 6'd1));
-    end
-  end
-
-  assign value_re = clamp(shifted_re, lower, upper);
-  assign value_im = clamp(shifted_im, lower, upper);
+  assign value_re = clamp(acc_re, acc_shift, acc_over_mask, acc_under_mask, acc_floor_one, acc_lower, acc_upper);
+  assign value_im = clamp(acc_im, acc_shift, acc_over_mask, acc_under_mask, acc_floor_one, acc_lower, acc_upper);
 
   // --------------------------------------------------------------------------
   // Write back

@@ -98,36 +98,71 @@ module whiten #(
   end
 
   // --------------------------------------------------------------------------
-  // Products
+  // Operands
   // --------------------------------------------------------------------------
 
-  logic        layer;
-  logic        imaginary;
-  logic [31:0] product [8];
+  // The operands of each phase are selected and registered one cycle ahead,
+  // so no mux sits in front of the multipliers. The second term of a real part
+  // is subtracted, so its W factor is negated here and needs 17 bits.
+  logic [3:0]         operand_phase;
+  logic               operand_clk;
+  logic signed [15:0] factor_w   [4];
+  logic signed [16:0] factor_wq  [4];
+  logic signed [15:0] factor_y   [8];
 
-  assign layer     = multiply_phase[2] | multiply_phase[3];
-  assign imaginary = multiply_phase[1] | multiply_phase[3];
+  assign operand_phase = {multiply_phase[2:0], re_valid};
 
-  // Real part: W_I y_I - W_Q y_Q. Imaginary part: W_I y_Q + W_Q y_I.
-  for (genvar c = 0; c < 4; c++) begin : g_antenna
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      ((|operand_phase) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_operand
     logic signed [15:0] w_re;
     logic signed [15:0] w_im;
     logic signed [15:0] y_re;
     logic signed [15:0] y_im;
-    logic signed [15:0] y_first;
-    logic signed [15:0] y_second;
+    logic               next_layer;
+    logic               next_imaginary;
 
-    assign w_re = layer ? w[128 + 32*c +: 16] : w[32*c +: 16];
-    assign w_im = layer ? w[128 + 32*c + 16 +: 16] : w[32*c + 16 +: 16];
-    assign y_re = y[32*c +: 16];
-    assign y_im = y[32*c + 16 +: 16];
+    // Phase 0 takes W and y straight from the inputs, later phases from the capture
+    always_comb begin
+      next_layer     = operand_phase[2] | operand_phase[3];
+      next_imaginary = operand_phase[1] | operand_phase[3];
+      if (re_valid) begin
+        w_re = word[32*c +: 16];
+        w_im = word[32*c + 16 +: 16];
+        y_re = re_data[32*c +: 16];
+        y_im = re_data[32*c + 16 +: 16];
+      end else begin
+        w_re = next_layer ? w[128 + 32*c +: 16] : w[32*c +: 16];
+        w_im = next_layer ? w[128 + 32*c + 16 +: 16] : w[32*c + 16 +: 16];
+        y_re = y[32*c +: 16];
+        y_im = y[32*c + 16 +: 16];
+      end
+    end
 
-    assign y_first  = imaginary ? y_im : y_re;
-    assign y_second = imaginary ? y_re : y_im;
+    always_ff @(posedge operand_clk) begin
+      factor_w[c]      <= w_re;
+      factor_y[2*c]    <= next_imaginary ? y_im : y_re;
+      factor_y[2*c+1]  <= next_imaginary ? y_re : y_im;
+      factor_wq[c]     <= next_imaginary ? 17'(w_im) : -17'(w_im);
+    end
+  end
 
+  // --------------------------------------------------------------------------
+  // Products
+  // --------------------------------------------------------------------------
+
+  // Real part: W_I y_I + (-W_Q) y_Q. Imaginary part: W_I y_Q + W_Q y_I.
+  logic signed [32:0] product [8];
+
+  for (genvar c = 0; c < 4; c++) begin : g_antenna
     always_ff @(posedge sequence_clk) begin
-      product[2*c]   <= w_re * y_first;
-      product[2*c+1] <= w_im * y_second;
+      product[2*c]   <= 33'(factor_w[c] * factor_y[2*c]);
+      product[2*c+1] <= factor_wq[c] * factor_y[2*c+1];
     end
   end
 
@@ -135,22 +170,12 @@ module whiten #(
   // Sums
   // --------------------------------------------------------------------------
 
-  logic               subtract;
-  logic signed [33:0] partial [2];
+  // The rounding constant rides in the first half, so the last stage is one add
+  logic signed [34:0] partial [2];
 
-  assign subtract = sum_phase[0] | sum_phase[2];
-
-  for (genvar half = 0; half < 2; half++) begin : g_partial
-    logic signed [33:0] first_pair;
-    logic signed [33:0] second_pair;
-
-    assign first_pair  = subtract ? 34'($signed(product[4*half]))   - 34'($signed(product[4*half+1]))
-                                  : 34'($signed(product[4*half]))   + 34'($signed(product[4*half+1]));
-    assign second_pair = subtract ? 34'($signed(product[4*half+2])) - 34'($signed(product[4*half+3]))
-                                  : 34'($signed(product[4*half+2])) + 34'($signed(product[4*half+3]));
-
-    always_ff @(posedge sequence_clk)
-      partial[half] <= first_pair + second_pair;
+  always_ff @(posedge sequence_clk) begin
+    partial[0] <= 35'(product[0]) + 35'(product[1]) + 35'(product[2]) + 35'(product[3]) + 35'sd131072;
+    partial[1] <= 35'(product[4]) + 35'(product[5]) + 35'(product[6]) + 35'(product[7]);
   end
 
   // --------------------------------------------------------------------------
@@ -161,7 +186,7 @@ module whiten #(
   logic signed [16:0] rounded;
   logic signed [15:0] result;
 
-  assign total   = 35'(partial[0]) + 35'(partial[1]) + 35'sd131072;
+  assign total   = partial[0] + partial[1];
   assign rounded = 17'(total >>> 18);
   assign result  = (rounded > 17'sd32767) ? 16'sh7FFF : (rounded < -17'sd32768) ? 16'sh8000 : rounded[15:0];
 
