@@ -21,6 +21,9 @@ import fuxin_model as fm
 # Two 256-QAM layers then reach 1.0 per component on about one sample in 10^6.
 SIGNAL_RMS = 0.2
 SNR_DB = 30.0
+NOISY_SNR_DB = 0.0
+STRONG_SNR_DB = 70.0
+STRONG_SIGNAL_RMS = 0.4
 INR_DB = 10.0
 RESIDUAL_COUNT = 16
 
@@ -62,11 +65,11 @@ def complex_normal(rng, shape, variance=1.0):
 # ----------------------------------------------------------------------------
 
 def make_bundle(rng, modulation, two_layers, residual_count=RESIDUAL_COUNT,
-                snr_db=SNR_DB, inr_db=INR_DB):
+                snr_db=SNR_DB, inr_db=INR_DB, signal_rms=SIGNAL_RMS):
     """Random channel and interferer of one bundle, with its DMRS residuals."""
-    noise_variance = SIGNAL_RMS ** 2 / 10 ** (snr_db / 10)
+    noise_variance = signal_rms ** 2 / 10 ** (snr_db / 10)
     layers = 2 if two_layers else 1
-    channel = complex_normal(rng, (4, layers)) * SIGNAL_RMS / np.sqrt(symbol_energy(modulation))
+    channel = complex_normal(rng, (4, layers)) * signal_rms / np.sqrt(symbol_energy(modulation))
     interferer = complex_normal(rng, 4, noise_variance * 10 ** (inr_db / 10))
 
     residuals = []
@@ -279,6 +282,8 @@ def case_modes(K):
         "alternating, LLR shifts and layer counts changing at every slot start, with carrier 3",
         "traffic beside them. The REs of each slot's last bundle come just before the next slot",
         "start, so they are still queued (waiting for the matrix unit) when the settings change.",
+        "Phase noisy repeats two modes with the noise at the signal level, and phase strong",
+        "two others with a strong channel and almost no noise.",
         "The bench keeps llr_tready high."]
     loading = 100
     phase = case.phase("modes")
@@ -297,6 +302,33 @@ def case_modes(K):
         schedule.bundle(bundles[4], indices[4])
         schedule.data(bundles[4], indices[4], 10)
     other_carrier(phase, 3, case.rng, last_cycle(phase))
+    case.run(phase)
+
+    # Noise at the signal level puts the far children of every level well
+    # away from the centre, so the squarers see their largest residuals.
+    phase = case.phase("noisy", "Two-layer 256-QAM and 64-QAM slots at an SNR of %g dB." % NOISY_SNR_DB)
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1)]
+    schedule = Schedule(phase, 1, case.rng)
+    for bank, modulation in ((0, 3), (1, 2)):
+        schedule.slot_start(bank, 1, modulation)
+        bundles = [make_bundle(case.rng, modulation, 1, snr_db=NOISY_SNR_DB) for _ in range(3)]
+        for n, bundle in enumerate(bundles):
+            schedule.bundle(bundle, 60 + n)
+            schedule.data(bundle, 60 + n, 20)
+    case.run(phase)
+
+    # A strong channel over almost no noise and no loading drives the
+    # whitened channel and the square-root operands into their clamps.
+    phase = case.phase("strong", "QPSK and two-layer 16-QAM slots at an SNR of %g dB, loading 0." % STRONG_SNR_DB)
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1), (fb.LOADING, 0)]
+    schedule = Schedule(phase, 1, case.rng)
+    for bank, modulation, two_layers in ((0, 0, 0), (1, 1, 1)):
+        schedule.slot_start(bank, two_layers, modulation)
+        bundles = [make_bundle(case.rng, modulation, two_layers, snr_db=STRONG_SNR_DB, inr_db=-20.0,
+                               signal_rms=STRONG_SIGNAL_RMS) for _ in range(3)]
+        for n, bundle in enumerate(bundles):
+            schedule.bundle(bundle, 80 + n)
+            schedule.data(bundle, 80 + n, 10)
     case.run(phase)
     return case
 

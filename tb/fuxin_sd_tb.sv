@@ -81,7 +81,7 @@ module fuxin_sd_tb;
 
   logic         cfg_awvalid = 1'b0;
   logic         cfg_awready;
-  logic [11:0]  cfg_awaddr = '0;
+  logic [11:0]  cfg_awaddr = ADDR_TOP;
   logic         cfg_wvalid = 1'b0;
   logic         cfg_wready;
   logic [31:0]  cfg_wdata = '0;
@@ -528,6 +528,7 @@ module fuxin_sd_tb;
   int              phase_transfers = 0;
   int              transfers = 0;
   int              detected_model = 0;
+  longint unsigned transfer_edge[$];
   int              idle_ready_cycles = 0;
   longint unsigned last_transfer_edge = 0;
 
@@ -603,6 +604,7 @@ module fuxin_sd_tb;
       transfers = 0;
       own_data_sent = 0;
       detected_model = 0;
+      transfer_edge.delete();
       loose_sequence = 1'b0;
     end
     if (core_ready && $isunknown(llr_tvalid))
@@ -634,6 +636,7 @@ module fuxin_sd_tb;
       end
 
       check_beat();
+      transfer_edge.push_back(core_edge);
       last_transfer_edge = core_edge;
       transfers++;
       phase_transfers++;
@@ -689,6 +692,8 @@ module fuxin_sd_tb;
         aw_taken++;
       if (cfg_wvalid && cfg_wready === 1'b1)
         w_taken++;
+      if (((cfg_awvalid && cfg_awready === 1'b1) || (cfg_wvalid && cfg_wready === 1'b1)) && cfg_bvalid !== 1'b0)
+        report_error($sformatf("write address or data taken at cfg edge %0d while a write response is pending", cfg_edge));
       if (cfg_arvalid && cfg_arready === 1'b1)
         ar_taken++;
       if (cfg_bvalid === 1'b1 && cfg_bready) begin
@@ -727,10 +732,17 @@ module fuxin_sd_tb;
   real         drive_skew_ns = 0.25;
   int unsigned last_write_edge;
   int unsigned last_read_edge;
+  longint unsigned read_core_edge;
+  longint unsigned rvalid_core_edge;
 
   task automatic after_edge();
     #(drive_skew_ns);
   endtask
+
+  // Outside a transfer the address and data point at an unmapped word, so
+  // that a write built from an idle bus is lost and seen at the read-back.
+  localparam logic [11:0] IDLE_ADDRESS = ADDR_TOP;
+  localparam logic [31:0] IDLE_DATA    = 32'hDEAD_BEEF;
 
   // Every task starts at the next clk_cfg edge. The accepted edge of a write
   // is the later of its AW and W transfers.
@@ -777,10 +789,14 @@ module fuxin_sd_tb;
         w_edge = int'(cfg_edge);
       after_edge();
 
-      if (aw_hit)
+      if (aw_hit) begin
         cfg_awvalid = 1'b0;
-      if (w_hit)
+        cfg_awaddr = IDLE_ADDRESS;
+      end
+      if (w_hit) begin
         cfg_wvalid = 1'b0;
+        cfg_wdata = IDLE_DATA;
+      end
       if (b_hit) begin
         cfg_bready = 1'b0;
         break;
@@ -834,8 +850,12 @@ module fuxin_sd_tb;
       ar_hit = cfg_arvalid && cfg_arready === 1'b1;
       r_hit = cfg_rvalid === 1'b1 && cfg_rready;
       r_seen = cfg_rvalid === 1'b1;
-      if (ar_hit)
+      if (ar_hit) begin
         last_read_edge = int'(cfg_edge);
+        read_core_edge = core_edge;
+      end
+      if (r_seen && r_wait == 0)
+        rvalid_core_edge = core_edge - 2;
       if (r_hit)
         data = cfg_rdata;
       after_edge();
@@ -907,6 +927,44 @@ module fuxin_sd_tb;
       report_error($sformatf("%s: DETECTED reads %0d, %0d beats were transferred", label, value, detected_model));
   endtask
 
+  function automatic int transfers_before(input longint unsigned edge_number);
+    int count = transfer_edge.size();
+    while (count > 0 && transfer_edge[count - 1] >= edge_number)
+      count--;
+    return count;
+  endfunction
+
+  // DETECTED read over and over while beats are transferred. A read may
+  // only return a count that held between its AR edge and the edge at which
+  // cfg_rvalid rose, so a transfer at the AR edge itself is not yet counted.
+  bit watch_on = 1'b0;
+  bit watch_busy = 1'b0;
+
+  task automatic watch_detected();
+    logic [31:0] value;
+    int          reads = 0;
+    int          same_edge = 0;
+    int          low;
+    int          high;
+
+    watch_busy = 1'b1;
+    while (watch_on) begin
+      axi_read(ADDR_DETECTED, value);
+      low = transfers_before(read_core_edge);
+      high = transfers_before(rvalid_core_edge);
+      if (low != transfers_before(read_core_edge + 1))
+        same_edge++;
+      if ($isunknown(value) || value < 32'(low) || value > 32'(high))
+        report_error($sformatf("DETECTED reads %0d with AR at edge %0d and rvalid from edge %0d, %0d to %0d beats were transferred",
+                               value, read_core_edge, rvalid_core_edge, low, high));
+      reads++;
+    end
+    $display("DETECTED read %0d times during transfers, %0d of them at the edge of a transfer", reads, same_edge);
+    if (same_edge == 0)
+      report_error("no DETECTED read was taken at the edge of a transfer");
+    watch_busy = 1'b0;
+  endtask
+
   task automatic phase_expects(input int p);
     string label;
     label = $sformatf("phase %s", phase_name[p]);
@@ -963,7 +1021,16 @@ module fuxin_sd_tb;
     if (phase_subsequence[p])
       wait_beats_done();
     ready_mode = mode;
+    if (mode == READY_RANDOM) begin
+      watch_on = 1'b1;
+      fork
+        watch_detected();
+      join_none
+    end
     drain_phase(p);
+    watch_on = 1'b0;
+    while (watch_busy)
+      @(posedge clk_cfg);
     phase_expects(p);
   endtask
 
@@ -1334,6 +1401,120 @@ module fuxin_sd_tb;
     axi_read(read_address, value);
   endtask
 
+  // Writes offered with both valids held high, so that each is taken in the
+  // first cycle after the previous response
+  task automatic axi_write_back_to_back(input logic [11:0] address[$], input logic [31:0] data[$]);
+    int aw_count = 0;
+    int w_count = 0;
+    int b_count = 0;
+    int cycle = 0;
+    bit aw_hit;
+    bit w_hit;
+    bit b_hit;
+
+    @(posedge clk_cfg);
+    after_edge();
+    cfg_awaddr = address[0];
+    cfg_awvalid = 1'b1;
+    cfg_wdata = data[0];
+    cfg_wstrb = 4'hF;
+    cfg_wvalid = 1'b1;
+    cfg_bready = 1'b1;
+
+    while (b_count < address.size() && cycle < 200) begin
+      @(posedge clk_cfg);
+      cycle++;
+      aw_hit = cfg_awvalid && cfg_awready === 1'b1;
+      w_hit = cfg_wvalid && cfg_wready === 1'b1;
+      b_hit = cfg_bvalid === 1'b1 && cfg_bready;
+      after_edge();
+
+      if (aw_hit) begin
+        aw_count++;
+        cfg_awvalid = aw_count < address.size();
+        cfg_awaddr = cfg_awvalid ? address[aw_count] : IDLE_ADDRESS;
+      end
+      if (w_hit) begin
+        w_count++;
+        cfg_wvalid = w_count < data.size();
+        cfg_wdata = cfg_wvalid ? data[w_count] : IDLE_DATA;
+      end
+      if (b_hit)
+        b_count++;
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b0;
+    if (b_count < address.size())
+      report_error($sformatf("%0d of %0d back-to-back writes finished", b_count, address.size()));
+    if (cycle > 3 * address.size() + 2)
+      $display("note: %0d back-to-back writes took %0d cfg cycles", address.size(), cycle);
+  endtask
+
+  // A write whose response waits for six cycles while the next write's data,
+  // and later its address, are offered. Neither may be taken before the
+  // response (checked by the AXI4-Lite monitor).
+  task automatic write_behind_response(input logic [11:0] address, input logic [31:0] first,
+                                       input logic [31:0] second);
+    int cycle = 0;
+    int held = -1;
+    bit aw_hit;
+    bit w_hit;
+    bit b_hit;
+    int b_count = 0;
+
+    @(posedge clk_cfg);
+    after_edge();
+    cfg_awaddr = address;
+    cfg_awvalid = 1'b1;
+    cfg_wdata = first;
+    cfg_wstrb = 4'hF;
+    cfg_wvalid = 1'b1;
+    cfg_bready = 1'b0;
+
+    while (b_count < 2 && cycle < 200) begin
+      @(posedge clk_cfg);
+      cycle++;
+      aw_hit = cfg_awvalid && cfg_awready === 1'b1;
+      w_hit = cfg_wvalid && cfg_wready === 1'b1;
+      b_hit = cfg_bvalid === 1'b1 && cfg_bready;
+      after_edge();
+
+      if (aw_hit) begin
+        cfg_awvalid = 1'b0;
+        cfg_awaddr = IDLE_ADDRESS;
+      end
+      if (w_hit) begin
+        cfg_wvalid = 1'b0;
+        cfg_wdata = IDLE_DATA;
+      end
+      if (b_hit) begin
+        b_count++;
+        cfg_bready = 1'b0;
+      end
+
+      // Second write behind the held response
+      if (held >= 0)
+        held++;
+      if (held < 0 && cfg_bvalid === 1'b1 && !cfg_wvalid && !cfg_awvalid) begin
+        cfg_wdata = second;
+        cfg_wvalid = 1'b1;
+        held = 0;
+      end
+      if (held == 3) begin
+        cfg_awaddr = address;
+        cfg_awvalid = 1'b1;
+      end
+      if (held >= 6)
+        cfg_bready = 1'b1;
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b0;
+    if (b_count < 2)
+      report_error("write behind a held response did not finish");
+  endtask
+
   // Checks made inside the first phase's slot, with the tap active on the
   // own carrier. CTRL is left alone, and STATUS and the counters are
   // cleared again at the end.
@@ -1369,6 +1550,20 @@ module fuxin_sd_tb;
     expect_register(ADDR_LOADING, 32'h0000_A5C3, "LOADING written W before AW");
     axi_write_timed(ADDR_LOADING, 32'h0000_3C5A, 0, 4, 4'hF);
     expect_register(ADDR_LOADING, 32'h0000_3C5A, "LOADING written AW before W");
+
+    // Write channel order
+    axi_write(ADDR_IRQ_ENABLE, 32'h0000_005A);
+    axi_write_timed(ADDR_LOADING, 32'h0000_1E01, 0, 6, 4'hF);
+    expect_register(ADDR_LOADING, 32'h0000_1E01, "LOADING written AW six cycles before W");
+    axi_write_timed(ADDR_LOADING, 32'h0000_1E02, 5, 0, 4'hF);
+    expect_register(ADDR_LOADING, 32'h0000_1E02, "LOADING written W five cycles before AW");
+    axi_write_back_to_back('{ADDR_LOADING, ADDR_UNUSED, ADDR_COUNTER_CLEAR, ADDR_LOADING, ADDR_STATUS},
+                           '{32'h0000_2B01, 32'h0000_FFFF, 32'h0000_0000, 32'h0000_2B02, 32'h0000_0000});
+    expect_register(ADDR_LOADING, 32'h0000_2B02, "LOADING after back-to-back writes");
+    write_behind_response(ADDR_LOADING, 32'h0000_4C01, 32'h0000_4C02);
+    expect_register(ADDR_LOADING, 32'h0000_4C02, "LOADING written behind a held response");
+    expect_register(ADDR_IRQ_ENABLE, 32'h0000_005A, "IRQ_ENABLE after writes to other registers");
+    axi_write(ADDR_IRQ_ENABLE, 32'h0000_0000);
 
     // Read and write at one edge
     collision(ADDR_LOADING, 32'h0000_0F0F, 32'h0000_3C5A, 1'b0, same_edge);
