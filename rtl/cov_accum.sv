@@ -171,6 +171,11 @@ module cov_accum (
   // Operand, product and sum stages
   // --------------------------------------------------------------------------
 
+  // Each 16x16 product is taken as two registered 16x8 partial products
+  // (upper byte signed, lower byte unsigned) and the pair sums keep the two
+  // weights apart. The ring adds them with the byte shift. The byte comes
+  // first in each multiply because Yosys then Booth-codes the 16-bit factor,
+  // which gives the shorter tree.
   logic               pipe_clk;
   logic               factor_valid;
   logic               factor_first;
@@ -180,11 +185,10 @@ module cov_accum (
   logic               product_valid;
   logic               product_first;
   logic               product_diagonal;
-  logic signed [31:0] product [4];
-  logic               sum_valid;
-  logic               sum_first;
-  logic signed [39:0] sum_low;
-  logic signed [39:0] sum_high;
+  logic signed [23:0] product_upper [4];
+  logic signed [23:0] product_lower [4];
+  logic signed [24:0] sum_upper [2];
+  logic signed [24:0] sum_lower [2];
   logic [3:0]         swap_delay;
 
   clock_gate u_pipe_gate (
@@ -204,20 +208,32 @@ module cov_accum (
 
   always_ff @(posedge pipe_clk) begin
     for (int m = 0; m < 4; m++) begin
-      product[m] <= factor_a[m] * factor_b[m];
+      product_upper[m] <= signed'(factor_b[m][15:8]) * factor_a[m];
+      product_lower[m] <= signed'({1'b0, factor_b[m][7:0]}) * factor_a[m];
     end
     product_first    <= factor_first;
     product_diagonal <= factor_diagonal;
   end
 
+  // The cross pair subtracts through an inverted operand and a carry into
+  // an extra low bit, so that each sum stays a plain two-operand add.
+  logic        product_negate;
+  logic [24:0] subtrahend_upper;
+  logic [24:0] subtrahend_lower;
+  logic [25:0] difference_upper;
+  logic [25:0] difference_lower;
+
+  assign product_negate   = ~product_diagonal;
+  assign subtrahend_upper = 25'(product_upper[3]) ^ {25{product_negate}};
+  assign subtrahend_lower = 25'(product_lower[3]) ^ {25{product_negate}};
+  assign difference_upper = {25'(product_upper[2]), 1'b1} + {subtrahend_upper, product_negate};
+  assign difference_lower = {25'(product_lower[2]), 1'b1} + {subtrahend_lower, product_negate};
+
   always_ff @(posedge pipe_clk) begin
-    sum_low   <= 40'(product[0]) + 40'(product[1]);
-    sum_first <= product_first;
-    if (product_diagonal) begin
-      sum_high <= 40'(product[2]) + 40'(product[3]);
-    end else begin
-      sum_high <= 40'(product[2]) - 40'(product[3]);
-    end
+    sum_upper[0] <= 25'(product_upper[0]) + 25'(product_upper[1]);
+    sum_lower[0] <= 25'(product_lower[0]) + 25'(product_lower[1]);
+    sum_upper[1] <= difference_upper[25:1];
+    sum_lower[1] <= difference_lower[25:1];
   end
 
   // The swap marker trails done_valid by the pipeline depth, so the ring
@@ -226,12 +242,10 @@ module cov_accum (
     if (reset) begin
       factor_valid  <= 1'b0;
       product_valid <= 1'b0;
-      sum_valid     <= 1'b0;
       swap_delay    <= 4'd0;
     end else begin
       factor_valid  <= step_busy;
       product_valid <= factor_valid;
-      sum_valid     <= product_valid;
       swap_delay    <= {swap_delay[2:0], done_valid};
     end
   end
@@ -241,55 +255,118 @@ module cov_accum (
   // --------------------------------------------------------------------------
 
   // One ring accumulates the open bundle while the other is scaled. Each
-  // ring has its own adder to keep the ring select out of the update path.
+  // ring has its own adders and its own registered controls, which keeps
+  // the ring select out of the update path.
+  // A slot holds two values, each as a 20-bit low half, a 20-bit high half
+  // and the 2-bit carry out of the low half. That carry is added into the
+  // high half on the next pass of the slot, so no add spans 40 bits, and
+  // the read-out adds any carry still pending.
   logic        active_ring;
-  logic [79:0] ring_heads [2];
+  logic        scale_ring;
+  logic [1:0]  ring_accumulate;
+  logic [1:0]  ring_restart;
+  logic [19:0] ring_low [2][2];
+  logic [19:0] ring_high [2][2];
+  logic [1:0]  ring_carry [2][2];
   logic        final_rotate;
   logic [1:0]  ring_clk;
+  logic        next_ring;
 
-  for (genvar r = 0; r < 2; r++) begin : g_ring
-    logic        accumulate;
-    logic        rotate;
-    logic [79:0] slots [8];
-    logic [79:0] ring_update;
+  assign next_ring = active_ring ^ swap_delay[3];
 
-    always_comb begin
-      if (sum_first) begin
-        ring_update = {sum_high, sum_low};
-      end else begin
-        ring_update = {slots[0][79:40] + sum_high, slots[0][39:0] + sum_low};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_accumulate <= 2'b00;
+      ring_restart    <= 2'b00;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        ring_accumulate[r] <= product_valid & (next_ring == 1'(r));
+        ring_restart[r]    <= product_valid & product_first & (next_ring == 1'(r));
       end
     end
+  end
 
-    assign accumulate = sum_valid & (active_ring == 1'(r));
-    assign rotate     = final_rotate & (active_ring != 1'(r));
+  for (genvar r = 0; r < 2; r++) begin : g_ring
+    logic        rotate;
+    logic [19:0] slot_low [2][8];
+    logic [19:0] slot_high [2][8];
+    logic [1:0]  slot_carry [2][8];
+    logic [19:0] update_low [2];
+    logic [19:0] update_high [2];
+    logic [1:0]  update_carry [2];
+
+    assign rotate = final_rotate & (scale_ring == 1'(r));
+
+    for (genvar v = 0; v < 2; v++) begin : g_value
+      logic [39:0] upper;
+      logic [39:0] lower;
+      logic [19:0] base_low;
+      logic [19:0] base_high;
+      logic [1:0]  base_carry;
+      logic [19:0] low_sum;
+      logic [19:0] low_carry;
+      logic [19:0] high_sum;
+      logic [19:0] high_carry;
+      logic [21:0] low_total;
+      logic [20:0] high_total;
+
+      assign upper      = {32'(sum_upper[v]), 8'd0};
+      assign lower      = 40'(sum_lower[v]);
+      assign base_low   = ring_restart[r] ? 20'd0 : slot_low[v][0];
+      assign base_high  = ring_restart[r] ? 20'd0 : slot_high[v][0];
+      assign base_carry = ring_restart[r] ? 2'd0 : slot_carry[v][0];
+
+      // Carry-save step, then one add per half. The pending carry (0..2)
+      // enters as bit 0 of the shifted carry word and as the carry in.
+      assign low_sum    = base_low ^ upper[19:0] ^ lower[19:0];
+      assign low_carry  = (base_low & upper[19:0]) | (base_low & lower[19:0]) | (upper[19:0] & lower[19:0]);
+      assign high_sum   = base_high ^ upper[39:20] ^ lower[39:20];
+      assign high_carry = (base_high & upper[39:20]) | (base_high & lower[39:20]) | (upper[39:20] & lower[39:20]);
+      assign low_total  = 22'(low_sum) + {1'b0, low_carry, 1'b0};
+      assign high_total = {high_sum, 1'b1} + {high_carry[18:0], |base_carry, base_carry[1]};
+
+      assign {update_carry[v], update_low[v]} = low_total;
+      assign update_high[v] = high_total[20:1];
+
+      assign ring_low[r][v]   = slot_low[v][0];
+      assign ring_high[r][v]  = slot_high[v][0];
+      assign ring_carry[r][v] = slot_carry[v][0];
+    end
 
     clock_gate u_ring_gate (
       .clk         (clk),
-      .enable      (accumulate | rotate | reset),
+      .enable      (ring_accumulate[r] | rotate | reset),
       .test_enable (scan_en),
       .gated_clk   (ring_clk[r])
     );
 
     always_ff @(posedge ring_clk[r]) begin
-      for (int i = 0; i < 7; i++) begin
-        slots[i] <= slots[i+1];
-      end
-      if (accumulate) begin
-        slots[7] <= ring_update;
-      end else begin
-        slots[7] <= slots[0];
+      for (int v = 0; v < 2; v++) begin
+        for (int i = 0; i < 7; i++) begin
+          slot_low[v][i]   <= slot_low[v][i+1];
+          slot_high[v][i]  <= slot_high[v][i+1];
+          slot_carry[v][i] <= slot_carry[v][i+1];
+        end
+        if (ring_accumulate[r]) begin
+          slot_low[v][7]   <= update_low[v];
+          slot_high[v][7]  <= update_high[v];
+          slot_carry[v][7] <= update_carry[v];
+        end else begin
+          slot_low[v][7]   <= slot_low[v][0];
+          slot_high[v][7]  <= slot_high[v][0];
+          slot_carry[v][7] <= slot_carry[v][0];
+        end
       end
     end
-
-    assign ring_heads[r] = slots[0];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       active_ring <= 1'b0;
+      scale_ring  <= 1'b1;
     end else if (swap_delay[3]) begin
       active_ring <= ~active_ring;
+      scale_ring  <= active_ring;
     end
   end
 
@@ -346,6 +423,8 @@ module cov_accum (
   // Scaling sequencer
   // --------------------------------------------------------------------------
 
+  // The division needs only the count, so it starts with done_valid and
+  // runs while the last residuals drain into the ring.
   typedef enum logic [1:0] {
     FINAL_IDLE,
     FINAL_DIVIDE,
@@ -367,7 +446,7 @@ module cov_accum (
     end else begin
       case (final_state)
         FINAL_IDLE: begin
-          if (swap_delay[3]) begin
+          if (done_valid) begin
             final_state <= FINAL_DIVIDE;
             divide_step <= 4'd0;
           end
@@ -409,13 +488,15 @@ module cov_accum (
   logic        select_valid;
   logic        chunk_valid;
   logic        horner_valid;
+  logic        resolve_valid;
   logic [11:0] remainder_shift;
   logic [11:0] trial [4];
   logic [1:0]  digit;
 
   clock_gate u_final_gate (
     .clk         (clk),
-    .enable      ((final_state != FINAL_IDLE) | swap_delay[3] | select_valid | chunk_valid | horner_valid | reset),
+    .enable      ((final_state != FINAL_IDLE) | done_valid | select_valid | chunk_valid | horner_valid |
+                  resolve_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (final_clk)
   );
@@ -454,7 +535,9 @@ module cov_accum (
 
   // Pass p multiplies 10-bit chunk 3 - p%4 of value p/4 by the reciprocal,
   // and the chunks are combined by Horner's rule.
-  logic [79:0]        final_head;
+  logic [19:0]        final_low;
+  logic [19:0]        final_high;
+  logic [1:0]         final_carry;
   logic [39:0]        final_value;
   logic [1:0]         chunk_index;
   logic signed [10:0] chunk;
@@ -462,19 +545,19 @@ module cov_accum (
   logic               select_head;
   logic               select_tail;
   logic [3:0]         select_value;
-  logic signed [32:0] chunk_product;
+  logic signed [21:0] chunk_lower;
+  logic signed [22:0] chunk_upper;
   logic               chunk_head;
   logic               chunk_tail;
   logic [3:0]         chunk_value;
-  logic signed [61:0] horner;
-  logic [3:0]         horner_value;
-  logic signed [23:0] scaled;
-  logic               scaled_valid;
-  logic [3:0]         scaled_value;
-  logic [23:0]        value_in;
 
-  assign final_head  = ring_heads[~active_ring];
-  assign final_value = pass[2] ? final_head[79:40] : final_head[39:0];
+  always_comb begin
+    final_low   = ring_low[scale_ring][pass[2]];
+    final_high  = ring_high[scale_ring][pass[2]];
+    final_carry = ring_carry[scale_ring][pass[2]];
+  end
+
+  assign final_value = {final_high + 20'(final_carry), final_low};
   assign chunk_index = 2'd3 - pass[1:0];
 
   always_comb begin
@@ -486,32 +569,73 @@ module cov_accum (
     endcase
   end
 
-  // The selected chunk is registered so that the multiply stage holds only
-  // the multiply.
+  // The reciprocal is split into two 11-bit halves, and each product is
+  // registered before the Horner step.
   always_ff @(posedge final_clk) begin
-    select_chunk  <= chunk;
-    select_head   <= (pass[1:0] == 2'd0);
-    select_tail   <= (pass[1:0] == 2'd3);
-    select_value  <= pass[5:2];
-    chunk_product <= select_chunk * signed'(recip);
-    chunk_head    <= select_head;
-    chunk_tail    <= select_tail;
-    chunk_value   <= select_value;
+    select_chunk <= chunk;
+    select_head  <= (pass[1:0] == 2'd0);
+    select_tail  <= (pass[1:0] == 2'd3);
+    select_value <= pass[5:2];
+    chunk_lower  <= select_chunk * signed'({1'b0, recip[10:0]});
+    chunk_upper  <= select_chunk * signed'({1'b0, recip[21:11]});
+    chunk_head   <= select_head;
+    chunk_tail   <= select_tail;
+    chunk_value  <= select_value;
+  end
+
+  // Horner's rule in carry-save form, so each step is two full-adder levels.
+  // The first chunk of a value brings the rounding half (2^31 after three
+  // 10-bit shifts) and, for a diagonal value, the loading in units of 2^32.
+  // A diagonal product is never negative, so adding the loading before the
+  // saturation gives min(C_aa + loading, 2^23 - 1) exactly.
+  logic [61:0] horner_sum;
+  logic [61:0] horner_carry;
+  logic [61:0] horner_in [4];
+  logic [61:0] partial_sum;
+  logic [61:0] partial_carry;
+  logic [3:0]  horner_value;
+
+  always_comb begin
+    if (chunk_head) begin
+      horner_in[0] = (chunk_value < 4'd4) ? 62'({pending_loading, 2'b10}) : 62'd2;
+      horner_in[1] = 62'd0;
+    end else begin
+      horner_in[0] = horner_sum << 10;
+      horner_in[1] = horner_carry << 10;
+    end
+    horner_in[2] = 62'(chunk_upper) << 11;
+    horner_in[3] = 62'(chunk_lower);
+    partial_sum   = horner_in[0] ^ horner_in[1] ^ horner_in[2];
+    partial_carry = ((horner_in[0] & horner_in[1]) | (horner_in[0] & horner_in[2]) |
+                     (horner_in[1] & horner_in[2])) << 1;
   end
 
   always_ff @(posedge final_clk) begin
-    if (chunk_head) begin
-      horner <= 62'(chunk_product);
-    end else begin
-      horner <= (horner <<< 10) + 62'(chunk_product);
-    end
+    horner_sum   <= partial_sum ^ partial_carry ^ horner_in[3];
+    horner_carry <= ((partial_sum & partial_carry) | (partial_sum & horner_in[3]) |
+                     (partial_carry & horner_in[3])) << 1;
     horner_value <= chunk_value;
   end
 
-  // Round, saturate and load
+  // Round and saturate, with the two sum halves resolved in separate stages
+  logic [29:0]        resolve_upper;
+  logic               resolve_carry;
   logic signed [29:0] rounded;
+  logic signed [23:0] scaled;
+  logic               scaled_valid;
+  logic [3:0]         resolve_value;
+  logic [3:0]         scaled_value;
+  logic [32:0]        lower_total;
 
-  assign rounded = 30'((horner + 62'sd2147483648) >>> 32);
+  assign lower_total = 33'(horner_sum[31:0]) + 33'(horner_carry[31:0]);
+
+  always_ff @(posedge final_clk) begin
+    resolve_upper <= horner_sum[61:32] + horner_carry[61:32];
+    resolve_carry <= lower_total[32];
+    resolve_value <= horner_value;
+  end
+
+  assign rounded = signed'(resolve_upper + 30'(resolve_carry));
 
   always_ff @(posedge final_clk) begin
     if (rounded > 30'sd8388607) begin
@@ -521,35 +645,22 @@ module cov_accum (
     end else begin
       scaled <= 24'(rounded);
     end
-    scaled_value <= horner_value;
-  end
-
-  logic [24:0] loaded;
-
-  assign loaded = 25'(scaled) + 25'(pending_loading);
-
-  always_comb begin
-    value_in = scaled;
-    if (scaled_value < 4'd4) begin
-      if (loaded > 25'd8388607) begin
-        value_in = 24'd8388607;
-      end else begin
-        value_in = loaded[23:0];
-      end
-    end
+    scaled_value <= resolve_value;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      select_valid <= 1'b0;
-      chunk_valid  <= 1'b0;
-      horner_valid <= 1'b0;
-      scaled_valid <= 1'b0;
+      select_valid  <= 1'b0;
+      chunk_valid   <= 1'b0;
+      horner_valid  <= 1'b0;
+      resolve_valid <= 1'b0;
+      scaled_valid  <= 1'b0;
     end else begin
-      select_valid <= pass_valid;
-      chunk_valid  <= select_valid;
-      horner_valid <= chunk_valid & chunk_tail;
-      scaled_valid <= horner_valid;
+      select_valid  <= pass_valid;
+      chunk_valid   <= select_valid;
+      horner_valid  <= chunk_valid & chunk_tail;
+      resolve_valid <= horner_valid;
+      scaled_valid  <= resolve_valid;
     end
   end
 
@@ -571,7 +682,7 @@ module cov_accum (
 
   // Value 0 enters first and ends at the bottom.
   always_ff @(posedge output_clk) begin
-    cov_matrix <= {value_in, cov_matrix[383:24]};
+    cov_matrix <= {scaled, cov_matrix[383:24]};
     if (output_last) begin
       cov_channel    <= pending_two_layers ? channel_stage : {112'd0, channel_stage[111:0]};
       cov_bank       <= pending_bank;
