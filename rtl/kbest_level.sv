@@ -333,8 +333,10 @@ module kbest_level #(
       logic [2:0]  index_2;
       logic [1:0]  slot_2;
 
-      logic signed [20:0] term_a_2;
-      logic signed [20:0] term_b_2;
+      logic signed [18:0] term_a_low_2;
+      logic signed [18:0] term_a_high_2;
+      logic signed [18:0] term_b_low_2;
+      logic signed [18:0] term_b_high_2;
 
       logic signed [15:0] level_b_2;
       logic signed [15:0] level_r_2;
@@ -370,18 +372,28 @@ module kbest_level #(
       assign factor_a = (LEVEL == 3) ? r01_re : r01_im;
       assign factor_b = (LEVEL == 3) ? r01_im : r01_re;
 
+      // Each term is kept as two partial products, x1 split into its low two
+      // bits and its signed high three bits, and summed in the next stage.
       always_ff @(posedge front_clk) begin
-        term_a_2 <= factor_a * x1_re;
-        term_b_2 <= factor_b * x1_im;
+        term_a_low_2  <= factor_a * $signed({1'b0, x1_re[1:0]});
+        term_a_high_2 <= factor_a * $signed(x1_re[4:2]);
+        term_b_low_2  <= factor_b * $signed({1'b0, x1_im[1:0]});
+        term_b_high_2 <= factor_b * $signed(x1_im[4:2]);
       end
 
       // Stage 3: level target b
       logic signed [15:0] observation;
-      logic signed [21:0] interference;
+      logic signed [21:0] target;
 
       assign observation = level_b_2;
 
-      assign interference = (LEVEL == 3) ? 22'(term_a_2) - 22'(term_b_2) : 22'(term_a_2) + 22'(term_b_2);
+      if (LEVEL == 3) begin : g_minus
+        assign target = 22'(observation) - 22'(term_a_low_2) - (22'(term_a_high_2) <<< 2)
+                                         + 22'(term_b_low_2) + (22'(term_b_high_2) <<< 2);
+      end else begin : g_plus
+        assign target = 22'(observation) - 22'(term_a_low_2) - (22'(term_a_high_2) <<< 2)
+                                         - 22'(term_b_low_2) - (22'(term_b_high_2) <<< 2);
+      end
 
       always_ff @(posedge front_clk) begin
         first_3   <= first_2;
@@ -390,7 +402,7 @@ module kbest_level #(
         symbols_3 <= symbols_2;
         index_3   <= index_2;
         slot_3    <= slot_2;
-        b_3       <= 22'(observation) - interference;
+        b_3       <= target;
         level_r_3          <= level_r_2;
         level_rr_3         <= level_rr_2;
         level_modulation_3 <= level_modulation_2;
@@ -443,7 +455,6 @@ module kbest_level #(
       logic [1:0]           slot_6;
       logic [19:0]          symbols_6;
       logic [41:0]          first_pair;
-      logic [41:0]          pair;
       logic [20:0]          key0;
       logic [20:0]          key1;
       logic                 key_clk;
@@ -497,9 +508,11 @@ module kbest_level #(
         if (children_valid && index_6 == 3'd0)
           first_pair <= children_key;
 
-      assign pair = (index_6 == 3'd0) ? children_key : first_pair;
-      assign key0 = ped_key(parent_alive_6, parent_ped_6, pair[20:0]);
-      assign key1 = ped_key(parent_alive_6, parent_ped_6, pair[41:21]);
+      // Both sums run from registers and the pair is picked after them
+      assign key0 = (index_6 == 3'd0) ? ped_key(parent_alive_6, parent_ped_6, children_key[20:0])
+                                      : ped_key(parent_alive_6, parent_ped_6, first_pair[20:0]);
+      assign key1 = (index_6 == 3'd0) ? ped_key(parent_alive_6, parent_ped_6, children_key[41:21])
+                                      : ped_key(parent_alive_6, parent_ped_6, first_pair[41:21]);
 
       always_ff @(posedge key_clk) begin
         fill_first   <= first_6;

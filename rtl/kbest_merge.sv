@@ -212,6 +212,16 @@ module kbest_merge #(
     // Key of the child after the next one, for the entry that replaces the head
     assign lookup_child = 4'(entry_child[0]) + 4'd2;
 
+    // Keys of children 2 and up, one row per parent
+    logic [20:0]       row_key [K][K-2];
+
+    always_comb begin
+      lookup = INVALID_KEY;
+      for (int c = 2; c < K; c++)
+        if (lookup_child == 4'(c))
+          lookup = row_key[head_row][c-2];
+    end
+
     if (SHARED) begin : g_shared
       logic [20:0]       increment [K-2];
       logic              row_alive [K];
@@ -219,18 +229,18 @@ module kbest_merge #(
       logic signed [4:0] x0;
       logic              up;
 
-      always_comb begin
-        lookup = INVALID_KEY;
-        for (int c = 2; c < K; c++)
-          if (lookup_child == 4'(c))
-            lookup = ped_key(row_alive[head_row], row_ped[head_row], increment[c-2]);
-      end
-
-      // Fill i brings the increments of children 2i and 2i+1
+      // Fill i brings the increments of children 2i and 2i+1. The keys are
+      // added here rather than in the lookup, to keep the adder out of the
+      // insertion loop: the new row takes the increments that have arrived
+      // and the older rows add the two that arrive now.
       always_ff @(posedge table_clk) begin
-        for (int c = 2; c < K; c++)
+        for (int c = 2; c < K; c++) begin
           if (in_index == 3'(c / 2))
             increment[c-2] <= in_pair[21*(c%2) +: 21];
+          row_key[0][c-2] <= ped_key(in_alive, in_ped, (in_index == 3'(c / 2)) ? in_pair[21*(c%2) +: 21] : increment[c-2]);
+          for (int r = 1; r < K; r++)
+            row_key[r][c-2] <= (in_index == 3'(c / 2)) ? ped_key(row_alive[r-1], row_ped[r-1], in_pair[21*(c%2) +: 21]) : row_key[r-1][c-2];
+        end
         row_alive[0] <= in_alive;
         row_ped[0]   <= in_ped;
         for (int r = 1; r < K; r++) begin
@@ -246,16 +256,8 @@ module kbest_merge #(
       assign head_x0[list] = x0;
       assign head_up[list] = up;
     end else begin : g_own
-      logic [20:0]       row_key [K][K-2];
       logic signed [4:0] row_x0  [K];
       logic              row_up  [K];
-
-      always_comb begin
-        lookup = INVALID_KEY;
-        for (int c = 2; c < K; c++)
-          if (lookup_child == 4'(c))
-            lookup = row_key[head_row][c-2];
-      end
 
       always_ff @(posedge table_clk) begin
         for (int c = 2; c < K; c++)

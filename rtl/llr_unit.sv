@@ -33,10 +33,10 @@ module llr_unit #(
   output logic         event_detected
 );
 
-  // Cycles from issue to the FIFO write: 2 to re_valid, 7 in whiten, 7 in
+  // Cycles from issue to the FIFO write: 2 to re_valid, 8 in whiten, 7 in
   // level 1, 10 + K in level 2, 11 + K in levels 3 and 4, and K + 5 here. The
   // FIFO holds every RE that can be in flight over that time, plus two.
-  localparam int ISSUE_TO_FIFO = 2 + 7 + 7 + (10 + K) + 2 * (11 + K) + K + 5;
+  localparam int ISSUE_TO_FIFO = 2 + 8 + 7 + (10 + K) + 2 * (11 + K) + K + 5;
   localparam int IN_FLIGHT     = (ISSUE_TO_FIFO + K) / K;
   localparam int DEPTH         = IN_FLIGHT + 2;
   localparam int POINTER       = $clog2(DEPTH);

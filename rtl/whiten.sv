@@ -71,12 +71,13 @@ module whiten #(
 
   // Phase 0..3 forms Re y~0, Im y~0, Re y~1, Im y~1
   logic [3:0] multiply_phase;
+  logic [3:0] compress_phase;
   logic [3:0] sum_phase;
   logic [3:0] round_phase;
   logic       busy;
   logic       sequence_clk;
 
-  assign busy = re_valid | (|multiply_phase) | (|sum_phase) | (|round_phase);
+  assign busy = re_valid | (|multiply_phase) | (|compress_phase) | (|sum_phase) | (|round_phase);
 
   clock_gate u_sequence_gate (
     .clk         (clk),
@@ -88,11 +89,13 @@ module whiten #(
   always_ff @(posedge sequence_clk) begin
     if (reset) begin
       multiply_phase <= '0;
+      compress_phase <= '0;
       sum_phase      <= '0;
       round_phase    <= '0;
     end else begin
       multiply_phase <= {multiply_phase[2:0], re_valid};
-      sum_phase      <= multiply_phase;
+      compress_phase <= multiply_phase;
+      sum_phase      <= compress_phase;
       round_phase    <= sum_phase;
     end
   end
@@ -156,37 +159,114 @@ module whiten #(
   // Products
   // --------------------------------------------------------------------------
 
-  // Real part: W_I y_I + (-W_Q) y_Q. Imaginary part: W_I y_Q + W_Q y_I.
-  logic signed [32:0] product [8];
+  // Sums are reduced by rows of full adders to a sum and a carry word, and
+  // only a later stage propagates carries. Unused inputs are zero.
+  localparam int TERMS = 17;
 
-  for (genvar c = 0; c < 4; c++) begin : g_antenna
-    always_ff @(posedge sequence_clk) begin
-      product[2*c]   <= 33'(factor_w[c] * factor_y[2*c]);
-      product[2*c+1] <= factor_wq[c] * factor_y[2*c+1];
+  function automatic logic [69:0] carry_save(input logic [34:0] terms [TERMS]);
+    logic [34:0] value [TERMS];
+    logic [34:0] next  [TERMS];
+    int          count;
+    int          kept;
+    value = terms;
+    next  = terms;
+    count = TERMS;
+    for (int round = 0; round < 6; round++) begin
+      kept = 0;
+      for (int g = 0; g < TERMS / 3; g++) begin
+        if (3 * g + 2 < count) begin
+          next[kept]     = value[3*g] ^ value[3*g+1] ^ value[3*g+2];
+          next[kept + 1] = ((value[3*g] & value[3*g+1]) | (value[3*g] & value[3*g+2]) |
+                            (value[3*g+1] & value[3*g+2])) << 1;
+          kept = kept + 2;
+        end
+      end
+      for (int i = 0; i < TERMS; i++) begin
+        if (i >= 3 * (count / 3) && i < count) begin
+          next[kept] = value[i];
+          kept = kept + 1;
+        end
+      end
+      value = next;
+      count = kept;
     end
+    return {value[1], value[0]};
+  endfunction
+
+  // Real part: W_I y_I + (-W_Q) y_Q. Imaginary part: W_I y_Q + W_Q y_I.
+  // Each product is eight radix-4 Booth rows of W, one per pair of y bits.
+  // A negative digit takes the inverted row and a one at its weight, and
+  // those ones form a ninth row.
+  logic [34:0] product_sum   [8];
+  logic [34:0] product_carry [8];
+
+  for (genvar p = 0; p < 8; p++) begin : g_product
+    logic [34:0] multiplicand;
+    logic [16:0] multiplier;
+    logic [34:0] row [TERMS];
+    logic [34:0] negative;
+
+    assign multiplicand = (p % 2 == 0) ? 35'(factor_w[p/2]) : 35'(factor_wq[p/2]);
+    assign multiplier   = {factor_y[p], 1'b0};
+
+    for (genvar k = 0; k < 8; k++) begin : g_digit
+      logic [2:0]  digit;
+      logic [34:0] magnitude;
+
+      assign digit       = multiplier[2*k +: 3];
+      assign magnitude   = (digit[0] ^ digit[1]) ? multiplicand :
+                           (digit == 3'b011 || digit == 3'b100) ? multiplicand << 1 : 35'd0;
+      assign row[k]      = (digit[2] ? ~magnitude : magnitude) << (2 * k);
+      assign negative[2*k]   = digit[2];
+      assign negative[2*k+1] = 1'b0;
+    end
+
+    assign negative[34:16] = '0;
+    assign row[8]          = negative;
+
+    for (genvar j = 9; j < TERMS; j++) begin : g_unused
+      assign row[j] = 35'd0;
+    end
+
+    always_ff @(posedge sequence_clk)
+      {product_carry[p], product_sum[p]} <= carry_save(row);
   end
 
   // --------------------------------------------------------------------------
-  // Sums
+  // Carry-save tree
   // --------------------------------------------------------------------------
 
-  // The rounding constant rides in the first half, so the last stage is one add
-  logic signed [34:0] partial [2];
+  // The products and the rounding constant are reduced once more
+  logic [34:0] terms [TERMS];
+  logic [34:0] save_sum;
+  logic [34:0] save_carry;
 
-  always_ff @(posedge sequence_clk) begin
-    partial[0] <= 35'(product[0]) + 35'(product[1]) + 35'(product[2]) + 35'(product[3]) + 35'sd131072;
-    partial[1] <= 35'(product[4]) + 35'(product[5]) + 35'(product[6]) + 35'(product[7]);
+  for (genvar p = 0; p < 8; p++) begin : g_term
+    assign terms[2*p]   = product_sum[p];
+    assign terms[2*p+1] = product_carry[p];
   end
+
+  assign terms[16] = 35'd131072;
+
+  always_ff @(posedge sequence_clk)
+    {save_carry, save_sum} <= carry_save(terms);
+
+  // --------------------------------------------------------------------------
+  // Sum
+  // --------------------------------------------------------------------------
+
+  logic signed [34:0] total;
+
+  always_ff @(posedge sequence_clk)
+    total <= save_sum + save_carry;
 
   // --------------------------------------------------------------------------
   // Round and saturate
   // --------------------------------------------------------------------------
 
-  logic signed [34:0] total;
   logic signed [16:0] rounded;
   logic signed [15:0] result;
 
-  assign total   = partial[0] + partial[1];
   assign rounded = 17'(total >>> 18);
   assign result  = (rounded > 17'sd32767) ? 16'sh7FFF : (rounded < -17'sd32768) ? 16'sh8000 : rounded[15:0];
 
@@ -200,7 +280,9 @@ module whiten #(
   // Context
   // --------------------------------------------------------------------------
 
-  // Copied in the last product cycle, while the capture still holds this RE
+  // Copied in the last product cycle, while the capture still holds this RE.
+  // Level 1 takes the copy four cycles later with the root, and at K = 4 the
+  // next RE copies at the end of that cycle, so the sum path may not grow.
   always_ff @(posedge sequence_clk) begin
     if (multiply_phase[3]) begin
       {out_inv_r11, out_inv_r00, out_r01, out_r11, out_r00} <= r_fields;
