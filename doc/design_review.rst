@@ -13,7 +13,7 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across the block edge
 and the corners, the clock and power plans, and the hazards of the design
 itself. Findings R1 to R14 come from that review and are fixed in the
-specification. Findings R15 to R22 were found later by working cases through
+specification. Findings R15 to R24 were found later by working cases through
 the specification. Each finding is listed in the following table with its
 failing case, severity, fix and the testbench run or flow step that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
@@ -220,3 +220,22 @@ Bench runs are named by their plusargs (``test=NAME``).
        (integration notes).
      - Four-state reset simulation (Icarus) of one instance. The array is not
        simulated.
+   * - R23
+     - The first synthesis at K = 4 has 25,880 flops, and the plan's 48 chains
+       of at most 400 flops hold 19,200, so the stitching stops or a chain
+       exceeds 400 flops.
+     - serious
+     - 80 chains (scan_in[79:0], scan_out[79:0]), which hold 32,000 flops.
+     - Scan stitching in the flow and the scan shift simulation
+       (scripts/scan_shift.sh) on the stitched netlist.
+   * - R24
+     - The plan's estimate of about 50,000 cells at K = 6 is exceeded at every
+       K: the first synthesis counts about 200,000 instances, because the
+       matrix path needs about 1,000 bit-products per cycle at the 104-cycle
+       interval and every search level holds two lists, two key tables and
+       K child lanes.
+     - serious
+     - K set to 4, the accepted value nearest the plan. The outline follows
+       the netlist at 54%. The cell count stays far above the plan and the
+       size limit, and is listed as open.
+     - Synthesis cell count in runs/ (run r01 and later).

@@ -52,8 +52,8 @@ cfg_rdata           out  32    clk_cfg   Read data
 cfg_rresp           out  2     clk_cfg   Always OKAY (0)
 cfg_irq             out  1     clk_cfg   Interrupt, active high
 scan_en             in   1               Scan shift enable
-scan_in             in   48              Scan chain inputs
-scan_out            out  48              Scan chain outputs
+scan_in             in   80              Scan chain inputs
+scan_out            out  80              Scan chain outputs
 =================== ==== ===== ========= ======================================
 
 The rising edge of clk_cfg coincides with every other rising edge of clk_core.

@@ -479,10 +479,11 @@ bus are derived in section 8.2.
 4.4 Scan capacity
 -----------------
 
-Full scan uses 48 chains of at most 400 flops, which holds 48 x 400 = 19,200
-flops. The estimate of 13,000 flops at K = 6 gives an average chain of 271 flops
-and leaves 32% of the capacity free. At the chosen K the netlist has
-@@FLOP_COUNT@@ flops and the longest chain has @@LONGEST_CHAIN@@ flops. One load
+Full scan uses 80 chains of at most 400 flops, which holds 80 x 400 = 32,000
+flops. The plan's 48 chains held 19,200 flops against an estimate of 13,000 at
+K = 6, but the first synthesis at K = 4 has 25,880 flops, so the chain count was
+raised to 80. At the chosen K the netlist has @@FLOP_COUNT@@ flops and the
+longest chain has @@LONGEST_CHAIN@@ flops. One load
 of 400 bits at the 200 MHz shift clock takes 2 us.
 
 5 Clocks, resets and test
@@ -559,7 +560,7 @@ serve ASAP7. The chains are listed below.
 =========================== ================================================
 Item                        Rule
 =========================== ================================================
-Chains                      48, scan_in[i] to scan_out[i]
+Chains                      80, scan_in[i] to scan_out[i]
 Length                      At most 400 flops
 clk_cfg flops               On chains of their own
 Synchronizer first stage    Never the last flop of a chain

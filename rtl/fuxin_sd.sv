@@ -48,9 +48,9 @@ module fuxin_sd #(
   // Scan
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [47:0]  scan_in,
+  input  logic [79:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [47:0]  scan_out
+  output logic [79:0]  scan_out
 );
 
   // --------------------------------------------------------------------------

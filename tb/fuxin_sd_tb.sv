@@ -99,8 +99,8 @@ module fuxin_sd_tb;
   logic         cfg_irq;
 
   logic         scan_en = 1'b0;
-  logic [47:0]  scan_in = '0;
-  logic [47:0]  scan_out;
+  logic [79:0]  scan_in = '0;
+  logic [79:0]  scan_out;
 
   fuxin_sd dut (
     .clk_core      (clk_core),
