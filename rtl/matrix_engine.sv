@@ -327,7 +327,6 @@ module matrix_engine (
   // Each stage decodes only the class fields it uses.
   /* verilator lint_off UNUSEDSIGNAL */
   class_t row_class;
-  class_t partial_class;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Scoreboard
@@ -404,8 +403,14 @@ module matrix_engine (
     end
   end
 
-  // The next row is fetched while the current one issues, so the operand
-  // stage starts from registers.
+  // The row after the current one is fetched ahead from the registered pc,
+  // so an advance only moves it in and the ROM stays off the issue path.
+  step_t  row_ahead;
+  class_t class_ahead;
+  step_t  step_after;
+
+  assign step_after = program_step(pc + 6'd2);
+
   clock_gate u_fetch_gate (
     .clk         (clk),
     .enable      (start | op_advance | reset),
@@ -414,8 +419,17 @@ module matrix_engine (
   );
 
   always_ff @(posedge fetch_clk) begin
-    row       <= program_step(pc_next);
-    row_class <= op_class(program_step(pc_next).result);
+    if (start) begin
+      row         <= program_step(6'd0);
+      row_class   <= op_class(program_step(6'd0).result);
+      row_ahead   <= program_step(6'd1);
+      class_ahead <= op_class(program_step(6'd1).result);
+    end else begin
+      row         <= row_ahead;
+      row_class   <= class_ahead;
+      row_ahead   <= step_after;
+      class_ahead <= op_class(step_after.result);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -596,14 +610,8 @@ module matrix_engine (
   slot_t              read_kind;
   logic [6:0]         read_result;
   logic signed [19:0] factor_a [2];
-  logic signed [22:0] factor_b [2];
-  logic signed [22:0] y_first;
-  logic signed [22:0] y_second;
-
-  // A negated slot product is made by negating its Y factor, which needs one
-  // more bit because T can be -2^21.
-  assign y_first  = (slot_kind == SLOT_IM) ? 23'(y_im) : 23'(y_re);
-  assign y_second = (slot_kind == SLOT_RE) ? 23'(y_im) : 23'(y_re);
+  logic signed [21:0] factor_b [2];
+  logic [1:0]         read_minus;
 
   clock_gate u_pipe_gate (
     .clk         (clk),
@@ -616,8 +624,9 @@ module matrix_engine (
   always_ff @(posedge pipe_clk) begin
     factor_a[0]   <= x_re_part;
     factor_a[1]   <= x_im_part;
-    factor_b[0]   <= minus_first ? -y_first : y_first;
-    factor_b[1]   <= minus_second ? -y_second : y_second;
+    factor_b[0]   <= (slot_kind == SLOT_IM) ? y_im : y_re;
+    factor_b[1]   <= (slot_kind == SLOT_RE) ? y_im : y_re;
+    read_minus    <= {minus_second, minus_first};
     read_first    <= slot_first;
     read_last     <= slot_last;
     read_high     <= row_class.scale & half;
@@ -625,99 +634,128 @@ module matrix_engine (
     read_result   <= row.result;
   end
 
-  // Partial products, split at bit 11 of the first factor
-  logic signed [34:0] partial_low [2];
-  logic signed [31:0] partial_high [2];
+  // Partial products. Each product leaves this stage in carry-save form,
+  // the sum of its 20 shifted and gated rows reduced by full-adder rows.
+  // The sign row of the first factor enters inverted, with its +1 placed in
+  // the free low bit of the carry word.
+  function automatic logic [103:0] compress(input logic [51:0] a, input logic [51:0] b,
+                                            input logic [51:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  function automatic logic [103:0] multiply(input logic signed [19:0] a, input logic signed [21:0] b);
+    logic [51:0]  row [20];
+    logic [51:0]  level [36];
+    logic [103:0] pair;
+    for (int k = 0; k < 19; k++) begin
+      row[k] = a[k] ? 52'(b) << k : 52'd0;
+    end
+    row[19] = a[19] ? ~(52'(b) << 19) : 52'd0;
+
+    pair = compress(row[0], row[1], row[2]);
+    level[0] = pair[103:52];
+    level[1] = pair[51:0];
+    pair = compress(row[3], row[4], row[5]);
+    level[2] = pair[103:52];
+    level[3] = pair[51:0];
+    pair = compress(row[6], row[7], row[8]);
+    level[4] = pair[103:52];
+    level[5] = pair[51:0];
+    pair = compress(row[9], row[10], row[11]);
+    level[6] = pair[103:52];
+    level[7] = pair[51:0];
+    pair = compress(row[12], row[13], row[14]);
+    level[8] = pair[103:52];
+    level[9] = pair[51:0];
+    pair = compress(row[15], row[16], row[17]);
+    level[10] = pair[103:52];
+    level[11] = pair[51:0];
+
+    pair = compress(level[0], level[1], level[2]);
+    level[12] = pair[103:52];
+    level[13] = pair[51:0];
+    pair = compress(level[3], level[4], level[5]);
+    level[14] = pair[103:52];
+    level[15] = pair[51:0];
+    pair = compress(level[6], level[7], level[8]);
+    level[16] = pair[103:52];
+    level[17] = pair[51:0];
+    pair = compress(level[9], level[10], level[11]);
+    level[18] = pair[103:52];
+    level[19] = pair[51:0];
+
+    pair = compress(level[12], level[13], level[14]);
+    level[20] = pair[103:52];
+    level[21] = pair[51:0];
+    pair = compress(level[15], level[16], level[17]);
+    level[22] = pair[103:52];
+    level[23] = pair[51:0];
+    pair = compress(level[18], level[19], row[18]);
+    level[24] = pair[103:52];
+    level[25] = pair[51:0];
+
+    pair = compress(level[20], level[21], level[22]);
+    level[26] = pair[103:52];
+    level[27] = pair[51:0];
+    pair = compress(level[23], level[24], level[25]);
+    level[28] = pair[103:52];
+    level[29] = pair[51:0];
+
+    pair = compress(level[26], level[27], level[28]);
+    level[30] = pair[103:52];
+    level[31] = pair[51:0];
+
+    pair = compress(level[30], level[31], level[29]);
+    level[32] = pair[103:52];
+    level[33] = pair[51:0];
+
+    pair = compress(level[32], level[33], row[19]);
+    level[34] = pair[103:52];
+    level[35] = pair[51:0];
+
+    return {level[34], level[35] | 52'(a[19])};
+  endfunction
+
+  logic [51:0]        partial_sum [2];
+  logic [51:0]        partial_carry [2];
+  logic [1:0]         partial_minus;
   logic               partial_valid;
   logic               partial_first;
   logic               partial_last;
-  logic               partial_high_pass;
+  logic               partial_high;
   slot_t              partial_kind;
   logic [6:0]         partial_result;
+  logic signed [51:0] partial_init_re;
+  logic signed [51:0] partial_init_im;
 
   always_ff @(posedge pipe_clk) begin
     for (int m = 0; m < 2; m++) begin
-      partial_low[m]  <= signed'({1'b0, factor_a[m][10:0]}) * factor_b[m];
-      partial_high[m] <= signed'(factor_a[m][19:11]) * factor_b[m];
+      {partial_sum[m], partial_carry[m]} <= multiply(factor_a[m], factor_b[m]);
     end
-    partial_first     <= read_first;
-    partial_last      <= read_last;
-    partial_high_pass <= read_high;
-    partial_kind      <= read_kind;
-    partial_result    <= read_result;
+    partial_minus  <= read_minus;
+    partial_first  <= read_first;
+    partial_last   <= read_last;
+    partial_high   <= read_high;
+    partial_kind   <= read_kind;
+    partial_result <= read_result;
   end
-
-  // Products, shifted by 15 for the second half of a scaling
-  logic signed [51:0] product_sum [2];
-  logic signed [51:0] product [2];
-  logic signed [51:0] re_first;
-  logic signed [51:0] re_second;
-  logic signed [51:0] im_first;
-  logic signed [51:0] im_second;
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic [6:0]         product_result;
-  logic [4:0]         product_shift;
-  logic [5:0]         product_clamp;
-  logic signed [51:0] product_init_re;
-  logic signed [51:0] product_init_im;
-
-  assign partial_class = op_class(partial_result);
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      product_sum[m] = (52'(partial_high[m]) <<< 11) + 52'(partial_low[m]);
-    end
-  end
-
-  for (genvar m = 0; m < 2; m++) begin : g_product
-    assign product[m] = partial_high_pass ? product_sum[m] <<< 15 : product_sum[m];
-  end
-
-  // Slot routing is done before the register: RE adds both products to re,
-  // IM both to im, CR one each.
-  always_ff @(posedge pipe_clk) begin
-    re_first       <= (partial_kind != SLOT_IM) ? product[0] : 52'sd0;
-    re_second      <= (partial_kind == SLOT_RE) ? product[1] : 52'sd0;
-    im_first       <= (partial_kind == SLOT_IM) ? product[0] : 52'sd0;
-    im_second      <= (partial_kind != SLOT_RE) ? product[1] : 52'sd0;
-    product_first  <= partial_first;
-    product_last   <= partial_last;
-    product_result <= partial_result;
-    product_shift  <= partial_class.shift;
-    product_clamp  <= partial_class.clamp;
-  end
-
-  // --------------------------------------------------------------------------
-  // Accumulate stage
-  // --------------------------------------------------------------------------
-
-  logic signed [51:0] init_re;
-  logic signed [51:0] init_im;
-  logic signed [51:0] round_bit;
-  logic signed [51:0] acc_re;
-  logic signed [51:0] acc_im;
-  logic               acc_done;
-  logic [6:0]         acc_result;
-  logic [4:0]         acc_shift;
-  logic [51:0]        acc_over_mask;
-  logic [51:0]        acc_under_mask;
-  logic               acc_floor_one;
-  logic signed [31:0] acc_upper;
-  logic signed [31:0] acc_lower;
-  logic [5:0]         over_bit;
-  logic [5:0]         under_bit;
 
   // Initial values carry the rounding constant in their low bits, which are
   // zero after the shift, so it is ORed in rather than added. They are read
-  // one stage ahead, which is safe because the issue check already found
-  // the source written.
+  // while the first slot is in the partial stage, which is safe because the
+  // issue check already found the source written.
+  class_t             read_class;
+  logic signed [51:0] init_re;
+  logic signed [51:0] init_im;
+  logic signed [51:0] round_bit;
+
+  assign read_class = op_class(read_result);
+
   always_comb begin
-    round_bit = 52'sd1 <<< (partial_class.shift - 5'd1);
+    round_bit = 52'sd1 <<< (read_class.shift - 5'd1);
     init_re   = 52'sd0;
     init_im   = 52'sd0;
-    case (partial_class.init)
+    case (read_class.init)
       ID_CDIAG + 0: init_re = 52'(cdiag[0]) <<< 8;
       ID_CDIAG + 1: init_re = 52'(cdiag[1]) <<< 8;
       ID_CDIAG + 2: init_re = 52'(cdiag[2]) <<< 8;
@@ -735,8 +773,8 @@ module matrix_engine (
         init_im = 52'(off_im[5]) <<< 8;
       end
       ID_P1 + 0, ID_P1 + 1, ID_P1 + 2, ID_P1 + 3: begin
-        init_re = 52'(gpw_re[{1'b1, partial_class.init[1:0]}]) <<< 1;
-        init_im = 52'(gpw_im[{1'b1, partial_class.init[1:0]}]) <<< 1;
+        init_re = 52'(gpw_re[{1'b1, read_class.init[1:0]}]) <<< 1;
+        init_im = 52'(gpw_im[{1'b1, read_class.init[1:0]}]) <<< 1;
       end
       ID_A11: init_re = 52'(a11) <<< 2;
       default: ;
@@ -746,29 +784,152 @@ module matrix_engine (
   end
 
   always_ff @(posedge pipe_clk) begin
-    product_init_re <= init_re;
-    product_init_im <= init_im;
+    partial_init_re <= init_re;
+    partial_init_im <= init_im;
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (product_valid) begin
-      acc_re <= (product_first ? product_init_re : acc_re) + re_first + re_second;
-      acc_im <= (product_first ? product_init_im : acc_im) + im_first + im_second;
+  // --------------------------------------------------------------------------
+  // Accumulate stage
+  // --------------------------------------------------------------------------
+
+  // The sums stay in carry-save form (sum and carry words) through the
+  // slots of an op, so the loop holds only full-adder rows. Products move
+  // up by 15 for the second half of a scaling. RE adds both products to
+  // re, IM both to im, CR one each. A negated product enters as its two
+  // inverted words plus 2.
+  function automatic logic [103:0] compress_all(input logic [51:0] term [7]);
+    logic [51:0] level [5];
+    logic [103:0] pair;
+    pair     = compress(term[0], term[1], term[2]);
+    level[0] = pair[103:52];
+    level[1] = pair[51:0];
+    pair     = compress(term[3], term[4], term[5]);
+    level[2] = pair[103:52];
+    level[3] = pair[51:0];
+    level[4] = term[6];
+
+    pair     = compress(level[0], level[1], level[2]);
+    level[0] = pair[103:52];
+    level[1] = pair[51:0];
+    level[2] = level[4];
+
+    pair     = compress(level[0], level[1], level[2]);
+    level[0] = pair[103:52];
+    level[1] = pair[51:0];
+
+    return compress(level[0], level[1], level[3]);
+  endfunction
+
+  logic [51:0]        product_term [2][2];
+  logic [51:0]        re_term [7];
+  logic [51:0]        im_term [7];
+  logic [1:0]         re_negated;
+  logic [1:0]         im_negated;
+  logic [51:0]        carry_re_sum;
+  logic [51:0]        carry_re_carry;
+  logic [51:0]        carry_im_sum;
+  logic [51:0]        carry_im_carry;
+  logic [103:0]       next_re;
+  logic [103:0]       next_im;
+  logic               sum_valid;
+  logic [6:0]         sum_result;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      product_term[m][0] = partial_high ? partial_sum[m] << 15 : partial_sum[m];
+      product_term[m][1] = partial_high ? partial_carry[m] << 15 : partial_carry[m];
+      for (int w = 0; w < 2; w++) begin
+        product_term[m][w] = partial_minus[m] ? ~product_term[m][w] : product_term[m][w];
+      end
     end
-    acc_result <= product_result;
-    acc_shift  <= product_shift;
+    for (int w = 0; w < 2; w++) begin
+      re_term[2 + w] = (partial_kind != SLOT_IM) ? product_term[0][w] : 52'd0;
+      re_term[4 + w] = (partial_kind == SLOT_RE) ? product_term[1][w] : 52'd0;
+      im_term[2 + w] = (partial_kind == SLOT_IM) ? product_term[0][w] : 52'd0;
+      im_term[4 + w] = (partial_kind != SLOT_RE) ? product_term[1][w] : 52'd0;
+    end
+    re_negated = {partial_minus[1] & (partial_kind == SLOT_RE), partial_minus[0] & (partial_kind != SLOT_IM)};
+    im_negated = {partial_minus[1] & (partial_kind != SLOT_RE), partial_minus[0] & (partial_kind == SLOT_IM)};
+    re_term[0] = partial_first ? partial_init_re : carry_re_sum;
+    re_term[1] = partial_first ? 52'd0 : carry_re_carry;
+    re_term[6] = {49'd0, &re_negated, ^re_negated, 1'b0};
+    im_term[0] = partial_first ? partial_init_im : carry_im_sum;
+    im_term[1] = partial_first ? 52'd0 : carry_im_carry;
+    im_term[6] = {49'd0, &im_negated, ^im_negated, 1'b0};
   end
+
+  assign next_re = compress_all(re_term);
+  assign next_im = compress_all(im_term);
+
+  always_ff @(posedge pipe_clk) begin
+    if (partial_valid) begin
+      {carry_re_sum, carry_re_carry} <= next_re;
+      {carry_im_sum, carry_im_carry} <= next_im;
+    end
+    sum_result <= partial_result;
+  end
+
+  // --------------------------------------------------------------------------
+  // Carry resolve stage
+  // --------------------------------------------------------------------------
+
+  // The sum and carry words are added in three slices. The upper slices are
+  // formed for both carry inputs (carry select), and the clamp stage picks
+  // them with the registered slice carries.
+  class_t             sum_class;
+  logic [18:0]        low_re;
+  logic [18:0]        low_im;
+  logic [17:0]        middle_re [2];
+  logic [17:0]        middle_im [2];
+  logic [16:0]        high_re [2];
+  logic [16:0]        high_im [2];
+  logic               acc_done;
+  logic [6:0]         acc_result;
+  logic [4:0]         acc_shift;
+
+  assign sum_class = op_class(sum_result);
+
+  always_ff @(posedge pipe_clk) begin
+    low_re <= 19'(carry_re_sum[17:0]) + 19'(carry_re_carry[17:0]);
+    low_im <= 19'(carry_im_sum[17:0]) + 19'(carry_im_carry[17:0]);
+    for (int c = 0; c < 2; c++) begin
+      middle_re[c] <= 18'(carry_re_sum[34:18]) + 18'(carry_re_carry[34:18]) + 18'(c);
+      middle_im[c] <= 18'(carry_im_sum[34:18]) + 18'(carry_im_carry[34:18]) + 18'(c);
+      high_re[c]   <= carry_re_sum[51:35] + carry_re_carry[51:35] + 17'(c);
+      high_im[c]   <= carry_im_sum[51:35] + carry_im_carry[51:35] + 17'(c);
+    end
+    acc_result <= sum_result;
+    acc_shift  <= sum_class.shift;
+  end
+
+  logic signed [51:0] acc_re;
+  logic signed [51:0] acc_im;
+  logic [17:0]        middle_re_pick;
+  logic [17:0]        middle_im_pick;
+
+  assign middle_re_pick = low_re[18] ? middle_re[1] : middle_re[0];
+  assign middle_im_pick = low_im[18] ? middle_im[1] : middle_im[0];
+  assign acc_re = {middle_re_pick[17] ? high_re[1] : high_re[0], middle_re_pick[16:0], low_re[17:0]};
+  assign acc_im = {middle_im_pick[17] ? high_im[1] : high_im[0], middle_im_pick[16:0], low_im[17:0]};
+
+  logic [51:0]        acc_over_mask;
+  logic [51:0]        acc_under_mask;
+  logic               acc_floor_one;
+  logic signed [31:0] acc_upper;
+  logic signed [31:0] acc_lower;
+  logic [5:0]         over_bit;
+  logic [5:0]         under_bit;
 
   // Clamp limits of the next stage. For integers M, (a >>> s) > M - 1 holds
   // exactly when a >= M 2^s and (a >>> s) < M when a < M 2^s, so the clamp
   // tests look at the accumulator bits at and above a fixed position while
   // the shift runs beside them. Clamp 0 means the range [1, 2^24 - 1].
   always_comb begin
-    if (product_clamp == 6'd0) begin
-      over_bit  = 6'd24 + 6'(product_shift);
-      under_bit = 6'(product_shift);
+    if (sum_class.clamp == 6'd0) begin
+      over_bit  = 6'd24 + 6'(sum_class.shift);
+      under_bit = 6'(sum_class.shift);
     end else begin
-      over_bit  = product_clamp - 6'd1 + 6'(product_shift);
+      over_bit  = sum_class.clamp - 6'd1 + 6'(sum_class.shift);
       under_bit = over_bit;
     end
   end
@@ -776,13 +937,13 @@ module matrix_engine (
   always_ff @(posedge pipe_clk) begin
     acc_over_mask  <= ~52'd0 << over_bit;
     acc_under_mask <= ~52'd0 << under_bit;
-    acc_floor_one  <= product_clamp == 6'd0;
-    if (product_clamp == 6'd0) begin
+    acc_floor_one  <= sum_class.clamp == 6'd0;
+    if (sum_class.clamp == 6'd0) begin
       acc_upper <= 32'sd16777215;
       acc_lower <= 32'sd1;
     end else begin
-      acc_upper <= 32'((64'sd1 <<< (product_clamp - 6'd1)) - 64'sd1);
-      acc_lower <= 32'(-(64'sd1 <<< (product_clamp - 6'd1)));
+      acc_upper <= 32'((64'sd1 <<< (sum_class.clamp - 6'd1)) - 64'sd1);
+      acc_lower <= 32'(-(64'sd1 <<< (sum_class.clamp - 6'd1)));
     end
   end
 
@@ -791,18 +952,18 @@ module matrix_engine (
     if (reset || start) begin
       read_valid    <= 1'b0;
       partial_valid <= 1'b0;
-      product_valid <= 1'b0;
+      sum_valid     <= 1'b0;
       acc_done      <= 1'b0;
     end else begin
       read_valid    <= issue;
       partial_valid <= read_valid;
-      product_valid <= partial_valid;
-      acc_done      <= product_valid & product_last;
+      sum_valid     <= partial_valid & partial_last;
+      acc_done      <= sum_valid;
     end
   end
 
-  assign pipe_active = issue | read_valid | partial_valid | product_valid | acc_done;
-  assign finished    = row_end & ~read_valid & ~partial_valid & ~product_valid & ~acc_done & ~rsqrt_busy;
+  assign pipe_active = issue | read_valid | partial_valid | sum_valid | acc_done;
+  assign finished    = row_end & ~read_valid & ~partial_valid & ~sum_valid & ~acc_done & ~rsqrt_busy;
 
   // --------------------------------------------------------------------------
   // Round and clamp stage
