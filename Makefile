@@ -1,0 +1,169 @@
+# ----------------------------------------------------------------------------
+# Makefile  Flow stages, checks and CI for fuxin_sd
+# ----------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD      := build/flow
+WORK       := $(abspath $(BUILD)/orfs)
+RESULTS    := $(WORK)/results/asap7/fuxin_sd/base
+REPORTS    := $(WORK)/reports/asap7/fuxin_sd/base
+STAMPS     := $(BUILD)/stamps
+
+# DFFHQx4 has no scan twin, so it is barred on the command line, where the
+# platform's own list cannot overwrite it.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK) \
+              DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+OPENROAD    = openroad -no_init -no_splash -exit
+
+include flow/rtl.mk
+RTL_FILES  ?= $(RTL_LIST)
+SDC_FILES   = $(wildcard constraints/*.sdc)
+MODE_SDC    = constraints/fuxin_sd_func.sdc constraints/fuxin_sd_shift.sdc
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@(sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |'; echo "dont_use $(DONT_USE)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sha: $(RTL_FILES) flow/config.mk FORCE
+	$(stamp)
+$(STAMPS)/floorplan.sha: $(BUILD)/synth.v flow/config.mk $(SDC_FILES) flow/outline.tcl flow/floorplan.tcl \
+                         flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg FORCE
+	$(stamp)
+$(STAMPS)/gplace.sha: $(BUILD)/floorplan.odb flow/scan_stitch.tcl FORCE
+	$(stamp)
+$(STAMPS)/place.sha: $(BUILD)/gplaced.odb FORCE
+	$(stamp)
+$(STAMPS)/cts.sha: $(BUILD)/placed.odb flow/cts_pre.tcl flow/cts_post.tcl FORCE
+	$(stamp)
+$(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
+	$(stamp)
+$(STAMPS)/final.sha: $(BUILD)/routed.odb FORCE
+	$(stamp)
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan gplace place cts route final
+all: synth place
+
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+gplace:    $(BUILD)/gplaced.odb
+place:     $(BUILD)/placed.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/routed.odb
+final:     $(BUILD)/final.gds
+
+# Synthesis maps to LVT and RVT only. SLVT is left to timing repair, which
+# keeps it under its share of the cells.
+$(BUILD)/synth.v: DONT_USE += *_ASAP7_75t_SL
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $@
+	cp $(RESULTS)/1_synth.odb $(BUILD)/synth.odb
+
+# The flow reads its own copy of the SDC from synthesis, which is refreshed
+# here, so that a constraint change needs no new synthesis.
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+	cp constraints/fuxin_sd_func.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+$(BUILD)/gplaced.odb: $(STAMPS)/gplace.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS)/3_3_place_gp.odb $@
+
+$(BUILD)/placed.odb: $(STAMPS)/place.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(RESULTS)/3_place.odb $@
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+$(BUILD)/routed.odb: $(STAMPS)/route.sha
+	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $@
+
+$(BUILD)/final.gds: $(STAMPS)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $@
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+.PHONY: check-flow check-floorplan check-floorplan-fault
+CHECK_DB ?= $(BUILD)/gplaced.odb
+
+check-flow: $(BUILD)/gplaced.odb
+	CHECK_DB=$< CHECK_SDC="$(MODE_SDC)" $(OPENROAD) scripts/check_flow.tcl
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_SYNTH=$(BUILD)/synth.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The fault moves one east bus pin by a track, and the check must fail on it.
+check-floorplan-fault: $(CHECK_DB)
+	FAULT_IN=$(CHECK_DB) FAULT_OUT=$(BUILD)/fault.odb $(OPENROAD) tests/faults/shift_east_pin.tcl
+	@if CHECK_DB=$(BUILD)/fault.odb CHECK_SYNTH=$(BUILD)/synth.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed a shifted east pin"; exit 1; \
+	else echo "check_floorplan failed on the shifted east pin, as it must"; fi
+
+.PHONY: report-placed
+report-placed: $(BUILD)/placed.odb
+	REPORT_DB=$< $(OPENROAD) scripts/report_placed.tcl
+
+.PHONY: picture
+picture: $(CHECK_DB)
+	PICTURE_DB=$(CHECK_DB) PICTURE_PNG=$(basename $(CHECK_DB)).png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) scripts/layout_picture.tcl
+
+include scripts/checks.mk
+
+# ============================================================================
+# CI
+# ============================================================================
+
+.PHONY: ci ci-flow ci-bench ci-early
+ci-flow: $(BUILD)/gplaced.odb check-flow
+
+ci-bench:
+	signoff run signoff/fuxin_sd.toml --only lock,design,bench --out build/ci/bench
+
+ci-early: ci-flow
+	signoff run signoff/fuxin_sd.toml --early $(BUILD)/gplaced.odb --out build/ci/early
+
+ci: ci-bench ci-early check-floorplan
+
+# ============================================================================
+# Later stages
+# ============================================================================
+
+.PHONY: views signoff clean
+views:
+	@echo "views: the hand-off views are not built yet"; exit 1
+
+signoff: final
+	signoff run signoff/fuxin_sd.toml --out build/signoff/fuxin_sd
+
+clean:
+	rm -rf $(BUILD)
