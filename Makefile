@@ -31,7 +31,7 @@ MODE_SDC    = constraints/fuxin_sd_func.sdc constraints/fuxin_sd_shift.sdc
 # change, so a stage reruns on new content and never on a new date alone.
 define stamp
 	@mkdir -p $(STAMPS)
-	@(sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |'; echo "dont_use $(DONT_USE)") > $@.new
+	@(sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |'; echo "dont_use $(DONT_USE)$(if $(FLOW_ARGS), flow $(FLOW_ARGS))") > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
@@ -147,7 +147,7 @@ include scripts/checks.mk
 ci-flow: $(BUILD)/gplaced.odb check-flow
 
 ci-bench:
-	signoff run signoff/fuxin_sd.toml --only lock,design,bench --out build/ci/bench
+	signoff run signoff/fuxin_sd.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 
 ci-early: ci-flow
 	signoff run signoff/fuxin_sd.toml --early $(BUILD)/gplaced.odb --out build/ci/early
