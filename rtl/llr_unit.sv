@@ -34,9 +34,9 @@ module llr_unit #(
 );
 
   // Cycles from issue to the FIFO write: 2 to re_valid, 8 in whiten, 7 in
-  // level 1, 10 + K in level 2, 11 + K in levels 3 and 4, and K + 5 here. The
+  // level 1, 10 + K in level 2, 11 + K in levels 3 and 4, and K + 6 here. The
   // FIFO holds every RE that can be in flight over that time, plus two.
-  localparam int ISSUE_TO_FIFO = 2 + 8 + 7 + (10 + K) + 2 * (11 + K) + K + 5;
+  localparam int ISSUE_TO_FIFO = 2 + 8 + 7 + (10 + K) + 2 * (11 + K) + K + 6;
   localparam int IN_FLIGHT     = (ISSUE_TO_FIFO + K) / K;
   localparam int DEPTH         = IN_FLIGHT + 2;
   localparam int POINTER       = $clog2(DEPTH);
@@ -66,32 +66,17 @@ module llr_unit #(
     return bits;
   endfunction
 
-  logic       context_clk;
-  logic       two_layers;
-  logic [1:0] modulation;
-  logic [3:0] llr_shift;
-  logic       bank;
-  logic [7:0] bundle;
+  // Bits of the arriving survivor
+  logic       arrive_in;
+  logic [1:0] entry_modulation;
   logic [1:0] current_modulation;
-  logic [2:0] survivor_count;
-  logic       arrive;
 
-  assign arrive             = survivor_valid && survivor_first;
-  assign current_modulation = arrive ? in_modulation : modulation;
+  assign arrive_in          = survivor_valid && survivor_first;
+  assign current_modulation = arrive_in ? in_modulation : entry_modulation;
 
-  clock_gate u_context_gate (
-    .clk         (clk),
-    .enable      (arrive | reset),
-    .test_enable (scan_en),
-    .gated_clk   (context_clk)
-  );
-
-  always_ff @(posedge context_clk) begin
-    two_layers <= in_two_layers;
-    modulation <= in_modulation;
-    llr_shift  <= in_llr_shift;
-    bank       <= in_bank;
-    bundle     <= in_bundle;
+  always_ff @(posedge clk) begin
+    if (arrive_in)
+      entry_modulation <= in_modulation;
   end
 
   // Field n = 8l + j holds bit j of layer l, where layer 0 is s0 (levels 3, 4)
@@ -113,6 +98,74 @@ module llr_unit #(
     assign bit_value[8 + 2*k+1] = bits_x1_im[k];
   end
 
+  // Input stage
+  // The survivors are registered with their bits here, because the last
+  // level's output select and the minima update do not fit in one cycle.
+  logic        stage_clk;
+  logic        stage_valid;
+  logic        stage_first;
+  logic        stage_alive;
+  logic [19:0] stage_ped;
+  logic [15:0] stage_bits;
+  logic        stage_two_layers;
+  logic [1:0]  stage_modulation;
+  logic [3:0]  stage_llr_shift;
+  logic        stage_bank;
+  logic [7:0]  stage_bundle;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (survivor_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= survivor_valid;
+  end
+
+  always_ff @(posedge stage_clk) begin
+    stage_first      <= survivor_first;
+    stage_alive      <= survivor_alive;
+    stage_ped        <= survivor_ped;
+    stage_bits       <= bit_value;
+    stage_two_layers <= in_two_layers;
+    stage_modulation <= in_modulation;
+    stage_llr_shift  <= in_llr_shift;
+    stage_bank       <= in_bank;
+    stage_bundle     <= in_bundle;
+  end
+
+  // Context of the RE in the minima
+  logic       context_clk;
+  logic       two_layers;
+  logic [1:0] modulation;
+  logic [3:0] llr_shift;
+  logic       bank;
+  logic [7:0] bundle;
+  logic [2:0] survivor_count;
+  logic       arrive;
+
+  assign arrive = stage_valid && stage_first;
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (arrive | reset),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    two_layers <= stage_two_layers;
+    modulation <= stage_modulation;
+    llr_shift  <= stage_llr_shift;
+    bank       <= stage_bank;
+    bundle     <= stage_bundle;
+  end
+
   // --------------------------------------------------------------------------
   // Running minima
   // --------------------------------------------------------------------------
@@ -129,47 +182,47 @@ module llr_unit #(
 
   clock_gate u_minimum_gate (
     .clk         (clk),
-    .enable      (survivor_valid | reset),
+    .enable      (stage_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (minimum_clk)
   );
 
-  assign better = survivor_alive && ({1'b0, survivor_ped} < best);
+  assign better = stage_alive && ({1'b0, stage_ped} < best);
 
   always_ff @(posedge minimum_clk) begin
-    if (survivor_first) begin
-      best      <= survivor_alive ? {1'b0, survivor_ped} : NONE;
-      best_bits <= bit_value;
+    if (stage_first) begin
+      best      <= stage_alive ? {1'b0, stage_ped} : NONE;
+      best_bits <= stage_bits;
     end else if (better) begin
-      best      <= {1'b0, survivor_ped};
-      best_bits <= bit_value;
+      best      <= {1'b0, stage_ped};
+      best_bits <= stage_bits;
     end
   end
 
   for (genvar n = 0; n < 16; n++) begin : g_field
     logic differs;
 
-    assign differs = bit_value[n] != best_bits[n];
+    assign differs = stage_bits[n] != best_bits[n];
 
     always_ff @(posedge minimum_clk) begin
-      if (survivor_first)
+      if (stage_first)
         other[n] <= NONE;
       else if (better && differs)
         other[n] <= best;
-      else if (!better && survivor_alive && differs && {1'b0, survivor_ped} < other[n])
-        other[n] <= {1'b0, survivor_ped};
+      else if (!better && stage_alive && differs && {1'b0, stage_ped} < other[n])
+        other[n] <= {1'b0, stage_ped};
     end
   end
 
-  assign last_survivor = survivor_valid && (survivor_first ? LAST == 3'd0 : survivor_count == LAST - 3'd1);
+  assign last_survivor = stage_valid && (stage_first ? LAST == 3'd0 : survivor_count == LAST - 3'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       survivor_count <= '0;
       minima_done    <= 1'b0;
     end else begin
-      if (survivor_valid)
-        survivor_count <= survivor_first ? 3'd0 : survivor_count + 3'd1;
+      if (stage_valid)
+        survivor_count <= stage_first ? 3'd0 : survivor_count + 3'd1;
       minima_done <= last_survivor;
     end
   end
