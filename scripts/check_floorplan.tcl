@@ -313,7 +313,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     lassign [source_of [[$last findITerm D] getNet]] kind origin
     if {$kind eq "port" && [string match rst_* $origin]} { lappend bad "chain $index ends on synchronizer [$last getName]" }
 }
-result "scan chains" [expr {$chains == 48 && [llength $bad] == 0}] "$chains stitched, [lrange $bad 0 2]"
+result "scan chains" [expr {$index > 0 && $chains == $index && [llength $bad] == 0}] "$chains of $index stitched, [lrange $bad 0 2]"
 result "scan chain length" [expr {$longest <= 400 && $longest > 0}] "longest $longest flops"
 result "scan coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on chains"
 
