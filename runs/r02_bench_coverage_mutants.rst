@@ -37,7 +37,7 @@ The first mutant run left eight survivors. Six got tests:
 - A mutant of the key inserted after an invalid head was proved equivalent
   by the tool on the next draw.
 
-Two survivors remain, and no input can expose either of them:
+Two survivors remained, and no input can expose either of them:
 
 - The reset of ``fill_list`` in ``kbest_merge`` (which of the two lists
   fills first after a reset). Both lists are identical, their control state
@@ -48,4 +48,13 @@ Two survivors remain, and no input can expose either of them:
   a constant or a bit of ``written``, which only gains bits until the next
   start, so it is already true whenever the row issues.
 
-Neither was removed from the draw, and the design was not changed for them.
+- After the matrix engine was re-staged, a third survivor appeared: bit 0 of
+  the clamp width in the engine's saturation stage stuck at 0. Only the
+  odd widths 25 (u_ij) and 29 (a01, a11) are affected, and only in the value
+  that a negative saturated result takes. a11 is never negative, and a01 is
+  bounded by -2^27 because G is limited to 20 bits. u_ij below -2^23 always
+  drives T_ij = sat22(rnd(-(inv_i * u_ij), 8)) into saturation, because every
+  pivot is clamped to at most 2^24 - 1 and so inv_i is at least 128. The
+  saturated T is the same with either limit, and u_ij is used nowhere else.
+
+None was removed from the draw, and the design was not changed for them.

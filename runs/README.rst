@@ -1,0 +1,22 @@
+======================================================================
+Runs of fuxin_sd
+======================================================================
+
+Every run that decided something has a record in this folder. Timing figures
+are at SS (0.63 V, 100 C) with the 30 ps setup and 10 ps hold uncertainty and
+5% derates. Figures that rest on the fakeram views (typical-only abstracts)
+are estimates.
+
+The runs are listed in the following table.
+
+====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
+Run   Stage reached                K        WNS ps    TNS ns      Hold ps   Overflow  DRC    Cells     Record
+====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
+r01   floorplan repair             6        -204.3    -203.9      n/a       n/a       n/a    201,758   r01_first_synthesis.rst
+r02   bench, coverage, mutants     4        n/a       n/a         n/a       n/a       n/a    n/a       r02_bench_coverage_mutants.rst
+r03   detailed placement           6        -451.3    -1,036      -11.4     n/a       n/a    234,681   r03_placed_k6.rst
+r04   detailed placement           4        -240.6    -47.1       n/a       n/a       n/a    210,074   r04_placed_k4.rst
+====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
+
+Hold is the flow's figure before the clock tree. No run has reached global
+routing, so overflow and DRC counts do not exist yet.
