@@ -15,7 +15,7 @@ Check                   Result
 ======================  ============================================
 lock, design, bench     pass, 10 runs, bench_re_per_us = 250
 coverage                pass, 99.5% of lines, 98.8% of branches
-mutants, all modules    30 of 30 caught (bar 26)
+mutants, all modules    30 of 30 caught, 29 of 30 after re-staging (bar 26)
 mutants, control        18 of 20 caught (bar 14)
 ======================  ============================================
 

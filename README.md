@@ -11,7 +11,7 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed fuxin_sd](runs/@@PICTURE@@)
+![Placed fuxin_sd, run r04](runs/r04_placed_k4.png)
 
 **Status: not signed off.** The block has been taken through placement. Clock
 tree, routing, GDS, the hand-off views and the full sign-off run have not been
@@ -25,7 +25,22 @@ so far, with the run that measured it (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-@@TABLE@@
+| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | placed WNS -240.6 ps, TNS -47.1 ns, before any repair after placement | r04 |
+| clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +242.7 ps | r04 |
+| Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
+| Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
+| Size | about 50,000 placed cells (estimate) | 216,381 synthesized cells, 210,074 placed; K=4 is the smallest accepted K | r04 |
+| Outline | aspect 1.5 at 54% starting utilization | core 214.326 x 321.300 um, 54.02%, aspect 1.4991 | r04 |
+| SLVT share | at most 32% of cells | 0.18% | r04 |
+| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal | r04 |
+| Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 351 flops, 27,789 scan flops | r04 |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks | not measured: no clock tree yet | none |
+| Static IR drop | at most 1% per rail (block share of 2%) | not measured: no routed block yet | none |
+| Abutted pair | Liberty and extracted timing within 5 ps | not run: no views yet | none |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
+| Reset | no control output unknown after either reset | none unknown, on the RTL and the synthesized netlist (Icarus) | r04 |
+| Sign-off | SIGNOFF PASS | not run: the flow ends at placement | none |
 
 ## Building
 
@@ -69,4 +84,21 @@ hand-off views and is not written yet.
 
 ## Open items
 
-@@OPEN@@
+- **Size.** The netlist is about four times the planned 50,000 cells at
+  every accepted K (review row R24). The matrix path needs about 1,000
+  bit-products per cycle at the 104-cycle bundle interval, and each search
+  level holds two sorted lists, two key tables and K child lanes. The size
+  check of `signoff` (150,000 synthesized cells) fails.
+- **Timing.** The placed clk_core WNS is -240.6 ps (run r04). The worst path,
+  from level 4 into the LLR unit, is registered in the current RTL; the
+  cov_accum partial products (-113.7 ps) and the llr_tdata outputs (-29 ps)
+  are left to repair after the clock tree.
+- **Later stages.** Clock tree, routing, GDS, the hand-off views
+  (`make views`), the abutted-pair script and the full `signoff run` have not
+  been run. Every check that needs them is listed in `signoff/pending`.
+- **Mutants.** Three mutants survive, and the run record r02 shows why none
+  can change an output.
+- **Matrix budgets.** The matrix unit's interval (99.5 cycles per two-layer
+  bundle, at most 104) and latency (at most 198 cycles, budget 1,000) were
+  measured in a unit simulation of the matrix path that is not part of the
+  repository; the bench's dense run shows no bundle lost at the densest rate.
