@@ -16,7 +16,9 @@ r01   floorplan repair             6        -204.3    -203.9      n/a       n/a 
 r02   bench, coverage, mutants     4        n/a       n/a         n/a       n/a       n/a    n/a       r02_bench_coverage_mutants.rst
 r03   detailed placement           6        -451.3    -1,036      -11.4     n/a       n/a    234,681   r03_placed_k6.rst
 r04   detailed placement           4        -240.6    -47.1       n/a       n/a       n/a    210,074   r04_placed_k4.rst
+r04   clock tree and repair        4        -83.1     n/a         -230.7    n/a       n/a    n/a       r04_placed_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
-Hold is the flow's figure before the clock tree. No run has reached global
+Hold is the flow's figure with placement parasitics: before the clock tree
+for r03, after the tree and its repair for r04. No run has reached global
 routing, so overflow and DRC counts do not exist yet.

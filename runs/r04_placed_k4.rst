@@ -65,11 +65,42 @@ The LLR unit now registers the survivors and their bits at its input
 (one more cycle, issue-to-FIFO 71 cycles, FIFO depth still 20). Run r05
 places that RTL. The cov_accum and matrix paths and the output ports are
 left to timing repair after the clock tree, which the flow runs in its CTS
-stage.
+stage (below).
+
+Clock tree on the r04 database
+------------------------------
+
+``make cts`` (the flow's tree builder from the southwest pins, clock wires
+estimated on M5, the SRAM clock pins held back and joined to the nearest
+register leaf afterwards, then the SDC read again and timing repair) took 60
+minutes. Its results were measured by ``scripts/check_clocks.tcl`` at SS with
+placement parasitics::
+
+    clk_core insertion   FAIL max 649.5 ps, min 449.8, mean 550.0 (limit 350)
+    clk_core skew        FAIL 199.8 ps between late arrivals (limit 80)
+    clk_cfg insertion    ok   max 183.7 ps, min 167.4, mean 180.1
+    clk_cfg skew         ok   16.3 ps
+    clk_cfg to clk_core  FAIL mean insertion differs by -369.8 ps (limit 30)
+
+The repair after the tree ended at a setup WNS of -83.1 ps and a hold WNS
+of -230.7 ps, after inserting 16,316 hold buffers on 27,986 failing hold
+endpoints::
+
+    [INFO RSZ-0032] Inserted 16316 hold buffers.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max -83.12
+    worst slack min -230.66
+
+The tree builder balances the 57 gated branches (clock gates of up to 1,132
+sinks) against the ungated clk_core net coarsely, as review rows R7 and R8
+expected, and clk_cfg, with 106 sinks near the corner, is not balanced to
+clk_core at all (review row R9). Every path between the two clocks then sees
+about 370 ps of skew, which is what the hold repair could not absorb. The
+next clock-tree run needs the planned own trunk with every gated net listed
+and balanced, and a delay on the clk_cfg root to match clk_core's insertion.
 
 Not checked
 -----------
 
-Hold, slew and capacitance after repair, clock latency and skew, and every
-later stage: the clock tree stage was started on this database and had not
-finished when this record was written.
+Hold, slew and capacitance with extracted parasitics, routing and every later
+stage.

@@ -34,7 +34,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | SLVT share | at most 32% of cells | 0.18% | r04 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal | r04 |
 | Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 351 flops, 27,789 scan flops | r04 |
-| Clock insertion and skew | at most 350 ps and 80 ps on both clocks | not measured: no clock tree yet | none |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | first tree: clk_core up to 649.5 ps with 199.8 ps skew, clk_cfg 183.7 ps with 16.3 ps, 369.8 ps apart | r04 |
 | Static IR drop | at most 1% per rail (block share of 2%) | not measured: no routed block yet | none |
 | Abutted pair | Liberty and extracted timing within 5 ps | not run: no views yet | none |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
@@ -93,7 +93,11 @@ hand-off views and is not written yet.
   from level 4 into the LLR unit, is registered in the current RTL; the
   cov_accum partial products (-113.7 ps) and the llr_tdata outputs (-29 ps)
   are left to repair after the clock tree.
-- **Later stages.** Clock tree, routing, GDS, the hand-off views
+- **Clock tree.** The first tree from the flow's builder misses insertion,
+  skew and the clk_cfg balance, and its repair leaves -83.1 ps of setup and
+  -230.7 ps of hold (run r04). The planned own trunk with balanced gated
+  branches has not been built.
+- **Later stages.** Routing, GDS, the hand-off views
   (`make views`), the abutted-pair script and the full `signoff run` have not
   been run. Every check that needs them is listed in `signoff/pending`.
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
