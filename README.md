@@ -13,9 +13,10 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 
 ![Placed fuxin_sd, run r04](runs/r04_placed_k4.png)
 
-**Status: not signed off.** The block has been taken through placement. Clock
-tree, routing, GDS, the hand-off views and the full sign-off run have not been
-built yet, and the cell count is far above the plan. The open items are listed
+**Status: not signed off.** The block has been taken through placement and a
+first clock tree, which misses its insertion, skew and hold targets. Routing,
+GDS, the hand-off views and the full sign-off run have not been built yet, and
+the cell count is far above the plan. The open items are listed
 below and in `signoff/pending`.
 
 ## Targets and results
