@@ -49,7 +49,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 |---|---|
 | `make` | Synthesis and the placed database (`build/flow/placed.odb`) |
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the flow through global placement, `signoff run --early` and the floorplan check |
-| `make cts route final` | Later stages, not yet run on this design |
+| `make cts`, `make route final` | Clock tree (run once, r04); routing and GDS, not yet run on this design |
 | `make signoff` | Rebuilds to GDS and runs the whole sign-off (not yet reached) |
 | `make own-checks`, `make own-faults` | The project's own checks and their fault demonstrations |
 | `make -f model/cases.mk cases K=4` | Regenerates the bench vectors from the reference model |
