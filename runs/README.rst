@@ -17,6 +17,7 @@ r02   bench, coverage, mutants     4        n/a       n/a         n/a       n/a 
 r03   detailed placement           6        -451.3    -1,036      -11.4     n/a       n/a    234,681   r03_placed_k6.rst
 r04   detailed placement           4        -240.6    -47.1       n/a       n/a       n/a    210,074   r04_placed_k4.rst
 r04   clock tree and repair        4        -83.1     n/a         -230.7    n/a       n/a    n/a       r04_placed_k4.rst
+r05   detailed placement           4        -153.2    -5.58       n/a       n/a       n/a    210,880   r05_placed_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree

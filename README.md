@@ -11,7 +11,7 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed fuxin_sd, run r04](runs/r04_placed_k4.png)
+![Placed fuxin_sd, run r05](runs/r05_placed_k4.png)
 
 **Status: not signed off.** The block has been taken through placement and a
 first clock tree, which misses its insertion, skew and hold targets. Routing,
@@ -26,15 +26,15 @@ so far, with the run that measured it (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | placed WNS -240.6 ps, TNS -47.1 ns, before any repair after placement | r04 |
-| clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +242.7 ps | r04 |
+| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | placed WNS -153.2 ps, TNS -5.58 ns, 177 failing endpoints, before any repair after placement | r05 |
+| clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +317.2 ps | r05 |
 | Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
-| Size | about 50,000 placed cells (estimate) | 216,381 synthesized cells, 210,074 placed; K=4 is the smallest accepted K | r04 |
-| Outline | aspect 1.5 at 54% starting utilization | core 214.326 x 321.300 um, 54.02%, aspect 1.4991 | r04 |
-| SLVT share | at most 32% of cells | 0.18% | r04 |
+| Size | about 50,000 placed cells (estimate) | 217,071 synthesized cells, 210,880 placed; K=4 is the smallest accepted K | r05 |
+| Outline | aspect 1.5 at 54% starting utilization | core 214.488 x 321.840 um, 53.99%, aspect 1.5005 | r05 |
+| SLVT share | at most 32% of cells | 0.1% | r05 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal | r04 |
-| Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 351 flops, 27,789 scan flops | r04 |
+| Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 352 flops, 27,846 scan flops | r05 |
 | Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | first tree: clk_core up to 649.5 ps with 199.8 ps skew, clk_cfg 183.7 ps with 16.3 ps, 369.8 ps apart | r04 |
 | Static IR drop | at most 1% per rail (block share of 2%) | not measured: no routed block yet | none |
 | Abutted pair | Liberty and extracted timing within 5 ps | not run: no views yet | none |
@@ -90,10 +90,12 @@ hand-off views and is not written yet.
   bit-products per cycle at the 104-cycle bundle interval, and each search
   level holds two sorted lists, two key tables and K child lanes. The size
   check of `signoff` (150,000 synthesized cells) fails.
-- **Timing.** The placed clk_core WNS is -240.6 ps (run r04). The worst path,
-  from level 4 into the LLR unit, is registered in the current RTL; the
-  cov_accum partial products (-113.7 ps) and the llr_tdata outputs (-29 ps)
-  are left to repair after the clock tree.
+- **Timing.** The placed clk_core WNS is -153.2 ps (run r05, from -451.3 ps
+  in r03 and -240.6 ps in r04), against the -50 ps bar of the trial
+  netlist. The worst paths start at one high-fanout operand flop of a
+  cov_accum multiplier, and 56 llr_tdata outputs miss their 450 ps budget;
+  the fixes (duplicated operand registers, a registered stream output) are
+  written down in run r05 and not made.
 - **Clock tree.** The first tree from the flow's builder misses insertion,
   skew and the clk_cfg balance, and its repair leaves -83.1 ps of setup and
   -230.7 ps of hold (run r04). The planned own trunk with balanced gated
