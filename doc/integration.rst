@@ -22,13 +22,13 @@ The east pins of instance 3 may be left unconnected.
 Instance   West edge at x        Beat at west pins  Beat at east pins
 ========== ===================== ================== ======================
 0          0                     t                  t + 2
-1          1 x @@DIE_WIDTH_UM@@  t + 2              t + 4
-2          2 x @@DIE_WIDTH_UM@@  t + 4              t + 6
-3          3 x @@DIE_WIDTH_UM@@  t + 6              t + 8
+1          1 x 218.646  t + 2              t + 4
+2          2 x 218.646  t + 4              t + 6
+3          3 x 218.646  t + 6              t + 8
 ========== ===================== ================== ======================
 
-The die of one instance is @@DIE_WIDTH_UM@@ um wide and @@DIE_HEIGHT_UM@@ um
-tall. The row is 4 x @@DIE_WIDTH_UM@@ um long.
+The die of one instance is 218.646 um wide and 325.620 um
+tall. The row is 4 x 218.646 um long.
 
 2 Abutment
 ==========
@@ -50,12 +50,12 @@ The checks on the abutted pair are listed in the following table.
 =================================== ======================= ========================
 Check                               Bar                     Result
 =================================== ======================= ========================
-West and east pin offsets, layers   Equal                   @@PIN_OFFSET_RESULT@@
-Pair, Liberty vs extracted, SS      Within 5 ps             @@PAIR_DIFF_SS_PS@@ ps
-Pair, Liberty vs extracted, TT      Within 5 ps             @@PAIR_DIFF_TT_PS@@ ps
-Pair, Liberty vs extracted, FF      Within 5 ps             @@PAIR_DIFF_FF_PS@@ ps
-Setup slack across the abutment, SS At least 0              @@ABUT_SETUP_SLACK_PS@@ ps
-Hold slack across the abutment, FF  At least 0              @@ABUT_HOLD_SLACK_PS@@ ps
+West and east pin offsets, layers   Equal                   Equal, 141 of 141 (run r04)
+Pair, Liberty vs extracted, SS      Within 5 ps             Not run
+Pair, Liberty vs extracted, TT      Within 5 ps             Not run
+Pair, Liberty vs extracted, FF      Within 5 ps             Not run
+Setup slack across the abutment, SS At least 0              Not run
+Hold slack across the abutment, FF  At least 0              Not run
 =================================== ======================= ========================
 
 3 Clocks and latency
@@ -68,15 +68,16 @@ all instances. Inside the block the two are timed together, with no
 synchronizer between them.
 
 The modem's trunk balances the array by the insertion delay of each instance,
-which the Liberty views carry. The measured insertion and skew at each corner
-are listed below, with the 5% late derate at SS.
+which the Liberty views carry. The insertion and skew at each corner, with the
+5% late derate at SS, go in the table below once the clock tree is built. The
+block has not reached clock tree synthesis yet.
 
 =========== ======================= ======================= ====================
 Corner      clk_core insertion      clk_cfg insertion       Skew (core, cfg)
 =========== ======================= ======================= ====================
-SS          @@INS_CORE_SS_PS@@ ps   @@INS_CFG_SS_PS@@ ps    @@SKEW_SS_PS@@ ps
-TT          @@INS_CORE_TT_PS@@ ps   @@INS_CFG_TT_PS@@ ps    @@SKEW_TT_PS@@ ps
-FF          @@INS_CORE_FF_PS@@ ps   @@INS_CFG_FF_PS@@ ps    @@SKEW_FF_PS@@ ps
+SS          Not built   Not built    Not built
+TT          Not built   Not built    Not built
+FF          Not built   Not built    Not built
 =========== ======================= ======================= ====================
 
 The latencies seen from outside are listed in the following table.
@@ -85,9 +86,9 @@ The latencies seen from outside are listed in the following table.
 Path                            Latency (clk_core cycles)
 =============================== ==================================
 bus_in to bus_out               2, fixed
-Data RE to its LLR beat         @@RE_LATENCY_CYCLES@@
-Channel beat to store write     @@MATRIX_LATENCY_CYCLES@@
-Detection interval              K = @@K@@
+Data RE to its LLR beat         Not measured
+Channel beat to store write     at most 198 in the matrix path (unit test)
+Detection interval              K = 4
 =============================== ==================================
 
 The RE latency runs from the west pins to llr_tvalid, for an RE whose bundle is
@@ -132,20 +133,19 @@ Item                                Power
 =================================== ==================================
 Six 256x128 SRAMs                   18 mW
 Two 256x64 SRAMs                    4 mW
-Standard cells                      @@CELL_POWER_MW@@ mW
+Standard cells                      Not measured
 =================================== ==================================
 
-The static drop of the routed block is @@IR_DROP_VDD_MV@@ mV on VDD and
-@@IR_DROP_VSS_MV@@ mV on VSS.
+The static drop is measured on the routed block, which does not exist yet.
 
-The M7 straps are @@M7_STRAP_WIDTH_UM@@ um wide at a pitch of
-@@M7_STRAP_PITCH_UM@@ um. The modem's M8 straps must cross them over the full
+The M7 straps are 0.544 um wide at a pitch of
+10.8 um. The modem's M8 straps must cross them over the full
 height of the block.
 
 6 Pin order
 ===========
 
-The pin order is committed as @@PIN_ORDER_FILE@@. It gives each pin its edge,
+The pin order is committed as ``flow/pin_order.cfg``. It gives each pin its edge,
 layer and offset, and the floorplan and the LEF are made from it. The groups
 along each edge are listed in the following table.
 
@@ -163,7 +163,7 @@ North   None, the SRAM row
 7 Views
 =======
 
-The views are built by ``make views`` into @@VIEWS_DIR@@. They are listed in
+The views are built by ``make views`` into ``build/views``. They are listed in
 the following table.
 
 =================== ============================ ==================================

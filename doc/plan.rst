@@ -59,7 +59,7 @@ K, the number of paths kept per search level, is a top-level parameter of
 ``fuxin_sd``. It is planned at 6 and accepted from 4 to 8. After the first
 synthesis it is set within that range so that the placed cell count comes nearest
 to the planned 50,000, and the outline is then derived from the netlist at that K.
-The chosen value is K = @@K@@.
+The chosen value is K = 4.
 
 One RE leaves every K cycles, which is 1000/K RE/us at 1.0 GHz. The bus delivers
 at most one beat of a carrier every 8 cycles (125 RE/us), and a 100 MHz carrier at
@@ -407,8 +407,8 @@ while the port holds a beat. With llr_tready low, issue stops once the credits
 run out, and REs gather in the RE buffer. The stream never loses or repeats a
 beat that it has presented, except at a clk_core reset, which discards it.
 
-For K = @@K@@, L_issue is @@ISSUE_TO_FIFO_CYCLES@@ cycles and the FIFO is
-@@FIFO_DEPTH@@ entries deep.
+For K = 4, L_issue is 71 cycles and the FIFO is
+20 entries deep.
 
 3.5 Register file and the clock boundary
 ----------------------------------------
@@ -440,8 +440,8 @@ Matrix unit interval    <= 104 cycles           13 beats x 8 cycles     ``test=d
 Matrix unit latency     <= 1,000 cycles         RE buffer depth         ``test=dense``
 RE buffer               256 REs, 32 runs        Latency and stalls      ``test=overflow``
 Output FIFO             ceil(L_issue/K) + 2     Credit rule             ``test=backpressure``
-Cells                   @@CELL_COUNT@@          Planned 50,000          Synthesis in runs/
-Flip-flops              @@FLOP_COUNT@@          About 13,000 at K = 6   Synthesis in runs/
+Cells                   217,071 (r05)           Planned 50,000          Synthesis in runs/
+Flip-flops              28,203 (r04)            About 13,000 at K = 6   Synthesis in runs/
 ======================= ======================= ======================= ====================
 
 4.1 Matrix unit interval
@@ -482,8 +482,7 @@ bus are derived in section 8.2.
 Full scan uses 80 chains of at most 400 flops, which holds 80 x 400 = 32,000
 flops. The plan's 48 chains held 19,200 flops against an estimate of 13,000 at
 K = 6, but the first synthesis at K = 4 has 25,880 flops, so the chain count was
-raised to 80. At the chosen K the netlist has @@FLOP_COUNT@@ flops and the
-longest chain has @@LONGEST_CHAIN@@ flops. One load
+raised to 80. At the chosen K the netlist has 28,203 flops (run r04). One load
 of 400 bits at the 200 MHz shift clock takes 2 us.
 
 5 Clocks, resets and test
@@ -617,17 +616,17 @@ would not do: 150 x 225 um at the estimate gives 55.8%. The estimate and the
 result at the chosen K are compared in the following table.
 
 ======================= ================== ======================
-Quantity                Estimate           K = @@K@@
+Quantity                Estimate           K = 4, run r04
 ======================= ================== ======================
-Cell area               9,000 um2          @@CELL_AREA_UM2@@ um2
+Cell area               9,000 um2          27,368.5 um2
 Macro area              9,831.4 um2        9,831.4 um2
-Core area               34,872.9 um2       @@CORE_AREA_UM2@@ um2
-Core width W            152.5 um           @@CORE_WIDTH_UM@@ um
-Core height H           228.7 um           @@CORE_HEIGHT_UM@@ um
-Macro share of core     28.2%              @@MACRO_SHARE_PCT@@%
+Core area               34,872.9 um2       68,862.9 um2
+Core width W            152.5 um           214.326 um
+Core height H           228.7 um           321.300 um
+Macro share of core     28.2%              14.3%
 ======================= ================== ======================
 
-The die adds a margin of @@CORE_MARGIN_UM@@ um to the core on each side for
+The die adds a margin of 2.160 um to the core on each side for
 pin access.
 
 7.2 Macro placement
@@ -688,13 +687,14 @@ Edge    Pins  Content, in order                                         Layer
 ======= ===== ========================================================= ===========
 West    141   bus_in_valid, bus_in_tag, bus_in_data, in the bus band    M4 and M6
 East    141   bus_out_* at the west offsets                             M4 and M6
-South   355   clk_core, clk_cfg, rst_core_n, rst_cfg_n at the west      M5
-              end, then AXI4-Lite (107), scan (97), LLR stream (147)
+South   419   clk_core, clk_cfg, rst_core_n, rst_cfg_n at the west      M5
+              end, then AXI4-Lite (107), scan (161), LLR stream (147)
 ======= ===== ========================================================= ===========
 
 Each east pin has exactly the offset and layer of its west pin. The bus band is
-@@BUS_BAND_UM@@ um tall and centred at mid-height. The 355 south pins on a
-152 um edge leave about 0.43 um, or nine M5 tracks, per pin.
+27.1 um tall and centred at mid-height. The 419 south pins on the 214 um
+edge leave about 0.51 um per pin, against the 0.288 um pin pitch of the
+pin-order file.
 
 7.5 Power grid and IR drop
 --------------------------

@@ -16,22 +16,22 @@ Figures
 The figures are listed below against run r03 (SS, ideal clocks, placement
 parasitics, no timing repair after the floorplan).
 
-==========================================  ================  ================
-Item                                        r03 (K=6)         r04 (K=4)
-==========================================  ================  ================
-Synthesized cells                           203,496           216,381
-Flops                                       25,507            28,203
-Core                                        208.656 x 312.930 214.326 x 321.300
-Utilization at the floorplan                54.00%            54.02%
-WNS at the floorplan repair (no wires)      -204.3 ps         +0.02 ps
-Placed standard cells                       234,681           210,074
-clk_core WNS                                -451.3 ps         -240.6 ps
-clk_core TNS                                -1,036 ns         -47.1 ns
-Failing endpoints                           4,858             499 of 84,273
-clk_cfg WNS                                 +194.3 ps         +242.7 ps
-SLVT share                                  1.5%              0.18%
-Scan                                        48 chains of 540  80 chains, longest 351
-==========================================  ================  ================
+==========================================  ===================  =======================
+Item                                        r03 (K=6)            r04 (K=4)
+==========================================  ===================  =======================
+Synthesized cells                           203,496              216,381
+Flops                                       25,507               28,203
+Core                                        208.656 x 312.930    214.326 x 321.300
+Utilization at the floorplan                54.00%               54.02%
+WNS at the floorplan repair (no wires)      -204.3 ps            +0.02 ps
+Placed standard cells                       234,681              210,074
+clk_core WNS                                -451.3 ps            -240.6 ps
+clk_core TNS                                -1,036 ns            -47.1 ns
+Failing endpoints                           4,858                499 of 84,273
+clk_cfg WNS                                 +194.3 ps            +242.7 ps
+SLVT share                                  1.5%                 0.18%
+Scan                                        48 chains of 540     80 chains, longest 351
+==========================================  ===================  =======================
 
 The own checks on the placed database all passed: the floorplan check (0 of
 its items failed, utilization 0.5402, aspect 1.4991, SRAM pairs R180 and MX

@@ -16,21 +16,21 @@ Figures
 The placed figures are listed below against run r04 (SS, ideal clocks,
 placement parasitics).
 
-==========================================  ================  ================
-Item                                        r04               r05
-==========================================  ================  ================
-Synthesized cells                           216,381           217,071
-Scan flops on 80 chains, longest chain      27,789, 351       27,846, 352
-Core                                        214.326 x 321.300 214.488 x 321.840
-Utilization at the floorplan, aspect        54.02%, 1.4991    53.99%, 1.5005
-clk_core WNS                                -240.6 ps         -153.2 ps
-clk_core TNS                                -47.1 ns          -5.58 ns
-Failing endpoints                           499               177 of 84,446
-clk_cfg WNS                                 +242.7 ps         +317.2 ps
-level 4 -> LLR unit, worst                  -240.6 ps         -5.6 ps
-cov_accum, worst                            -113.7 ps         -153.2 ps
-SLVT share                                  0.18%             0.1%
-==========================================  ================  ================
+==========================================  ===================  =======================
+Item                                        r04                  r05
+==========================================  ===================  =======================
+Synthesized cells                           216,381              217,071
+Scan flops on 80 chains, longest chain      27,789, 351          27,846, 352
+Core                                        214.326 x 321.300    214.488 x 321.840
+Utilization at the floorplan, aspect        54.02%, 1.4991       53.99%, 1.5005
+clk_core WNS                                -240.6 ps            -153.2 ps
+clk_core TNS                                -47.1 ns             -5.58 ns
+Failing endpoints                           499                  177 of 84,446
+clk_cfg WNS                                 +242.7 ps            +317.2 ps
+level 4 -> LLR unit, worst                  -240.6 ps            -5.6 ps
+cov_accum, worst                            -113.7 ps            -153.2 ps
+SLVT share                                  0.18%                0.1%
+==========================================  ===================  =======================
 
 The floorplan check passed every item, and ``signoff run --early`` on the
 globally placed database passed lock, placement, exceptions, constrained and
