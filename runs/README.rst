@@ -23,3 +23,7 @@ r05   detailed placement           4        -153.2    -5.58       n/a       n/a 
 Hold is the flow's figure with placement parasitics: before the clock tree
 for r03, after the tree and its repair for r04. No run has reached global
 routing, so overflow and DRC counts do not exist yet.
+
+The layout pictures are written by ``scripts/layout_picture.tcl`` (``make
+picture``) and reduced to 420 pixels wide with ImageMagick
+(``convert -resize 420x -colors 64``).
