@@ -41,7 +41,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Reset | no control output unknown after either reset | none unknown, on the RTL and the synthesized netlist (Icarus) | r04 |
-| Sign-off | SIGNOFF PASS | not run: the flow ends at placement | none |
+| Sign-off | SIGNOFF PASS | not run: the flow ends at a first clock tree, with no routing | none |
 
 ## Building
 
