@@ -47,7 +47,7 @@ $(STAMPS)/gplace.sha: $(BUILD)/floorplan.odb flow/scan_stitch.tcl FORCE
 	$(stamp)
 $(STAMPS)/place.sha: $(BUILD)/gplaced.odb FORCE
 	$(stamp)
-$(STAMPS)/cts.sha: $(BUILD)/placed.odb flow/cts_pre.tcl flow/cts_post.tcl FORCE
+$(STAMPS)/cts.sha: $(BUILD)/placed.odb flow/cts.mk $(wildcard flow/cts_*.tcl) FORCE
 	$(stamp)
 $(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
 	$(stamp)

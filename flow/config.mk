@@ -72,12 +72,9 @@ export PLACE_DENSITY         = 0.62
 # Clock tree and repair
 # ============================================================================
 
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 20
-export SETUP_SLACK_MARGIN     = 0
+# Kept in a file of its own, so that a clock-tree change does not alter the
+# hash of this file and start a new synthesis.
+include $(FLOW_DIR)/cts.mk
 
 # ============================================================================
 # Routing

@@ -141,7 +141,6 @@ module cfg_regs #(
   // --------------------------------------------------------------------------
 
   logic [7:0] irq_enable;
-  logic [7:0] status_clear;
   logic       counter_clear;
   logic       config_clk;
 
@@ -172,13 +171,22 @@ module cfg_regs #(
     end
   end
 
-  // The clears are levels held for one clk_cfg cycle, two clk_core cycles
+  // A STATUS write flips status_toggle and leaves its mask behind, so the
+  // core applies it in exactly one cycle. COUNTER_CLEAR stays a level that
+  // the core sees in both cycles of its clk_cfg cycle.
+  logic [7:0] status_mask;
+  logic       status_toggle;
+
   always_ff @(posedge clk_cfg) begin
     if (reset_cfg) begin
-      status_clear  <= 8'd0;
+      status_mask   <= 8'd0;
+      status_toggle <= 1'b0;
       counter_clear <= 1'b0;
     end else begin
-      status_clear  <= (write_fire && write_address == ADDR_STATUS) ? write_data[7:0] : 8'd0;
+      if (write_fire && write_address == ADDR_STATUS) begin
+        status_mask   <= write_data[7:0];
+        status_toggle <= ~status_toggle;
+      end
       counter_clear <= write_fire && write_address == ADDR_COUNTER_CLEAR && write_data[0];
     end
   end
@@ -208,6 +216,16 @@ module cfg_regs #(
   assign rule_break_count = 4'(event_spacing) + 4'(event_order) + 4'(event_few_residuals) + 4'(event_incomplete)
                           + 4'(event_bad_channel) + 4'(event_no_bundle) + 4'(event_head_drop) + 4'(event_slot_reuse);
   assign drop_count       = 2'(event_no_bundle) + 2'(event_overflow) + 2'(event_head_drop);
+
+  // The toggle copy follows without a reset, so a core reset alone never
+  // replays the last clear after its release.
+  logic       status_toggle_seen;
+  logic [7:0] status_clear;
+
+  always_ff @(posedge clk_core)
+    status_toggle_seen <= status_toggle;
+
+  assign status_clear = (status_toggle != status_toggle_seen) ? status_mask : 8'd0;
 
   // A status event wins over a clear in the same cycle
   always_ff @(posedge clk_core) begin

@@ -173,15 +173,19 @@ module cov_accum (
 
   // Each 16x16 product is taken as two registered 16x8 partial products
   // (upper byte signed, lower byte unsigned) and the pair sums keep the two
-  // weights apart. The ring adds them with the byte shift. The byte comes
-  // first in each multiply because Yosys then Booth-codes the 16-bit factor,
-  // which gives the shorter tree.
+  // weights apart. The ring adds them with the byte shift. A 16x8 product
+  // is built over two stages from four-bit slices of factor_b, because one
+  // multiplier stage missed the clock by 150 ps after placement.
   logic               pipe_clk;
   logic               factor_valid;
   logic               factor_first;
   logic               factor_diagonal;
   logic signed [15:0] factor_a [4];
   logic signed [15:0] factor_b [4];
+  logic               slice_valid;
+  logic               slice_first;
+  logic               slice_diagonal;
+  logic signed [19:0] slice_product [4][4];
   logic               product_valid;
   logic               product_first;
   logic               product_diagonal;
@@ -189,11 +193,11 @@ module cov_accum (
   logic signed [23:0] product_lower [4];
   logic signed [24:0] sum_upper [2];
   logic signed [24:0] sum_lower [2];
-  logic [3:0]         swap_delay;
+  logic [4:0]         swap_delay;
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (step_busy | factor_valid | product_valid | reset),
+    .enable      (step_busy | factor_valid | slice_valid | product_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
@@ -206,13 +210,25 @@ module cov_accum (
     factor_diagonal <= step_diagonal;
   end
 
+  // Slices 3 to 0 of factor_b, and only slice 3 is signed
   always_ff @(posedge pipe_clk) begin
     for (int m = 0; m < 4; m++) begin
-      product_upper[m] <= signed'(factor_b[m][15:8]) * factor_a[m];
-      product_lower[m] <= signed'({1'b0, factor_b[m][7:0]}) * factor_a[m];
+      slice_product[m][3] <= 20'(signed'(factor_b[m][15:12]) * factor_a[m]);
+      slice_product[m][2] <= 20'(signed'({1'b0, factor_b[m][11:8]}) * factor_a[m]);
+      slice_product[m][1] <= 20'(signed'({1'b0, factor_b[m][7:4]}) * factor_a[m]);
+      slice_product[m][0] <= 20'(signed'({1'b0, factor_b[m][3:0]}) * factor_a[m]);
     end
-    product_first    <= factor_first;
-    product_diagonal <= factor_diagonal;
+    slice_first    <= factor_first;
+    slice_diagonal <= factor_diagonal;
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    for (int m = 0; m < 4; m++) begin
+      product_upper[m] <= (24'(slice_product[m][3]) <<< 4) + 24'(slice_product[m][2]);
+      product_lower[m] <= (24'(slice_product[m][1]) <<< 4) + 24'(slice_product[m][0]);
+    end
+    product_first    <= slice_first;
+    product_diagonal <= slice_diagonal;
   end
 
   // The cross pair subtracts through an inverted operand and a carry into
@@ -241,12 +257,14 @@ module cov_accum (
   always_ff @(posedge clk) begin
     if (reset) begin
       factor_valid  <= 1'b0;
+      slice_valid   <= 1'b0;
       product_valid <= 1'b0;
-      swap_delay    <= 4'd0;
+      swap_delay    <= 5'd0;
     end else begin
       factor_valid  <= step_busy;
-      product_valid <= factor_valid;
-      swap_delay    <= {swap_delay[2:0], done_valid};
+      slice_valid   <= factor_valid;
+      product_valid <= slice_valid;
+      swap_delay    <= {swap_delay[3:0], done_valid};
     end
   end
 
@@ -272,7 +290,7 @@ module cov_accum (
   logic [1:0]  ring_clk;
   logic        next_ring;
 
-  assign next_ring = active_ring ^ swap_delay[3];
+  assign next_ring = active_ring ^ swap_delay[4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -364,7 +382,7 @@ module cov_accum (
     if (reset) begin
       active_ring <= 1'b0;
       scale_ring  <= 1'b1;
-    end else if (swap_delay[3]) begin
+    end else if (swap_delay[4]) begin
       active_ring <= ~active_ring;
       scale_ring  <= active_ring;
     end

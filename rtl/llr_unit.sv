@@ -386,30 +386,48 @@ module llr_unit #(
   // Output FIFO
   // --------------------------------------------------------------------------
 
-  logic [107:0]       fifo_entry [DEPTH];
+  // The last of the DEPTH places is a head register that drives the stream
+  // ports directly. A beat goes straight to it when the FIFO behind is empty,
+  // so the register adds no cycle.
+  localparam int ENTRIES = DEPTH - 1;
+
+  logic [107:0]       fifo_entry [ENTRIES];
+  logic [107:0]       fifo_input;
   logic [POINTER-1:0] write_pointer;
   logic [POINTER-1:0] read_pointer;
   logic [POINTER:0]   fifo_count;
   logic [POINTER:0]   committed;
   logic               push;
   logic               pop;
+  logic               head_free;
+  logic               bypass;
+  logic               fifo_push;
+  logic               fifo_pop;
+  logic               head_valid;
+  logic               head_clk;
+  logic [107:0]       head;
 
-  assign push = group[4];
-  assign pop  = llr_tvalid && llr_tready;
+  assign push       = group[4];
+  assign pop        = llr_tvalid && llr_tready;
+  assign fifo_input = {lane_modulation, lane_two_layers, lane_bank, lane_bundle, llr_fields};
+  assign head_free  = !head_valid || pop;
+  assign bypass     = push && fifo_count == '0 && head_free;
+  assign fifo_push  = push && !bypass;
+  assign fifo_pop   = fifo_count != '0 && head_free;
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic         entry_clk;
     logic [107:0] stored;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((push && write_pointer == POINTER'(e)) | reset),
+      .enable      ((fifo_push && write_pointer == POINTER'(e)) | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk)
-      stored <= {lane_modulation, lane_two_layers, lane_bank, lane_bundle, llr_fields};
+      stored <= fifo_input;
 
     assign fifo_entry[e] = stored;
   end
@@ -420,12 +438,30 @@ module llr_unit #(
       read_pointer  <= '0;
       fifo_count    <= '0;
     end else begin
-      if (push)
-        write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      if (pop)
-        read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      fifo_count <= fifo_count + (POINTER+1)'(push) - (POINTER+1)'(pop);
+      if (fifo_push)
+        write_pointer <= (write_pointer == POINTER'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
+      if (fifo_pop)
+        read_pointer <= (read_pointer == POINTER'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+      fifo_count <= fifo_count + (POINTER+1)'(fifo_push) - (POINTER+1)'(fifo_pop);
     end
+  end
+
+  // Head register
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (bypass | fifo_pop | reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk)
+    head <= bypass ? fifo_input : fifo_entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_valid <= 1'b0;
+    else
+      head_valid <= !head_free || bypass || fifo_pop;
   end
 
   // --------------------------------------------------------------------------
@@ -447,8 +483,7 @@ module llr_unit #(
   // Stream
   // --------------------------------------------------------------------------
 
-  logic [3:0]   sequence_number;
-  logic [107:0] head;
+  logic [3:0] sequence_number;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -457,8 +492,7 @@ module llr_unit #(
       sequence_number <= sequence_number + 4'd1;
   end
 
-  assign head           = fifo_entry[read_pointer];
-  assign llr_tvalid     = !reset && fifo_count != '0;
+  assign llr_tvalid     = !reset && head_valid;
   assign llr_tdata      = {32'd0, head[95:0]};
   assign llr_tuser      = {sequence_number, head[107:96]};
   assign llr_tlast      = 1'b1;
