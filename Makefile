@@ -152,7 +152,7 @@ ci-bench:
 ci-early: ci-flow
 	signoff run signoff/fuxin_sd.toml --early $(BUILD)/gplaced.odb --out build/ci/early
 
-ci: ci-bench ci-early check-floorplan
+ci: ci-bench unit-cfg-regs unit-cfg-regs-fault ci-early check-floorplan
 
 # ============================================================================
 # Later stages

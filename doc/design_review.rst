@@ -14,7 +14,8 @@ area and pin counts against the floorplan, timing budgets across the block edge
 and the corners, the clock and power plans, and the hazards of the design
 itself. Findings R1 to R14 come from that review and are fixed in the
 specification. Findings R15 to R24 were found later by working cases through
-the specification. Each finding is listed in the following table with its
+the specification, and R25 to R28 by a second reading of the plan against the
+requirements. Each finding is listed in the following table with its
 failing case, severity, fix and the testbench run or flow step that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -239,3 +240,51 @@ Bench runs are named by their plusargs (``test=NAME``).
        the netlist at 54%. The cell count stays far above the plan and the
        size limit, and is listed as open.
      - Synthesis cell count in runs/ (run r01 and later).
+   * - R25
+     - An instance is in a slot on carrier 1, and software disables it and
+       then writes carrier 2, which is legal while disabled. A tap that filters
+       on the live carrier number drops the rest of carrier 1's slot and takes
+       carrier 2's beats, whose REs are whitened with carrier 1's matrices. A
+       clk_cfg reset alone does the same by returning the carrier to 0.
+     - serious
+     - None needed. The tap latches the carrier at the slot start and filters
+       on the latched value while a slot is active, so the slot finishes on
+       carrier 1 and stops at carrier 1's next slot start.
+     - ``test=registers`` (phases running and stopping, carrier 2 active
+       with slot starts and matching bundle indices) and ``test=cfg_reset``
+       (carrier 0 starts slots beside the reset).
+   * - R26
+     - A faulty sender gives many one-layer bundles of one residual and one
+       channel beat. If such bundles were factored, one would finish every 16
+       cycles, overflow the two-deep hand-off, and leave its REs waiting at
+       the head for a matrix that never comes.
+     - serious
+     - None needed. A bundle with fewer than 12 residuals is broken and never
+       factored, and the tap takes no beat closer than 8 cycles to the
+       previous one, so a factored bundle ends at most once every 104 cycles.
+     - ``test=rules`` (phase short, 32 such bundles and then good ones) and
+       ``test=dense`` (phase longest, all 256 indices at the densest legal
+       spacing).
+   * - R27
+     - A STATUS write-1-to-clear reaches the core as a level in both core
+       cycles of its clk_cfg cycle. An event in the first cycle sets the bit,
+       and the clear in the second removes it, so the error and its interrupt
+       are lost. An event in the second cycle survives, so the result depends
+       on the phase.
+     - serious
+     - The clear travels as a toggle with its bit mask and is applied in one
+       core cycle. COUNTER_CLEAR stays a level, because the specification
+       lets it win in both cycles, which gives the same outcome in either.
+     - Unit testbench tb/cfg_regs_tb.sv (make unit-cfg-regs), which sweeps
+       an event across the clear for every STATUS source. It failed on the
+       level clear and passes on the toggle.
+   * - R28
+     - The bus spaces one carrier's beats 8 cycles apart, and the workload
+       also carries DMRS beats, so input never exceeds 125 RE/us. A rate
+       measured over the whole run can't reach 1000/K, and one measured over
+       a data-only stretch reads the bus rate whatever the detector does.
+     - moderate
+     - None needed. The workload run holds llr_tready low until 232 REs are
+       waiting, then measures the stream while at least 32 REs remain
+       queued, and fails below 98% of 1000/K.
+     - ``test=workload`` (250.00 RE/us at K = 4).

@@ -368,7 +368,11 @@ The register fields act as follows:
 - LOADING is copied into the bank's settings at each SLOT_START, so a write
   takes effect at the next slot.
 - STATUS bits 0 to 7 are set by the events of section 3.4 and cleared by
-  writing 1. A written 0 and bit 8 are ignored.
+  writing 1. A written 0 and bit 8 are ignored. The clear acts in one clk_core
+  cycle, the first after the clk_cfg edge at which the write is taken, so an
+  event in that cycle or later leaves its bit set.
+- COUNTER_CLEAR acts in both clk_core cycles of the clk_cfg cycle after the
+  write is taken, and an event counted in either of them is lost.
 - The four counters are 32 bits wide and wrap.
 - ID reads 0x46530106 at K = 6.
 

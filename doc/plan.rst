@@ -159,7 +159,9 @@ a = 0..3, with I at [28(4l+a)+13 : 28(4l+a)] and Q at
 [28(4l+a)+27 : 28(4l+a)+14]. An absent layer is zero.
 
 The accumulator takes a residual every 8 cycles without a stall. Its hand-off
-to the matrix unit is two bundles deep.
+to the matrix unit is two bundles deep. Each 16 x 16 product is built over two
+pipeline stages from four-bit slices of one factor, because a single multiply
+stage missed the period by 153 ps after placement (run r05).
 
 2.3 Matrix unit
 ---------------
@@ -408,7 +410,11 @@ run out, and REs gather in the RE buffer. The stream never loses or repeats a
 beat that it has presented, except at a clk_core reset, which discards it.
 
 For K = 4, L_issue is 71 cycles and the FIFO is
-20 entries deep.
+20 entries deep. The last of these places is a head register that drives the
+stream ports, so that llr_tdata and llr_tuser come straight from flops (run r05
+missed the 450 ps output budget through the FIFO read select). An RE that
+arrives while the FIFO behind the head is empty is written to the head directly
+and gains no cycle.
 
 3.5 Register file and the clock boundary
 ----------------------------------------
@@ -421,9 +427,13 @@ clk_cfg coincides with every other rising edge of clk_core, each path between
 the domains is an ordinary synchronous path and no synchronizer is used.
 
 A command from clk_cfg to clk_core is a level held for one clk_cfg cycle, which
-is two clk_core cycles. A level does the same in both core cycles, and a clear
-can't be seen twice. Events from the core are held in core-domain flops and are
-kept while clk_cfg is in reset.
+is two clk_core cycles. COUNTER_CLEAR is such a level and does the same in both
+core cycles, so a counted event in either of them is lost. A STATUS clear can't
+be a level, because an event in the first core cycle would be set and then
+cleared in the second (R27). Each STATUS write therefore flips a toggle and
+leaves its bit mask, and the core applies the mask in the one cycle in which
+the toggle differs from its core copy. Events from the core are held in
+core-domain flops and are kept while clk_cfg is in reset.
 
 4 Budgets
 =========
@@ -759,7 +769,12 @@ The bus output is budgeted with an output delay of 650 ps, which is tighter
 than the 350 ps of the requirements. In a row of abutted instances the driving
 instance's clock-to-pin time (at most 1000 - 650 = 350 ps) is the arrival that
 the receiving instance's 350 ps input delay assumes, so one period holds both
-halves of the crossing. Inputs are driven by a BUFx2_ASAP7_75t_R and outputs
+halves of the crossing. Because both budgets count from the mean register
+arrival, the insertion delay is not taken from the 350 ps. What remains for
+the output is clock-to-output, the path to the pin and the offset of the east
+registers' clock from the mean. On the first clock tree (run r04, mean
+clk_core insertion 562 ps at SS) the worst bus output slack was +13.0 ps. The
+margin is small, so the bus output paths are read after every clock-tree run. Inputs are driven by a BUFx2_ASAP7_75t_R and outputs
 are loaded with 4 fF.
 
 8.3 Exceptions

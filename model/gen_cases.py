@@ -178,12 +178,18 @@ class Schedule:
         self.put(kind, index, fm.pack_antennas(vector), spacing)
 
 
-def other_carrier(phase, carrier, rng, end, modulation=1, two_layers=1):
-    """A live slot of another carrier, placed in cycles that the own beats leave free."""
+def other_carrier(phase, carrier, rng, end, modulation=1, two_layers=1, restart=0):
+    """A live slot of another carrier, placed in cycles that the own beats leave free.
+    With restart > 0 the carrier starts a new slot every restart cycles or so."""
     schedule = Schedule(phase, carrier, rng, 4)
     schedule.slot_start(int(rng.integers(0, 2)), two_layers, modulation)
     index = 0
+    next_start = restart
     while schedule.cycle < end:
+        if restart and schedule.cycle >= next_start:
+            schedule.slot_start(int(rng.integers(0, 2)), two_layers, modulation)
+            next_start += restart
+            index = 0
         bundle = make_bundle(rng, modulation, two_layers, 12)
         schedule.bundle(bundle, index)
         schedule.data(bundle, index, 6)
@@ -340,7 +346,8 @@ def case_dense(K):
         "Densest one-layer DMRS symbol on carrier 3: %d bundles of 12 residuals and one channel" % count,
         "beat, every beat 8 cycles after the last, then four 16-QAM data REs of every bundle. No",
         "bundle may be lost, so BUNDLES reads %d. Carrier 0 traffic runs beside it." % count,
-        "The bench keeps llr_tready high."]
+        "Phase longest repeats this with every bundle index of a slot, the longest run of",
+        "minimum bundles that the bus contract allows. The bench keeps llr_tready high."]
     phase = case.phase("dense")
     phase.reg_writes = [(fb.LOADING, 0), enable(3)]
     schedule = Schedule(phase, 3, case.rng)
@@ -352,6 +359,22 @@ def case_dense(K):
         schedule.data(bundle, index, 4)
     other_carrier(phase, 0, case.rng, last_cycle(phase), modulation=3)
     case.run(phase)
+
+    # Every bundle index of one slot used by a minimum bundle, back to back
+    phase = case.phase(
+        "longest",
+        "All 256 bundle indices of a bank 1 slot, each 12 residuals and one channel beat, every",
+        "beat 8 cycles after the last, then one 16-QAM data RE of every bundle. BUNDLES reads 256.")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1)]
+    schedule = Schedule(phase, 3, case.rng)
+    schedule.slot_start(1, 0, 1)
+    bundles = new_bundles(case.rng, 256, 1, 0, 12)
+    for index, bundle in enumerate(bundles):
+        schedule.bundle(bundle, index)
+    for index, bundle in enumerate(bundles):
+        schedule.data(bundle, index)
+    other_carrier(phase, 0, case.rng, last_cycle(phase), modulation=3)
+    case.run(phase)
     return case
 
 
@@ -361,7 +384,7 @@ def case_rules(K):
         "Every break of the bus contract on carrier 0, with carrier 2 traffic beside it. Phase",
         "breaks has a one-layer 16-QAM slot (bank 0) and a two-layer 64-QAM slot (bank 1); the good",
         "bundles between the broken ones must be detected. Phase reuse starts bank 0 again while",
-        "its REs are still queued."]
+        "its REs are still queued. Phase short sends a long run of one-residual bundles."]
     rng = case.rng
     phase = case.phase("breaks", "The bench keeps llr_tready high.")
     phase.reg_writes = [(fb.LOADING, LOADING), enable(0)]
@@ -467,6 +490,25 @@ def case_rules(K):
         "Bank 0 restarts at cycle %d with most of its 100 REs of bundle 20 still queued. Those" % restart,
         "not yet issued are dropped at the head, and bundles 5 and 30 are detected."]
     case.run(phase)
+
+    # A long run of one-residual bundles, then good bundles
+    phase = case.phase(
+        "short",
+        "A one-layer 16-QAM slot (bank 1) of 32 bundles with one residual and one channel beat,",
+        "each followed by three data REs, all 8 cycles apart. Every short bundle flags",
+        "FEW_RESIDUALS and its REs are dropped as NO_BUNDLE. The four good bundles of 12",
+        "residuals that follow must be detected in full. The bench keeps llr_tready high.")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1)]
+    schedule = Schedule(phase, 0, rng)
+    schedule.slot_start(1, 0, 1)
+    for index, bundle in enumerate(new_bundles(rng, 32, 1, 0, 1)):
+        schedule.bundle(bundle, index)
+        schedule.data(bundle, index, 3)
+    for n, bundle in enumerate(new_bundles(rng, 4, 1, 0, 12)):
+        schedule.bundle(bundle, 40 + n)
+        schedule.data(bundle, 40 + n, 6)
+    other_carrier(phase, 2, rng, last_cycle(phase))
+    case.run(phase)
     return case
 
 
@@ -553,7 +595,9 @@ def case_cfg_reset(K):
         "keeps llr_tready high and asserts rst_cfg_n once during phase slot, for 10 clk_cfg cycles",
         "starting between cycles 300 and 900. The slot completes with its own settings, the next",
         "slot start of carrier 1 (phase stopped) stops the tap, and nothing more is detected until",
-        "phase restart enables the block again."]
+        "phase restart enables the block again. Carrier 0, the reset value of CTRL.CARRIER, starts",
+        "a new slot about every 600 cycles of phase slot, and its bundle indices repeat those of",
+        "carrier 1, so that a tap that followed the live carrier would take its beats."]
     rng = case.rng
     loading = 200
     expect = (fb.CTRL, fb.LOADING, fb.STATUS, fb.DETECTED, fb.DROPPED, fb.BUNDLES, fb.RULE_BREAKS)
@@ -564,7 +608,7 @@ def case_cfg_reset(K):
     for n, bundle in enumerate(new_bundles(rng, 6, 1, 1)):
         schedule.bundle(bundle, n)
         schedule.data(bundle, n, 20)
-    other_carrier(phase, 0, rng, last_cycle(phase))
+    other_carrier(phase, 0, rng, last_cycle(phase), restart=600)
     case.run(phase, expect=expect, reset="cfg")
 
     phase = case.phase("stopped", "Carrier 1 and carrier 0 traffic while disabled, all ignored.")
@@ -598,7 +642,9 @@ def case_registers(K):
         "tap is still in a slot. Phase move enables carrier 0 during the carrier 3 slot. Phase",
         "retarget disables the block in mid-slot on carrier 0 and enables it on carrier 2, and",
         "carrier 0 sends nothing more. Each time the tap must start at the next slot start of",
-        "the new carrier. CTRL is written only by the phases. The bench keeps llr_tready high."]
+        "the new carrier. Phases running and stopping disable the block in mid-slot on carrier 1",
+        "and move it to carrier 2, whose traffic must then be ignored while the carrier 1 slot",
+        "finishes. CTRL is written only by the phases. The bench keeps llr_tready high."]
     rng = case.rng
     phase = case.phase("slot")
     phase.reg_writes = [(fb.LOADING, LOADING), enable(0)]
@@ -669,6 +715,56 @@ def case_registers(K):
     phase.comments = [
         "Carrier 2 beats before its slot start at cycle %d are ignored. That slot start closes" % start,
         "bundle 4 of carrier 0, which flags INCOMPLETE."]
+    case.run(phase)
+
+    # Carrier 1 slot that phase stopping disables half way
+    phase = case.phase("running", "Carrier 1 starts a bank 0 slot while the tap still holds carrier 2.")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1), (fb.CTRL, 0x00), enable(1)]
+    schedule = Schedule(phase, 1, rng)
+    schedule.slot_start(0, 1, 1)
+    early = new_bundles(rng, 2, 1, 1)
+    for bundle, index in zip(early, (10, 12)):
+        schedule.bundle(bundle, index)
+        schedule.data(bundle, index, 4)
+    case.run(phase)
+
+    # Disable, then carrier 2, in mid-slot
+    phase = case.phase("stopping")
+    phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1), (fb.CTRL, 0x00), (fb.CTRL, 0x20)]
+    own = Schedule(phase, 1, rng)
+    late = new_bundles(rng, 2, 1, 1)
+    own.data(early[0], 10, 2)
+    own.bundle(late[0], 20)
+    own.data(late[0], 20, 4)
+    own.data(early[1], 12, 2)
+    own.bundle(late[1], 22)
+    own.data(late[1], 22, 4)
+    stop = own.cycle
+    own.slot_start(1, 0, 0)
+    own.data(late[0], 20, 4)
+    ignored = make_bundle(rng, 0, 0)
+    own.bundle(ignored, 30)
+    own.data(ignored, 30, 4)
+
+    other = Schedule(phase, 2, rng, 4)
+    moved = new_bundles(rng, 3, 2, 0, 12)
+    other.slot_start(1, 0, 2)
+    other.data(moved[0], 10, 2)
+    other.bundle(moved[0], 20)
+    other.data(moved[0], 20, 8)
+    other.slot_start(0, 0, 2)
+    other.data(moved[0], 12, 2)
+    other.bundle(moved[1], 22)
+    other.data(moved[1], 22, 8)
+    other.slot_start(1, 0, 2)
+    other.bundle(moved[2], 30)
+    other.data(moved[2], 30, 4)
+    other.data(moved[2], 20, 2)
+    phase.comments = [
+        "CTRL.ENABLE is cleared and CTRL.CARRIER set to 2 while the carrier 1 slot runs. Its",
+        "bundles 20 and 22 and its REs are detected until the carrier 1 slot start at cycle %d," % stop,
+        "which stops the tap. Carrier 2 sends slot starts, bundles 20, 22 and 30 and REs of",
+        "bundles 10, 12, 20, 22 and 30 throughout, and none of it is taken."]
     case.run(phase)
     return case
 

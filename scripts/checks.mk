@@ -17,12 +17,13 @@ SCAN_DB       ?= $(BUILD)/placed.odb
 RESET_NETLIST ?= $(BUILD)/synth.v
 
 .PHONY: own-checks own-faults
-.PHONY: check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift
+.PHONY: check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift unit-cfg-regs
 .PHONY: check-vt-fault check-pins-fault check-clocks-fault reset-xcheck-fault reset-xcheck-gate-fault scan-shift-fault
+.PHONY: unit-cfg-regs-fault
 
-own-checks: check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift
+own-checks: check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift unit-cfg-regs
 own-faults: check-vt-fault check-pins-fault check-clocks-fault reset-xcheck-fault reset-xcheck-gate-fault \
-            scan-shift-fault
+            scan-shift-fault unit-cfg-regs-fault
 
 $(CHECKS):
 	mkdir -p $@
@@ -121,3 +122,18 @@ scan-shift: $(CHECKS)/asap7_cells.v $(SCAN_DB)
 scan-shift-fault: $(CHECKS)/asap7_cells.v $(SCAN_DB)
 	FAULT_IN=$(SCAN_DB) FAULT_OUT=$(CHECKS)/fault_scan.odb $(CHECK_TOOL) tests/faults/scan_enable_low.tcl
 	$(call expect_failure,scripts/scan_shift.sh $(CHECKS)/scan_fault $< $(CHECKS)/fault_scan.odb,^chain  7  FAIL,$(CHECKS)/fault_scan.log)
+
+# ============================================================================
+# Register-file unit run
+# ============================================================================
+
+unit-cfg-regs:
+	scripts/unit_cfg_regs.sh $(CHECKS)/unit_cfg_regs
+
+# The fault holds the STATUS clear for as long as its mask is set.
+unit-cfg-regs-fault: | $(CHECKS)
+	rm -rf $(CHECKS)/fault_status
+	mkdir -p $(CHECKS)/fault_status/rtl
+	cp rtl/clock_gate.sv rtl/cfg_regs.sv $(CHECKS)/fault_status/rtl/
+	patch -s -d $(CHECKS)/fault_status -p1 < tests/faults/status_clear_level.patch
+	$(call expect_failure,RTL_DIR=$(CHECKS)/fault_status/rtl scripts/unit_cfg_regs.sh $(CHECKS)/fault_status/run,^FAIL w1c,$(CHECKS)/fault_status.log)
