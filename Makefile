@@ -90,8 +90,11 @@ $(BUILD)/gplaced.odb: $(STAMPS)/gplace.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(RESULTS)/3_3_place_gp.odb $@
 
+# The flow's optional setup repair after detailed placement closes the last
+# placed paths (weak scan flops on long nets) by sizing and Vt swaps.
 $(BUILD)/placed.odb: $(STAMPS)/place.sha
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	cp $(RESULTS)/3_place.odb $@
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha

@@ -18,6 +18,8 @@ r03   detailed placement           6        -451.3    -1,036      -11.4     n/a 
 r04   detailed placement           4        -240.6    -47.1       n/a       n/a       n/a    210,074   r04_placed_k4.rst
 r04   clock tree and repair        4        -83.1     n/a         -230.7    n/a       n/a    n/a       r04_placed_k4.rst
 r05   detailed placement           4        -153.2    -5.58       n/a       n/a       n/a    210,880   r05_placed_k4.rst
+r06   detailed placement           4        -67.6     -0.456      n/a       n/a       n/a    209,217   r06_placed_k4.rst
+r06   placed setup repair          4        -2.9      -0.008      n/a       n/a       n/a    209,278   r06_placed_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
