@@ -11,10 +11,11 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed fuxin_sd, run r05](runs/r05_placed_k4.png)
+![Placed fuxin_sd, run r06](runs/r06_placed_k4.png)
 
-**Status: not signed off.** The block has been taken through placement and a
-first clock tree, which misses its insertion, skew and hold targets. Routing,
+**Status: not signed off.** The block meets its placed timing bar (run r06)
+and has had one first clock tree (run r04), which misses its insertion, skew
+and hold targets. Routing,
 GDS, the hand-off views and the full sign-off run have not been built yet, and
 the cell count is far above the plan. The open items are listed
 below and in `signoff/pending`.
@@ -26,15 +27,15 @@ so far, with the run that measured it (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | placed WNS -153.2 ps, TNS -5.58 ns, 177 failing endpoints, before any repair after placement | r05 |
-| clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +317.2 ps | r05 |
+| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | placed WNS -2.9 ps, TNS -7.9 ps, 6 failing endpoints (-67.6 ps before the placed repair step) | r06 |
+| clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +267.9 ps | r06 |
 | Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
-| Size | about 50,000 placed cells (estimate) | 217,071 synthesized cells, 210,880 placed; K=4 is the smallest accepted K | r05 |
-| Outline | aspect 1.5 at 54% starting utilization | core 214.488 x 321.840 um, 53.99%, aspect 1.5005 | r05 |
-| SLVT share | at most 32% of cells | 0.1% | r05 |
-| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal | r04 |
-| Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 352 flops, 27,846 scan flops | r05 |
+| Size | about 50,000 placed cells (estimate) | 217,124 synthesized cells, 209,278 placed; K=4 is the smallest accepted K | r06 |
+| Outline | aspect 1.5 at 54% starting utilization | core 214.596 x 321.840 um, 54.00%, aspect 1.4997 | r06 |
+| SLVT share | at most 32% of cells | 0.01% (17 cells) | r06 |
+| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal | r06 |
+| Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,173 scan flops | r06 |
 | Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | first tree: clk_core up to 649.5 ps with 199.8 ps skew, clk_cfg 183.7 ps with 16.3 ps, 369.8 ps apart | r04 |
 | Static IR drop | at most 1% per rail (block share of 2%) | not measured: no routed block yet | none |
 | Abutted pair | Liberty and extracted timing within 5 ps | not run: no views yet | none |
@@ -90,12 +91,10 @@ hand-off views and is not written yet.
   bit-products per cycle at the 104-cycle bundle interval, and each search
   level holds two sorted lists, two key tables and K child lanes. The size
   check of `signoff` (150,000 synthesized cells) fails.
-- **Timing.** The placed clk_core WNS is -153.2 ps (run r05, from -451.3 ps
-  in r03 and -240.6 ps in r04), against the -50 ps bar of the trial
-  netlist. The worst paths start at one high-fanout operand flop of a
-  cov_accum multiplier, and 56 llr_tdata outputs miss their 450 ps budget;
-  the fixes (duplicated operand registers, a registered stream output) are
-  written down in run r05 and not made.
+- **Timing.** The placed clk_core WNS is -2.9 ps (run r06), inside the
+  -50 ps bar, after two-stage covariance products, a registered LLR head
+  and the flow's setup repair after placement. Timing with a clock tree,
+  parasitics from routing and every corner is not yet known.
 - **Clock tree.** The first tree from the flow's builder misses insertion,
   skew and the clk_cfg balance, and its repair leaves -83.1 ps of setup and
   -230.7 ps of hold (run r04). The planned own trunk with balanced gated
