@@ -20,7 +20,7 @@ OPENROAD    = openroad -no_init -no_splash -exit
 
 include flow/rtl.mk
 RTL_FILES  ?= $(RTL_LIST)
-SDC_FILES   = $(wildcard constraints/*.sdc)
+SDC_FILES   = constraints/fuxin_sd_func.sdc constraints/fuxin_sd_common.sdc
 MODE_SDC    = constraints/fuxin_sd_func.sdc constraints/fuxin_sd_shift.sdc
 
 # ============================================================================
@@ -141,6 +141,7 @@ picture: $(CHECK_DB)
 	    $(OPENROAD) scripts/layout_picture.tcl
 
 include scripts/checks.mk
+include scripts/views.mk
 
 # ============================================================================
 # CI
@@ -161,9 +162,7 @@ ci: ci-bench unit-cfg-regs unit-cfg-regs-fault ci-early check-floorplan
 # Later stages
 # ============================================================================
 
-.PHONY: views signoff clean
-views:
-	@echo "views: the hand-off views are not built yet"; exit 1
+.PHONY: signoff clean
 
 signoff: final
 	signoff run signoff/fuxin_sd.toml --out build/signoff/fuxin_sd

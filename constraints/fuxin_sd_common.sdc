@@ -14,7 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Port drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing models are written without input drivers, because a driver on a
+# clock port would be counted into every arc of the model.
+if {![info exists ::ideal_input_drive] || !$::ideal_input_drive} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # ============================================================================
