@@ -49,7 +49,9 @@ $(STAMPS)/place.sha: $(BUILD)/gplaced.odb FORCE
 	$(stamp)
 $(STAMPS)/cts.sha: $(BUILD)/placed.odb flow/cts.mk $(wildcard flow/cts_*.tcl) FORCE
 	$(stamp)
-$(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
+$(STAMPS)/grt.sha: $(BUILD)/cts.odb flow/route.mk flow/grt_pre.tcl FORCE
+	$(stamp)
+$(STAMPS)/route.sha: $(BUILD)/grt.odb flow/route.mk FORCE
 	$(stamp)
 $(STAMPS)/final.sha: $(BUILD)/routed.odb FORCE
 	$(stamp)
@@ -59,7 +61,7 @@ $(STAMPS)/final.sha: $(BUILD)/routed.odb FORCE
 # ============================================================================
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan gplace place cts route final
+.PHONY: all synth floorplan gplace place cts grt route final
 all: synth place
 
 synth:     $(BUILD)/synth.v
@@ -67,6 +69,7 @@ floorplan: $(BUILD)/floorplan.odb
 gplace:    $(BUILD)/gplaced.odb
 place:     $(BUILD)/placed.odb
 cts:       $(BUILD)/cts.odb
+grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/routed.odb
 final:     $(BUILD)/final.gds
 
@@ -101,8 +104,12 @@ $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	cp $(RESULTS)/4_cts.odb $@
 
+$(BUILD)/grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
 $(BUILD)/routed.odb: $(STAMPS)/route.sha
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
 $(BUILD)/final.gds: $(STAMPS)/final.sha
@@ -164,8 +171,16 @@ ci: ci-bench unit-cfg-regs unit-cfg-regs-fault ci-early check-floorplan
 
 .PHONY: signoff clean
 
-signoff: final
-	signoff run signoff/fuxin_sd.toml --out build/signoff/fuxin_sd
+# The own checks run on the final database even when the sign-off fails, so
+# that every miss is known. The target fails if either does.
+FINAL_CHECKS = VT_DB=$(BUILD)/final.odb PINS_DB=$(BUILD)/final.odb CLOCKS_DB=$(BUILD)/final.odb \
+               CLOCKS_SPEF=build/views/fuxin_sd_ss.spef SCAN_DB=$(BUILD)/final.odb RESET_NETLIST=$(BUILD)/synth.v
+
+signoff: final views
+	status=0; \
+	signoff run signoff/fuxin_sd.toml --out build/signoff/fuxin_sd || status=1; \
+	$(MAKE) --no-print-directory -k own-checks abutted-pair $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

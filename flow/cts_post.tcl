@@ -1,66 +1,6 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl  SRAM clock hookup, port budgets and repair after CTS
+# cts_post.tcl  clk_cfg balance, port budgets and repair after CTS
 # ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-
-# ============================================================================
-# SRAM clock pins
-# ============================================================================
-
-# Each SRAM joins the leaf net of the nearest flop that hangs off the same
-# clock net as the SRAM did before the tree was built.
-proc root_net_name {net roots} {
-    while {$net ne "NULL"} {
-        if {[dict exists $roots [$net getName]]} { return [$net getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm; break }
-        }
-        if {$driver eq ""} { return "" }
-        set inputs {}
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} { lappend inputs $iterm }
-        }
-        if {[llength $inputs] != 1} { return "" }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
-
-set roots {}
-dict for {sram net_name} $::sram_clock_nets { dict set roots $net_name 1 }
-
-set leaves {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-    set clock_net [[$inst findITerm CLK] getNet]
-    set root [root_net_name $clock_net $roots]
-    if {$root eq ""} continue
-    set box [$inst getBBox]
-    dict lappend leaves $root [list [$box xMin] [$box yMin] $clock_net]
-}
-
-dict for {sram net_name} $::sram_clock_nets {
-    set inst [$block findInst $sram]
-    set pin [$inst findITerm clk]
-    set pin_box [$pin getBBox]
-    set best ""
-    if {[dict exists $leaves $net_name]} {
-        foreach leaf [dict get $leaves $net_name] {
-            lassign $leaf x y net
-            set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq ""} { set best [$block findNet $net_name] }
-    $pin connect $best
-    puts "CTS: $sram clock on [$best getName]"
-}
 
 # ============================================================================
 # Constraints with the built tree
@@ -71,6 +11,42 @@ dict for {sram net_name} $::sram_clock_nets {
 set ::clock_tree_built 1
 read_sdc $::env(FUXIN_SDC)
 estimate_parasitics -placement
+
+# ============================================================================
+# clk_cfg balance
+# ============================================================================
+
+# Every clk_cfg register is near the pins, so its tree is about 290 ps
+# shorter than clk_core's. Buffers are added at the clk_cfg pin until the
+# mean late arrivals agree within half a buffer, because every path between
+# the two clocks is timed with both arrivals.
+proc mean_arrival {clock} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} continue
+        set total [expr {$total + [$path arrival]}]
+        incr count
+    }
+    return [expr {$total / $count * 1e12}]
+}
+
+set delay_cell   BUFx4f_ASAP7_75t_SL
+set delay_count  0
+set difference [expr {[mean_arrival clk_core] - [mean_arrival clk_cfg]}]
+while {$difference > 10.0 && $delay_count < 40} {
+    for {set step [expr {max(1, int($difference / 25.0))}]} {$step > 0} {incr step -1} {
+        set pin_net [[[ord::get_db_block] findBTerm clk_cfg] getNet]
+        insert_buffer -buffer_cell $delay_cell -net [get_nets [$pin_net getName]] \
+            -location {8.0 4.0} -buffer_name clkdelay_clk_cfg_$delay_count
+        incr delay_count
+    }
+    estimate_parasitics -placement
+    set difference [expr {[mean_arrival clk_core] - [mean_arrival clk_cfg]}]
+}
+puts [format "CTS: %d delay buffers on clk_cfg, mean arrival %.1f ps after clk_core" $delay_count $difference]
 
 # ============================================================================
 # Timing repair

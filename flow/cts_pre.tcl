@@ -1,21 +1,190 @@
 # ----------------------------------------------------------------------------
-# cts_pre.tcl  Clock wire model and SRAM clock pins before CTS
+# cts_pre.tcl  Own clock trees from the southwest pins
 # ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
 # and M6, so it is estimated with the M5 figures.
 set_wire_rc -clock -layer M5
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the flops. Their clock pins are taken off here and joined to
-# the register tree after it is built.
-set ::sram_clock_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    if {$net eq "NULL"} continue
-    dict set ::sram_clock_nets [$inst getName] [$net getName]
-    $pin disconnect
+# Every register group gets its own leaf driver: a local copy of its clock
+# gate, or a buffer for ungated registers and SRAMs. Above the leaves, a tree
+# of four-way splits is built to equal depth, and a repeated trunk joins its
+# root to the pin. The flow's tree builder is not used on these nets, because
+# it balances gated branches only coarsely and adds levels.
+set gate_master   [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set leaf_master   [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set ::branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set ::upper_master  [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set trunk_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set group_limit   40
+set group_span    45.0
+set branch_limit  10
+set trunk_step    100.0
+
+# ============================================================================
+# Geometry
+# ============================================================================
+
+# Items are lists of {iterm x y}, in microns.
+proc item_of {iterm} {
+    set box [$iterm getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
-puts "CTS: [dict size $::sram_clock_nets] SRAM clock pins held back"
+
+proc centroid {items} {
+    set count [llength $items]
+    return [list [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / $count}] \
+                 [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / $count}]]
+}
+
+proc halves {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+proc span {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_group {items limit width} {
+    if {[llength $items] <= $limit && [span $items] <= $width} { return [list $items] }
+    set groups {}
+    foreach half [halves $items] { lappend groups {*}[split_group $half $limit $width] }
+    return $groups
+}
+
+# ============================================================================
+# Netlist edits
+# ============================================================================
+
+proc place_at {inst x y} {
+    $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc move_loads {items net} {
+    foreach item $items {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# A buffer at the centre of its loads, which returns its own input as an item.
+proc drive {master name items} {
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    set net [clock_net "${name}_net"]
+    [$buffer findITerm Y] connect $net
+    move_loads $items $net
+    place_at $buffer {*}[centroid $items]
+    return [item_of [$buffer findITerm A]]
+}
+
+# Four-way splits, to the given depth, above groups of about branch_limit
+# leaf drivers.
+proc build_branch {items name depth} {
+    if {$depth == 0} { return [drive $::branch_master $name $items] }
+    set children {}
+    set index 0
+    foreach half [halves $items] {
+        foreach quarter [halves $half] {
+            lappend children [build_branch $quarter ${name}_$index [expr {$depth - 1}]]
+            incr index
+        }
+    }
+    return [drive $::upper_master $name $children]
+}
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+set leaf_total 0
+set clone_total 0
+foreach port {clk_core clk_cfg} {
+    set port_net [[$block findBTerm $port] getNet]
+    set port_box [[$block findBTerm $port] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2000.0}]
+
+    # Leaf drivers
+    set gates {}
+    set ungated {}
+    foreach iterm [$port_net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        } else {
+            lappend ungated [item_of $iterm]
+        }
+    }
+
+    set leaves {}
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm getInst] ne $gate} { lappend sinks [item_of $iterm] }
+        }
+        $gate swapMaster $gate_master
+        set index 0
+        foreach group [split_group $sinks $group_limit $group_span] {
+            if {$index == 0} {
+                set clone $gate
+            } else {
+                set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+                foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+                set net [clock_net "[$gated_net getName]_clone$index"]
+                [$clone findITerm GCLK] connect $net
+                move_loads $group $net
+                incr clone_total
+            }
+            place_at $clone {*}[centroid $group]
+            lappend leaves [item_of [$clone findITerm CLK]]
+            incr index
+        }
+    }
+
+    set index 0
+    foreach group [split_group $ungated $group_limit $group_span] {
+        lappend leaves [drive $leaf_master "clkleaf_${port}_$index" $group]
+        incr index
+    }
+    incr leaf_total [llength $leaves]
+
+    # Branches, then a trunk from the pin to the root
+    set depth [expr {max(0, int(ceil(log([llength $leaves] / double($branch_limit)) / log(4))))}]
+    set root [build_branch $leaves "clkbranch_$port" $depth]
+    lassign $root root_pin root_x root_y
+    set distance [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+    set steps [expr {max(1, int(ceil($distance / $trunk_step)))}]
+    set load $root
+    for {set step $steps} {$step > 0} {incr step -1} {
+        set fraction [expr {($step - 1.0) / $steps}]
+        set name "clktrunk_${port}_$step"
+        set buffer [odb::dbInst_create $block $trunk_master $name]
+        set net [clock_net "${name}_net"]
+        [$buffer findITerm Y] connect $net
+        move_loads [list $load] $net
+        place_at $buffer [expr {$port_x + $fraction * ($root_x - $port_x)}] [expr {$port_y + $fraction * ($root_y - $port_y)}]
+        set load [item_of [$buffer findITerm A]]
+    }
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $port_net
+    puts [format "CTS: %s root at %.1f %.1f, trunk of %d buffers over %.1f um" $port $root_x $root_y $steps $distance]
+}
+puts "CTS: $leaf_total leaf drivers, $clone_total of them new copies of clock gates"

@@ -20,6 +20,7 @@ r04   clock tree and repair        4        -83.1     n/a         -230.7    n/a 
 r05   detailed placement           4        -153.2    -5.58       n/a       n/a       n/a    210,880   r05_placed_k4.rst
 r06   detailed placement           4        -67.6     -0.456      n/a       n/a       n/a    209,217   r06_placed_k4.rst
 r06   placed setup repair          4        -2.9      -0.008      n/a       n/a       n/a    209,278   r06_placed_k4.rst
+r07   own clock tree on r05        4        -0.94     n/a         -39.7     n/a       n/a    n/a       r07_clock_tree.rst
 r08   views, abutted pair          4        n/a       n/a         n/a       n/a       n/a    n/a       r08_views_pair.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# route.mk  Routing and final-stage settings
+# ----------------------------------------------------------------------------
+
+# Repair after global routing is left to a scripted stage on the routed
+# database, because at this size each repair pass takes most of an hour.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_REPORT_METRICS     = 1
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

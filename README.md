@@ -38,7 +38,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,173 scan flops | r06 |
 | Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | first tree: clk_core up to 649.5 ps with 199.8 ps skew, clk_cfg 183.7 ps with 16.3 ps, 369.8 ps apart | r04 |
 | Static IR drop | at most 1% per rail (block share of 2%) | not measured: no routed block yet | none |
-| Abutted pair | Liberty and extracted timing within 5 ps | not run: no views yet | none |
+| Abutted pair | Liberty and extracted timing within 5 ps | on run r04's tree as a stand-in: setup within 3 ps, hold 10.6 to 24.2 ps apart at every corner (fails) | r08 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Reset | no control output unknown after either reset | none unknown, on the RTL and the synthesized netlist (Icarus) | r04 |
@@ -49,9 +49,10 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Command | What it does |
 |---|---|
 | `make` | Synthesis and the placed database (`build/flow/placed.odb`) |
-| `make ci` | The test command: bench, coverage and mutants through `signoff`, the flow through global placement, `signoff run --early` and the floorplan check |
-| `make cts`, `make route final` | Clock tree (run once, r04); routing and GDS, not yet run on this design |
-| `make signoff` | Rebuilds to GDS and runs the whole sign-off (not yet reached) |
+| `make ci` | The test command: bench, coverage and mutants through `signoff`, the register-file unit run and its fault, the flow through global placement, `signoff run --early` and the floorplan check |
+| `make cts`, `make grt`, `make route final` | Clock tree, global route, detailed route and GDS |
+| `make views` | GDS, LEF, netlist, SDC, pin order, and Liberty and SPEF at SS, TT and FF, from the final database |
+| `make signoff` | Rebuilds to GDS, writes the views and runs the whole sign-off, then the own checks and the abutted pair on the final database (not yet reached) |
 | `make own-checks`, `make own-faults` | The project's own checks and their fault demonstrations |
 | `make -f model/cases.mk cases K=4` | Regenerates the bench vectors from the reference model |
 
@@ -79,10 +80,13 @@ does not measure, and each is shown failing once on a faulty input
 | Clock latency | `scripts/check_clocks.tcl` | insertion at most 350 ps, skew at most 80 ps, clk_cfg within 30 ps of clk_core |
 | Four-state reset | `scripts/reset_xcheck.sh` | no control output unknown after either reset (Icarus) |
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifted through every chain |
+| Register clears | `scripts/unit_cfg_regs.sh` | a STATUS event in either core cycle of a clear is kept, a counted event during COUNTER_CLEAR is lost (unit testbench) |
+| Abutted pair | `scripts/abutted_pair.sh` | two abutted instances timed from the Liberty models and flat from the netlists agree within 5 ps on every bus path at SS, TT and FF |
 
 The block has one level, so flat timing across a hierarchy does not apply.
-The abutted-pair timing script (Liberty against extracted netlists) needs the
-hand-off views and is not written yet.
+The abutted-pair script has run only on a stand-in database (run r08), where
+it fails on hold. A timing model holds one delay for each arc, while flat
+timing gives the early and late clock paths different pin loads.
 
 ## Open items
 
