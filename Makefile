@@ -108,8 +108,9 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
+# Detailed routing has the machine to itself, so it takes 14 threads.
 $(BUILD)/routed.odb: $(STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=14 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
 $(BUILD)/final.gds: $(STAMPS)/final.sha

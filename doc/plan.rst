@@ -525,14 +525,26 @@ the macros are flipped to put the clock pin at their south end. Without the
 flip they would be 360 um away, and the tree would reach 360 to 400 ps with the
 derate. No flops are placed in the SRAM channels.
 
-The first tree is built by the flow's tree builder from the corner pins, with
-the clock-wire RC set for M5 and M6 and large clock buffers. SLVT clock buffers
-are used if the LVT tree misses the insertion limit, since they are few cells
-against the SLVT cap. clk_cfg is balanced to clk_core's insertion within the
-30 ps above, because a clk_cfg tree near the corner would otherwise launch
-the cfg-to-core paths about 220 ps early, and each bit would need hold buffers.
-A custom trunk is built only if the insertion misses, and then all gated
-nets are listed and balanced.
+At the outline of the full-size netlist (core 214.6 x 321.8 um) the farthest
+sinks, the matrix-store read registers between the SRAMs, lie about 480 um
+from the clock pins.
+
+The first tree was built by the flow's tree builder (run r04) and missed every
+limit, because the builder balances the gated branches coarsely and adds
+levels behind each clock gate. The trees are therefore built by the project's
+own clock-tree hook. Each clock gate is copied next to every group of at most
+40 of its registers within 45 um, with the same enable and test enable, and
+ungated registers and SRAM clock pins get SLVT leaf buffers. A four-way tree of
+equal depth joins the leaf drivers, and a trunk repeated every 100 um joins
+its root to the pin. clk_cfg is then delayed at its pin until its mean
+insertion matches clk_core's, because a clk_cfg tree near the corner would
+otherwise launch the cfg-to-core paths about 290 ps early, and each bit would
+need hold buffers.
+
+With the M5 wire estimate the best repeater chain costs 0.56 ps per um at SS
+with the derate, so the wire to the farthest sinks alone takes about 270 ps.
+The own tree reaches 396.8 ps with 52.3 ps of skew and 3.0 ps between the two
+clocks (run r09). The 350 ps insertion limit is not met.
 
 5.2 Clock gating
 ----------------

@@ -13,9 +13,9 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 
 ![Placed fuxin_sd, run r06](runs/r06_placed_k4.png)
 
-**Status: not signed off.** The block meets its placed timing bar (run r06)
-and has had one first clock tree (run r04), which misses its insertion, skew
-and hold targets. Routing,
+**Status: not signed off.** The block meets its placed timing bar (run r06).
+Its own clock trees meet the skew and balance limits but not the 350 ps
+insertion limit (run r09), and the flow has reached global routing. Routing,
 GDS, the hand-off views and the full sign-off run have not been built yet, and
 the cell count is far above the plan. The open items are listed
 below and in `signoff/pending`.
@@ -36,7 +36,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | SLVT share | at most 32% of cells | 0.01% (17 cells) | r06 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal | r06 |
 | Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,173 scan flops | r06 |
-| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | first tree: clk_core up to 649.5 ps with 199.8 ps skew, clk_cfg 183.7 ps with 16.3 ps, 369.8 ps apart | r04 |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | clk_core up to 396.8 ps with 52.3 ps skew, clk_cfg 372.9 ps with 4.3 ps, means 3.0 ps apart (placement parasitics) | r09 |
 | Static IR drop | at most 1% per rail (block share of 2%) | not measured: no routed block yet | none |
 | Abutted pair | Liberty and extracted timing within 5 ps | on run r04's tree as a stand-in: setup within 3 ps, hold 10.6 to 24.2 ps apart at every corner (fails) | r08 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
@@ -99,10 +99,13 @@ timing gives the early and late clock paths different pin loads.
   -50 ps bar, after two-stage covariance products, a registered LLR head
   and the flow's setup repair after placement. Timing with a clock tree,
   parasitics from routing and every corner is not yet known.
-- **Clock tree.** The first tree from the flow's builder misses insertion,
-  skew and the clk_cfg balance, and its repair leaves -83.1 ps of setup and
-  -230.7 ps of hold (run r04). The planned own trunk with balanced gated
-  branches has not been built.
+- **Clock tree.** The project's own trees (clock gates copied next to their
+  register groups, a four-way tree of equal depth, a repeated trunk) meet
+  the skew and balance limits, but clk_core reaches 396.8 ps against the
+  350 ps insertion limit (run r09). The farthest registers are 480 um from
+  the southwest clock pins, and the wire alone takes about 270 ps (run r07).
+  Hold repair adds about 24,800 buffers, nearly all on scan inputs, and
+  leaves three port-fed endpoints at -16.7 ps.
 - **Later stages.** Routing, GDS, the hand-off views
   (`make views`), the abutted-pair script and the full `signoff run` have not
   been run. Every check that needs them is listed in `signoff/pending`.
