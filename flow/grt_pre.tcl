@@ -20,14 +20,27 @@ for {set round 0} {$round < 8} {incr round} {
     if {[llength $pins] == 0} { break }
     puts "Hold round $round: [llength $pins] endpoints below 0 ps"
 
+    # Output ports are located by their pin shapes.
+    set skipped {}
     foreach pin $pins {
         set net [get_nets -of_objects $pin]
-        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set object [sta::sta_to_db_pin $pin]
+        if {$object eq "NULL"} { set object [[ord::get_db_block] findBTerm [get_full_name $pin]] }
+        if {$object eq "NULL"} {
+            lappend skipped [get_full_name $pin]
+            continue
+        }
+        set box [$object getBBox]
         set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-        insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] -location $location \
-            -buffer_name hold_port_$inserted
+        if {[catch {insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] -location $location \
+                        -buffer_name hold_port_$inserted} message]} {
+            lappend skipped [get_full_name $pin]
+            continue
+        }
         incr inserted
     }
+    if {[llength $skipped]} { puts "Hold round $round: no buffer before [llength $skipped] endpoints: [lrange $skipped 0 9]" }
+    if {[llength $skipped] == [llength $pins]} { break }
     detailed_placement
     estimate_parasitics -placement
 }
