@@ -22,11 +22,14 @@ r06   detailed placement           4        -67.6     -0.456      n/a       n/a 
 r06   placed setup repair          4        -2.9      -0.008      n/a       n/a       n/a    209,278   r06_placed_k4.rst
 r07   own clock tree on r05        4        -0.94     n/a         -39.7     n/a       n/a    n/a       r07_clock_tree.rst
 r08   views, abutted pair          4        n/a       n/a         n/a       n/a       n/a    n/a       r08_views_pair.rst
+r09   own clock tree and repair    4        0.0       n/a         -35.4     n/a       n/a    n/a       r09_cts_grt.rst
+r09   global route                 4        -12.9     n/a         -16.7     0         n/a    n/a       r09_cts_grt.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
-for r03, after the tree and its repair for r04. No run has reached global
-routing, so overflow and DRC counts do not exist yet.
+for r03, after the tree and its repair for r04, r07 and r09. Run r09 reached
+global routing with no overflow. No run has reached detailed routing, so DRC
+counts do not exist yet.
 
 The layout pictures are written by ``scripts/layout_picture.tcl`` (``make
 picture``) and reduced to 420 pixels wide with ImageMagick
