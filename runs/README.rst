@@ -31,6 +31,10 @@ for r03, after the tree and its repair for r04, r07 and r09. Run r09 reached
 global routing with no overflow. No run has reached detailed routing, so DRC
 counts do not exist yet.
 
+The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
+214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL
+changes need a reason from a report, a review finding or a failing test.
+
 The layout pictures are written by ``scripts/layout_picture.tcl`` (``make
 picture``) and reduced to 420 pixels wide with ImageMagick
 (``convert -resize 420x -colors 64``).

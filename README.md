@@ -44,6 +44,21 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Reset | no control output unknown after either reset | none unknown, on the RTL and the synthesized netlist (Icarus) | r04 |
 | Sign-off | SIGNOFF PASS | not run: the flow ends at a first clock tree, with no routing | none |
 
+## RTL freeze
+
+The RTL is frozen as it stands in run r06 (last RTL change: the one-cycle
+STATUS clear, the two-stage covariance products and the registered LLR head).
+Later RTL changes need a reason from a report, a review finding or a failing
+test. The outline at the freeze is listed below.
+
+| Item | Value |
+|---|---|
+| Die | 218.916 x 326.160 um |
+| Core | 214.596 x 321.840 um, from (2.160, 2.160) |
+| Utilization at the floorplan | 54.00% (cells 27,465.4 um2, macros 9,831.4 um2) |
+| Aspect | 1.4997 |
+| K | 4 |
+
 ## Building
 
 | Command | What it does |
