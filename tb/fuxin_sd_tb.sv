@@ -450,14 +450,20 @@ module fuxin_sd_tb;
   // including F2, the second edge that samples it high again. Each monitor
   // updates its own domain's state first thing at the edge, so that no
   // other process reads it half way.
+  //
+  // Outputs of a domain are judged only once its first reset window has
+  // opened (core_started, cfg_started). Before that its flops may hold any
+  // value, as they do from the random starts of a gate-level simulation.
   int  core_low_edges = 0;
   int  core_high_edges = 0;
   bit  core_window = 1'b0;
   bit  core_ready = 1'b0;
+  bit  core_started = 1'b0;
   int  cfg_low_edges = 0;
   int  cfg_high_edges = 0;
   bit  cfg_window = 1'b0;
   bit  cfg_ready = 1'b0;
+  bit  cfg_started = 1'b0;
 
   function automatic void step_core_window();
     if (!rst_core_n) begin
@@ -473,6 +479,8 @@ module fuxin_sd_tb;
       if (core_high_edges >= 3)
         core_ready = 1'b1;
     end
+    if (core_window || core_ready)
+      core_started = 1'b1;
   endfunction
 
   function automatic void step_cfg_window();
@@ -489,6 +497,8 @@ module fuxin_sd_tb;
       if (cfg_high_edges >= 3)
         cfg_ready = 1'b1;
     end
+    if (cfg_window || cfg_ready)
+      cfg_started = 1'b1;
   endfunction
 
   // ==========================================================================
@@ -614,7 +624,7 @@ module fuxin_sd_tb;
       report_error($sformatf("LLR beat offered at edge %0d inside a clk_core reset", core_edge));
 
     // Handshake
-    if (llr_tvalid === 1'b1 && llr_tready) begin
+    if (core_started && llr_tvalid === 1'b1 && llr_tready) begin
       if ($isunknown({llr_tdata, llr_tuser, llr_tlast}))
         report_error($sformatf("LLR beat at edge %0d carries unknown bits", core_edge));
 
@@ -642,7 +652,7 @@ module fuxin_sd_tb;
       phase_transfers++;
       detected_model++;
       idle_ready_cycles = 0;
-    end else if (llr_tready) begin
+    end else if (core_started && llr_tready) begin
       idle_ready_cycles++;
     end
 
@@ -650,7 +660,7 @@ module fuxin_sd_tb;
     if (stream_pending && !core_window)
       if (llr_tvalid !== 1'b1 || {llr_tdata, llr_tuser, llr_tlast} !== stream_held)
         report_error($sformatf("LLR beat withdrawn or changed before tready at edge %0d", core_edge));
-    stream_pending = llr_tvalid === 1'b1 && !llr_tready;
+    stream_pending = core_started && llr_tvalid === 1'b1 && !llr_tready;
     stream_held = {llr_tdata, llr_tuser, llr_tlast};
   end
 
@@ -687,7 +697,7 @@ module fuxin_sd_tb;
       b_taken = 0;
       ar_taken = 0;
       r_taken = 0;
-    end else begin
+    end else if (cfg_started) begin
       if (cfg_awvalid && cfg_awready === 1'b1)
         aw_taken++;
       if (cfg_wvalid && cfg_wready === 1'b1)
@@ -716,9 +726,9 @@ module fuxin_sd_tb;
         report_error($sformatf("read response withdrawn or changed before rready at cfg edge %0d", cfg_edge));
     end
 
-    b_pending = cfg_bvalid === 1'b1 && !cfg_bready;
+    b_pending = cfg_started && cfg_bvalid === 1'b1 && !cfg_bready;
     b_held = cfg_bresp;
-    r_pending = cfg_rvalid === 1'b1 && !cfg_rready;
+    r_pending = cfg_started && cfg_rvalid === 1'b1 && !cfg_rready;
     r_held = {cfg_rresp, cfg_rdata};
   end
 
