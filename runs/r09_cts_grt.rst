@@ -65,6 +65,21 @@ longest 356, and every chain returned the pattern::
 
     scan_shift: PASS (80 chains, 28173 flops, longest 356)
 
+Gate-level simulation
+---------------------
+
+``signoff run --only gatesim`` on the synthesized netlist of this run first
+failed every bench run from its first random start, at clk_cfg edge 1::
+
+    fail synth/test=workload: fails from seed1: BENCH FAIL write response withdrawn or changed before bready at cfg edge 1
+
+The bench's AXI4-Lite monitor judged cfg_bvalid before the clk_cfg domain had
+been reset, while the netlist still held its random start. With the monitors
+starting at each domain's first reset window, all ten runs pass on the
+synthesized netlist from three random starts and from all ones, with
+re_per_us 250.00. The final netlist does not exist yet, so that half of the
+check stays open.
+
 Global routing
 --------------
 

@@ -41,6 +41,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Abutted pair | Liberty and extracted timing within 5 ps | on run r04's tree as a stand-in: setup within 3 ps, hold 10.6 to 24.2 ps apart at every corner (fails) | r08 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
+| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs pass on the synthesized netlist from every start; no final netlist yet | r09 |
 | Reset | no control output unknown after either reset | none unknown, on the RTL and the synthesized netlist (Icarus) | r04 |
 | Sign-off | SIGNOFF PASS | not run: the flow ends at a first clock tree, with no routing | none |
 
