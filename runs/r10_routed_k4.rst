@@ -1,0 +1,58 @@
+======================================================================
+Run r10: detailed routing, fill and GDS of the r09 database
+======================================================================
+
+The globally routed database of run r09 was taken through detailed routing
+(14 threads, at most 40 passes, at most two antenna reroutes), filler cells,
+the flow's final report and the GDS merge. Detailed routing took 96 minutes
+with a peak of 31.8 GB, and the final stages 20 minutes.
+
+.. image:: r10_routed_k4.png
+   :width: 320
+
+Detailed routing
+----------------
+
+The violation count fell quickly and then held at one::
+
+    [INFO DRT-0199]   Number of violations = 61418.
+    [INFO DRT-0199]   Number of violations = 7835.
+    [INFO DRT-0199]   Number of violations = 5278.
+    [INFO DRT-0199]   Number of violations = 160.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 1.
+    Total wire length = 1171795 um.
+    Total number of vias = 2297611.
+
+The one violation left is an M4 spacing error where the two RE-buffer SRAMs
+abut, between a pin of the lower macro and the obstruction of the upper one::
+
+    violation type: Metal Spacing
+        srcs: inst:u_re_buffer/u_high/u_ram net:u_re_buffer/low_data\[0\]
+        bbox = (18.8560, 100.7760) - (18.8800, 100.8240) on Layer M4
+
+The lower macro's top edge and the upper macro's bottom edge are both at
+y = 100.824 um, so the pins at the top of the lower macro have no room for a
+wire beside the upper macro. The floorplan needs a gap of a few tracks
+between the two macros. That change reruns every stage from the floorplan
+and has not been made.
+
+Antenna checking after routing found no net or pin violation. M3 carries the
+most wire (563,757 um), and M6 and M7 carry 39,517 and 6,964 um.
+
+Flow's final report
+-------------------
+
+The flow's static IR analysis, which assumes a default switching activity and
+feeds the grid over all its top straps, gave 0.508 W at SS and a worst drop
+of 5.53% on VDD and 5.33% on VSS, against the specification's 1% block
+share::
+
+    Net              : VDD
+    Total power      : 5.08e-01 W
+    Worstcase IR drop: 3.48e-02 V
+    Percentage drop  : 5.53 %
+
+That power is about 7 W per square millimetre of core, far above a handset
+block's, so the default activity overstates it. Sign-off computes power from
+the bench workload.
