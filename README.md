@@ -11,11 +11,14 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed fuxin_sd, run r06](runs/r06_placed_k4.png)
+![Routed fuxin_sd, run r10](runs/r10_routed_k4.png)
 
 **Status: not signed off.** The block meets its placed timing bar (run r06).
 Its own clock trees meet the skew and balance limits but not the 350 ps
-insertion limit (run r09), and the flow has reached global routing. Routing,
+insertion limit (run r09). The flow has reached detailed routing and GDS
+(run r10), with one spacing violation where the two RE-buffer SRAMs abut.
+The full sign-off run on that database is in progress and its results are
+listed in `signoff/pending` as they come. Routing,
 GDS, the hand-off views and the full sign-off run have not been built yet, and
 the cell count is far above the plan. The open items are listed
 below and in `signoff/pending`.
@@ -122,9 +125,12 @@ timing gives the early and late clock paths different pin loads.
   the southwest clock pins, and the wire alone takes about 270 ps (run r07).
   Hold repair adds about 24,800 buffers, nearly all on scan inputs, and
   leaves three port-fed endpoints at -16.7 ps.
-- **Later stages.** Routing, GDS, the hand-off views
-  (`make views`), the abutted-pair script and the full `signoff run` have not
-  been run. Every check that needs them is listed in `signoff/pending`.
+- **Routing.** Detailed routing ends with one M4 spacing violation between
+  a pin of the lower RE-buffer SRAM and the upper one, which abut (run r10).
+  The floorplan needs a gap between them.
+- **Later stages.** The hand-off views and the abutted pair have run only on
+  a stand-in database (run r08). Every check that needs the final database
+  is listed in `signoff/pending` until it has run.
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 - **Matrix budgets.** The matrix unit's interval (99.5 cycles per two-layer
