@@ -56,3 +56,28 @@ share::
 That power is about 7 W per square millimetre of core, far above a handset
 block's, so the default activity overstates it. Sign-off computes power from
 the bench workload.
+
+Sign-off checks
+---------------
+
+The checks of ``signoff run`` were started on the final database in groups,
+each with its own output folder. Those that had ended when this record was
+written are listed below.
+
+==============  ==========================  =================================================
+Check           Result                      Note
+==============  ==========================  =================================================
+placement       pass (4 of 5 items, the     every instance legal, taps on every row
+                fifth the pending row)
+antenna         pass                        the kit has no antenna rules
+lvs             pass (7 of 8, as above)     no ASAP7 deck: metal and vias traced to the
+                                            cell pins, SRAMs as LEF black boxes
+structure       pass (7 of 8, as above)     37 listed constant outputs, 20 listed unread
+                                            inputs
+equiv           pass (6 of 7, as above)     compared with scan_en = 0, scan outputs left out
+size            fail                        200,060 cells without buffers and ties, bar
+                                            150,000
+==============  ==========================  =================================================
+
+Timing, DRC, power, IR drop, the grid, the macros, crossings, the RTL match
+and gate-level simulation of the final netlist had not ended.

@@ -17,8 +17,10 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 Its own clock trees meet the skew and balance limits but not the 350 ps
 insertion limit (run r09). The flow has reached detailed routing and GDS
 (run r10), with one spacing violation where the two RE-buffer SRAMs abut.
-The full sign-off run on that database is in progress and its results are
-listed in `signoff/pending` as they come. Routing,
+The sign-off checks were started on that database in groups. Placement,
+antenna, structure, equivalence and the connectivity LVS pass, size fails,
+and `signoff/pending` lists every check that failed or had not finished when
+it was written. Routing,
 GDS, the hand-off views and the full sign-off run have not been built yet, and
 the cell count is far above the plan. The open items are listed
 below and in `signoff/pending`.
