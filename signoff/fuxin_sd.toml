@@ -37,12 +37,6 @@ from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "outside reset pins, each through a two-flop synchroniser on its own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "in scan shift the synchroniser flops are chain members and the resets are held inactive"
-
 # ============================================================================
 # Scan
 # ============================================================================
