@@ -21,7 +21,7 @@ gds   = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/fuxin_sd_func.sdc"]
+sdc  = ["constraints/fuxin_sd_func_mode.sdc"]
 
 [[mode]]
 name = "shift"
