@@ -67,17 +67,41 @@ written are listed below.
 ==============  ==========================  =================================================
 Check           Result                      Note
 ==============  ==========================  =================================================
-placement       pass (4 of 5 items, the     every instance legal, taps on every row
-                fifth the pending row)
+placement       pass                        every instance legal, taps on every row
 antenna         pass                        the kit has no antenna rules
-lvs             pass (7 of 8, as above)     no ASAP7 deck: metal and vias traced to the
+grid            pass                        every supply pin on its net, each net in one piece
+macros          pass                        inside the die, no overlap, pins agree
+power           pass                        activity from the bench workload without delays;
+                                            SRAM power from the macro limits only
+lvs             pass                        no ASAP7 deck: metal and vias traced to the
                                             cell pins, SRAMs as LEF black boxes
-structure       pass (7 of 8, as above)     37 listed constant outputs, 20 listed unread
+structure       pass                        37 listed constant outputs, 20 listed unread
                                             inputs
-equiv           pass (6 of 7, as above)     compared with scan_en = 0, scan outputs left out
+equiv           pass                        compared with scan_en = 0, scan outputs left out
+crossings       pass after a fix            the shift-mode reset entry matched nothing and
+                                            was removed
+gatesim         pass                        all ten runs on the synthesized and the final
+                                            netlist, from three random starts and all ones
 size            fail                        200,060 cells without buffers and ties, bar
                                             150,000
+drc             fail                        one V1.S.2 corner-to-corner spacing error at
+                                            (157.09, 111.61) um, in the 146 of 726 die
+                                            windows that the deck ran on; 63,763 markers in
+                                            rules that stock blocks also break
 ==============  ==========================  =================================================
 
-Timing, DRC, power, IR drop, the grid, the macros, crossings, the RTL match
-and gate-level simulation of the final netlist had not ended.
+In the func mode, read from the flow's SDC with scan_en free, the worst
+setup slack at SS was -220.6 ps, on scan_en into the test enables of the
+clock-gate copies, and hold was -36.5 ps at SS from scan_in[0] into the
+first register of chain 0 and -10.0 ps at FF on scan shift paths::
+
+    -0.2206 Startpoint: scan_en (input port clocked by clk_core) | Endpoint: u_whiten/u_sequence_gate/u_icg
+    -0.0365 Startpoint: scan_in[0] (input port clocked by clk_core) | Endpoint: u_reset_cfg/stage1$_DFF_P_
+    -0.0100 Startpoint: u_matrix_unit/g_engine[0].u_engine/cdiag[2][22]$_DFF_P_ | Endpoint: u_cov_accum/cov_matrix[93]$_DFF_P_
+
+In functional operation scan_en is 0, so the sign-off func mode now sets
+that case before it reads the flow's SDC, and the shift mode times the scan
+paths at 5 ns. The hold misses on the shift paths remain for the shift mode
+and need an ECO round on the routed database (flow/eco.tcl is written for it
+and has not been run). The RTL match, the frozen check, IR drop and the timing
+with the new func mode had not ended when this record was written.
