@@ -102,6 +102,6 @@ first register of chain 0 and -10.0 ps at FF on scan shift paths::
 In functional operation scan_en is 0, so the sign-off func mode now sets
 that case before it reads the flow's SDC, and the shift mode times the scan
 paths at 5 ns. The hold misses on the shift paths remain for the shift mode
-and need an ECO round on the routed database (flow/eco.tcl is written for it
-and has not been run). The RTL match, the frozen check, IR drop and the timing
-with the new func mode had not ended when this record was written.
+and need an ECO round on the routed database, which has not been made. The
+RTL match, the frozen check, IR drop and the timing with the new func mode had
+not ended when this record was written.
