@@ -105,3 +105,29 @@ paths at 5 ns. The hold misses on the shift paths remain for the shift mode
 and need an ECO round on the routed database, which has not been made. The
 RTL match, the frozen check, IR drop and the timing with the new func mode had
 not ended when this record was written.
+
+Clock trees after routing
+-------------------------
+
+``scripts/check_clocks.tcl`` on the final database with the extracted SS
+parasitics written by ``make views``::
+
+    clk_core insertion       FAIL max 368.8 ps, min 309.2, mean 335.5 (28074 sinks, 8 SRAMs, limit 350)
+    clk_core skew            ok   59.6 ps between late arrivals (limit 80), 103.7 from the earliest early arrival
+    clk_cfg insertion        FAIL max 366.0 ps, min 359.4, mean 362.7 (107 sinks, 0 SRAMs, limit 350)
+    clk_cfg skew             ok   6.7 ps between late arrivals (limit 80), 55.3 from the earliest early arrival
+    clk_cfg to clk_core      ok   mean insertion differs by +27.2 ps (limit 30)
+
+The routed wires are faster than the M5 estimate of run r09 (396.8 ps), and
+clk_core misses the limit by 18.8 ps. The clk_cfg delay chosen before routing
+now leaves clk_cfg 27.2 ps late, inside its 30 ps.
+
+Power, IR drop and views
+------------------------
+
+Sign-off's power check took its activity from the bench workload and gave
+78.9 mW. Its static IR drop was 0.45% on VDD and 0.60% on VSS, inside the 1%
+block share, with the supplies fed at the 20 M7 pin shapes of each net.
+``make views`` wrote the GDS, the abstract LEF, the netlist, the SDC files,
+the pin order, and Liberty and SPEF at SS, TT and FF from the final database,
+each corner in a session of its own (SS 19 minutes, TT 13, FF 11).

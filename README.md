@@ -41,14 +41,14 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | SLVT share | at most 32% of cells | 0.01% (17 cells) | r06 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal | r06 |
 | Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,173 scan flops | r06 |
-| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | clk_core up to 396.8 ps with 52.3 ps skew, clk_cfg 372.9 ps with 4.3 ps, means 3.0 ps apart (placement parasitics) | r09 |
-| Static IR drop | at most 1% per rail (block share of 2%) | not measured: no routed block yet | none |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 368.8 ps with 59.6 ps skew, clk_cfg 366.0 ps with 6.7 ps, means 27.2 ps apart | r10 |
+| Static IR drop | at most 1% per rail (block share of 2%) | 0.45% on VDD, 0.60% on VSS at 78.9 mW of workload power (sign-off ir) | r10 |
 | Abutted pair | Liberty and extracted timing within 5 ps | on run r04's tree as a stand-in: setup within 3 ps, hold 10.6 to 24.2 ps apart at every corner (fails) | r08 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs pass on the synthesized netlist from every start; no final netlist yet | r09 |
 | Reset | no control output unknown after either reset | none unknown, on the RTL and the synthesized netlist (Icarus) | r04 |
-| Sign-off | SIGNOFF PASS | not run: the flow ends at a first clock tree, with no routing | none |
+| Sign-off | SIGNOFF PASS | checks run in groups on the routed database: size, DRC (one V1 spacing error), the RTL match and timing fail or are open; no whole run yet | r10 |
 
 ## RTL freeze
 
