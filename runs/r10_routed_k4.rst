@@ -131,3 +131,22 @@ block share, with the supplies fed at the 20 M7 pin shapes of each net.
 ``make views`` wrote the GDS, the abstract LEF, the netlist, the SDC files,
 the pin order, and Liberty and SPEF at SS, TT and FF from the final database,
 each corner in a session of its own (SS 19 minutes, TT 13, FF 11).
+
+Abutted pair
+------------
+
+``make -f scripts/views.mk abutted-pair`` on the views of the final database
+timed two abutted instances from the Liberty models and flat from the
+netlists with the extracted parasitics. The worst differences per corner
+(model slack minus flat slack, ps)::
+
+    ss     setup  bus_tag[3]            607.04    610.06     -3.02  worst
+    ss     hold   bus_data[35]          402.80    377.50     25.30  worst
+    tt     hold   bus_data[61]          304.96    286.34     18.61  worst
+    ff     hold   bus_data[61]          236.26    221.13     15.14  worst
+    abutted pair FAIL: 423 bus checks differ by more than 5.0 ps or lack a path
+
+Setup agrees within 5 ps at every corner, and hold misses on every bit at
+every corner, for the reason given in run r08. The flat hold slack across the
+boundary is at least 221 ps, so the miss is in the model's accuracy and not
+in the pair's timing.

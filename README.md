@@ -43,7 +43,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,173 scan flops | r06 |
 | Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 368.8 ps with 59.6 ps skew, clk_cfg 366.0 ps with 6.7 ps, means 27.2 ps apart | r10 |
 | Static IR drop | at most 1% per rail (block share of 2%) | 0.45% on VDD, 0.60% on VSS at 78.9 mW of workload power (sign-off ir) | r10 |
-| Abutted pair | Liberty and extracted timing within 5 ps | on run r04's tree as a stand-in: setup within 3 ps, hold 10.6 to 24.2 ps apart at every corner (fails) | r08 |
+| Abutted pair | Liberty and extracted timing within 5 ps | setup within 3.02 ps at every corner, hold up to 25.3 ps apart (fails on 423 checks) | r10 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs pass on the synthesized netlist from every start; no final netlist yet | r09 |
@@ -105,8 +105,8 @@ does not measure, and each is shown failing once on a faulty input
 | Abutted pair | `scripts/abutted_pair.sh` | two abutted instances timed from the Liberty models and flat from the netlists agree within 5 ps on every bus path at SS, TT and FF |
 
 The block has one level, so flat timing across a hierarchy does not apply.
-The abutted-pair script has run only on a stand-in database (run r08), where
-it fails on hold. A timing model holds one delay for each arc, while flat
+The abutted-pair script fails on hold on the final database (run r10), as it
+did on a stand-in (run r08). A timing model holds one delay for each arc, while flat
 timing gives the early and late clock paths different pin loads.
 
 ## Open items
