@@ -150,3 +150,34 @@ Setup agrees within 5 ps at every corner, and hold misses on every bit at
 every corner, for the reason given in run r08. The flat hold slack across the
 boundary is at least 221 ps, so the miss is in the model's accuracy and not
 in the pair's timing.
+
+Timing of the final database
+----------------------------
+
+With the func mode holding scan_en at 0, sign-off's timing (its own
+extraction, 5% derates) gave the worst slacks below. The func mode at FF had
+not ended when this record was written.
+
+======  ======  ==========  ==========
+Mode    Corner  Setup, ps   Hold, ps
+======  ======  ==========  ==========
+func    SS      -44.3       -36.5
+func    TT      +97.0       -20.0
+shift   SS      +3,419.7    -36.5
+shift   TT      +3,584.8    -20.0
+shift   FF      +3,670.9    -10.0
+======  ======  ==========  ==========
+
+The worst setup paths are in the search levels and the matrix engine's
+square root, 32 to 44 ps short at SS after routing::
+
+    -44.3 u_level3/g_search.g_own.u_children/r_1[6]$_DFF_P_ -> .../multiple_2[1][36]$_DFF_P_
+    -39.9 u_level2/g_search.g_shared.u_children/span_3[13]$_DFF_P_ -> .../magnitude_4[0][3]$_DFF_P_
+    -35.2 u_matrix_unit/g_engine[1].u_engine/low_re[18]$_DFF_P_ -> .../u_rsqrt/trial[0][48]$_DFFE_PP_
+
+The worst hold path runs from scan_in[0] into the scan input of the first
+register of chain 0 (u_reset_cfg/stage1), whose clock arrives later than the
+mean that the port's budget counts from. The scan input's hold check in the
+cell library does not depend on the scan enable, so the func mode shows it
+too. The other hold misses are scan shift paths between neighbouring
+registers, up to 10 ps at FF. Both need the ECO round that has not been made.
