@@ -181,3 +181,15 @@ mean that the port's budget counts from. The scan input's hold check in the
 cell library does not depend on the scan enable, so the func mode shows it
 too. The other hold misses are scan shift paths between neighbouring
 registers, up to 10 ps at FF. Both need the ECO round that has not been made.
+
+Electrical limits
+-----------------
+
+The electrical check found 1,940 pins over the slew limit at SS, nearly all
+the test enables of the clock-gate copies, worst 1.292 ns against 0.32 ns.
+The tree hook joins every copy's test enable to scan_en and its enable to the
+original gate's enable net, and no repair of slew follows, so scan_en drives
+about 1,300 gate pins through the buffer tree built for the original 99.
+Seven outputs in the matrix engine exceed their capacitance limit (worst
+73.5 fF against 46.08 fF). The tree hook needs a slew and capacitance repair
+of the enable nets after it copies the gates.
