@@ -17,10 +17,12 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 Its own clock trees meet the skew and balance limits but not the 350 ps
 insertion limit (run r09). The flow has reached detailed routing and GDS
 (run r10), with one spacing violation where the two RE-buffer SRAMs abut.
-The sign-off checks were started on that database in groups. Placement,
-antenna, structure, equivalence and the connectivity LVS pass, size fails,
-and `signoff/pending` lists every check that failed or had not finished when
-it was written. Routing,
+Every sign-off check has been run on that database in groups, not yet as one
+whole run. Placement, antenna, grid, macros, power, IR drop, LVS by
+connectivity, structure, equivalence, crossings, gate-level simulation,
+corners and parasitics pass. Size, DRC, routing, the RTL match, slack,
+clocks and the electrical limits fail, and `signoff/pending` gives each with
+its figure. No ECO round has been made. Routing,
 GDS, the hand-off views and the full sign-off run have not been built yet, and
 the cell count is far above the plan. The open items are listed
 below and in `signoff/pending`.
@@ -117,9 +119,16 @@ timing gives the early and late clock paths different pin loads.
   level holds two sorted lists, two key tables and K child lanes. The size
   check of `signoff` (150,000 synthesized cells) fails.
 - **Timing.** The placed clk_core WNS is -2.9 ps (run r06), inside the
-  -50 ps bar, after two-stage covariance products, a registered LLR head
-  and the flow's setup repair after placement. Timing with a clock tree,
-  parasitics from routing and every corner is not yet known.
+  -50 ps bar. After routing, sign-off reads -44.3 ps of setup and -36.5 ps
+  of hold at SS in the func mode, and -10.0 ps of hold at FF on scan shift
+  paths (run r10). The ECO round on the routed database that these need has
+  not been made.
+- **Electrical.** The clock-tree hook joins the test enables of about 1,300
+  clock-gate copies to scan_en without a slew repair, so 1,940 pins exceed
+  the slew limit (run r10).
+- **RTL match.** Sign-off's comparison of the final netlist with the RTL
+  finds 5,783 registers whose next states differ, while every bench run
+  passes on that netlist. The cause has not been found (run r10).
 - **Clock tree.** The project's own trees (clock gates copied next to their
   register groups, a four-way tree of equal depth, a repeated trunk) meet
   the skew and balance limits, but clk_core reaches 396.8 ps against the
