@@ -24,13 +24,14 @@ r07   own clock tree on r05        4        -0.94     n/a         -39.7     n/a 
 r08   views, abutted pair          4        n/a       n/a         n/a       n/a       n/a    n/a       r08_views_pair.rst
 r09   own clock tree and repair    4        0.0       n/a         -35.4     n/a       n/a    n/a       r09_cts_grt.rst
 r09   global route                 4        -12.9     n/a         -16.7     0         n/a    n/a       r09_cts_grt.rst
-r10   detailed route, GDS          4        n/a       n/a         n/a       0         1      n/a       r10_routed_k4.rst
+r10   detailed route, GDS          4        -44.3     -1.62       -36.5     0         1      n/a       r10_routed_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
 for r03, after the tree and its repair for r04, r07 and r09. Run r09 reached
 global routing with no overflow, and run r10 detailed routing with one
-violation left (the DRC column counts the router's own violations).
+violation left (the DRC column counts the router's own violations). Its WNS,
+TNS and hold figures are sign-off's, at SS with extracted parasitics.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

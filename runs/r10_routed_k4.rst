@@ -155,14 +155,16 @@ Timing of the final database
 ----------------------------
 
 With the func mode holding scan_en at 0, sign-off's timing (its own
-extraction, 5% derates) gave the worst slacks below. The func mode at FF had
-not ended when this record was written.
+extraction, 5% derates) gave the worst slacks below. 29 of its 36 items
+passed. At SS, 187 of 58,197 endpoints miss setup, by 1.62 ns in all, and
+hold misses on 1 endpoint at SS, 2 at TT and 6 at FF.
 
 ======  ======  ==========  ==========
 Mode    Corner  Setup, ps   Hold, ps
 ======  ======  ==========  ==========
 func    SS      -44.3       -36.5
 func    TT      +97.0       -20.0
+func    FF      met         -10.0
 shift   SS      +3,419.7    -36.5
 shift   TT      +3,584.8    -20.0
 shift   FF      +3,670.9    -10.0
