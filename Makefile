@@ -18,6 +18,11 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 OPENROAD    = openroad -no_init -no_splash -exit
 
+# The stages after synthesis run one at a time and have the machine to
+# themselves, so they take 14 threads; the count is pinned, since a run
+# repeats exactly only at a fixed count.
+STAGE       = NUM_CORES=14
+
 include flow/rtl.mk
 RTL_FILES  ?= $(RTL_LIST)
 SDC_FILES   = constraints/fuxin_sd_func.sdc constraints/fuxin_sd_common.sdc
@@ -86,36 +91,35 @@ $(BUILD)/synth.v: $(STAMPS)/synth.sha
 # here, so that a constraint change needs no new synthesis.
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
 	cp constraints/fuxin_sd_func.sdc $(RESULTS)/1_synth.sdc
-	$(ORFS) do-floorplan
+	$(ORFS) $(STAGE) do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
 $(BUILD)/gplaced.odb: $(STAMPS)/gplace.sha
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) $(STAGE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(RESULTS)/3_3_place_gp.odb $@
 
 # The flow's optional setup repair after detailed placement closes the last
 # placed paths (weak scan flops on long nets) by sizing and Vt swaps.
 $(BUILD)/placed.odb: $(STAMPS)/place.sha
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	$(ORFS) $(STAGE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	cp $(RESULTS)/3_place.odb $@
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
-	$(ORFS) do-cts
+	$(ORFS) $(STAGE) do-cts
 	cp $(RESULTS)/4_cts.odb $@
 
 $(BUILD)/grt.odb: $(STAMPS)/grt.sha
-	$(ORFS) do-5_1_grt
+	$(ORFS) $(STAGE) do-5_1_grt
 	cp $(RESULTS)/5_1_grt.odb $@
 
-# Detailed routing has the machine to itself, so it takes 14 threads.
 $(BUILD)/routed.odb: $(STAMPS)/route.sha
-	$(ORFS) NUM_CORES=14 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
 $(BUILD)/final.gds: $(STAMPS)/final.sha
-	$(ORFS) do-finish
-	$(ORFS) finish
+	$(ORFS) $(STAGE) do-finish
+	$(ORFS) $(STAGE) finish
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $@
 

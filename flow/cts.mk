@@ -11,7 +11,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
-export SETUP_SLACK_MARGIN     = 0
+# Setup is repaired to 20 ps over the placement estimate: on run r10 the
+# routed, extracted slack at SS came out 44 ps under the 0 ps reached here.
+export SETUP_SLACK_MARGIN     = 20
 
 # Routing settings, kept apart so that they do not change this stage's hash
 include $(FLOW_DIR)/route.mk

@@ -49,6 +49,17 @@ while {$difference > 10.0 && $delay_count < 40} {
 puts [format "CTS: %d delay buffers on clk_cfg, mean arrival %.1f ps after clk_core" $delay_count $difference]
 
 # ============================================================================
+# Electrical repair
+# ============================================================================
+
+# The clock-gate copies of cts_pre.tcl join the enable and test enable nets
+# of their originals, which the placement repair had buffered for one gate
+# each. Left so, 1,940 test-enable pins of the copies were over the slew
+# limit on the routed database of run r10. The copies' nets are repaired
+# here, before timing repair; clock nets are left alone.
+repair_design_helper
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 

@@ -97,13 +97,21 @@ set band_pins 0
 foreach bterm [$block getBTerms] {
     if {[string match bus_in_* [$bterm getName]]} { incr band_pins }
 }
+# The two SRAMs stand 1.08 um (four rows) apart. Abutted, each snapped onto
+# the M4 track grid on its own, and their M4 shapes met at the shared edge
+# closer than the M4 spacing rule (one routing violation in run r10). The gap
+# lies inside the macro halo, so no row is cut into it.
 set band_half     [expr {$band_pins * $band_pitch * 1.2 / 2.0}]
+set buffer_gap    1.08
 set buffer_top    [expr {$die_middle - $band_half - 4.0}]
-set buffer_bottom [expr {$buffer_top - 2 * $buffer_height}]
+set buffer_bottom [expr {$buffer_top - 2 * $buffer_height - $buffer_gap}]
 if {$buffer_bottom < $core_bottom} { error "the RE buffer does not fit below the bus band" }
 
 place_macro_at [dict get $buffer low]  $core_left $buffer_bottom R180
-place_macro_at [dict get $buffer high] $core_left [expr {$buffer_bottom + $buffer_height}] R180
+place_macro_at [dict get $buffer high] $core_left [expr {$buffer_bottom + $buffer_height + $buffer_gap}] R180
+set low_top     [[[dict get $buffer low] getBBox] yMax]
+set high_bottom [[[dict get $buffer high] getBBox] yMin]
+if {$high_bottom - $low_top < [microns 1.0]} { error "the RE buffer SRAMs stand closer than 1 um" }
 
 # ============================================================================
 # Keep-outs

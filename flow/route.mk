@@ -9,6 +9,14 @@ export SKIP_REPORT_METRICS     = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 
+# The clock nets above the leaves (trunk and branches, none of which drives a
+# register) are routed on M6 and M7, which have about 0.6 times M5's
+# resistance per um. On run r10, routed on M4 to M7, clk_core's insertion at
+# SS was 368.8 ps against the 350 ps limit. The global router keeps leaf
+# clock nets on the signal layers (seen on the platform's gcd design: leaf
+# nets' guides on M1 to M3, the root net's up to M7).
+export MIN_CLK_ROUTING_LAYER = M6
+
 # Detailed routing stops at 40 passes, and antenna repair after it reroutes
 # at most twice, so that the stage ends within the session.
 export DETAILED_ROUTE_END_ITERATION = 40
