@@ -544,7 +544,14 @@ need hold buffers.
 With the M5 wire estimate the best repeater chain costs 0.56 ps per um at SS
 with the derate, so the wire to the farthest sinks alone takes about 270 ps.
 The own tree reaches 396.8 ps with 52.3 ps of skew and 3.0 ps between the two
-clocks (run r09). The 350 ps insertion limit is not met.
+clocks (run r09), and 368.8 ps once routed and extracted (run r10). The 350 ps
+insertion limit is not met there.
+
+The nets above the leaf drivers (trunk and branches) are therefore routed on
+M6 and M7, whose resistance per um is about 0.6 times that of M5, while the
+leaf nets stay on the signal layers. The clock-gate copies share their
+originals' enable and test enable nets, so those nets are repaired for slew
+and capacitance once the copies exist, ahead of timing repair.
 
 5.2 Clock gating
 ----------------
@@ -676,8 +683,11 @@ of the macros. The row spans y = H - 84 um to H, and at the estimate its south
 edge is at 144.7 um.
 
 The two RE-buffer SRAMs stand one above the other against the west edge,
-oriented so that their pins face east towards the tap. The upper macro stays
-below the bus band.
+oriented so that their pins face east towards the tap, 1.08 um (four rows)
+apart. The upper macro stays below the bus band. When the two macros abutted,
+each was moved onto the M4 track grid on its own, and the router left an M4
+spacing error on their shared edge (run r10). The gap lies inside the macro
+halo, so no row is placed in it.
 
 Halos keep cells away from the macro edges, and soft blockages keep flops out of
 the pair channels.
@@ -796,6 +806,22 @@ The reset ports are asynchronous inputs. They are bounded by a maximum delay
 that ignores the clock latency, with the hold check removed, and their
 synchronizers time everything after the first stage. No other exception is
 planned. Each exception carries a written reason in the constraint file.
+
+8.4 Repair margins
+------------------
+
+The flow repairs timing against placement parasitics, while sign-off reads
+extracted ones with the derates of section 8.1. The margins below cover the
+difference seen between the two on run r10, where the clock-tree stage
+reached 0 ps of setup slack and the routed database had -44.3 ps at SS.
+
+==================================== ========= ==================================
+Repair                               Margin    Stages
+==================================== ========= ==================================
+Setup                                20 ps     Floorplan, placement, clock tree
+Hold, every endpoint                 20 ps     Placement, clock tree
+Hold, endpoints fed from a port      15 ps     Before global routing
+==================================== ========= ==================================
 
 9 Module interfaces
 ===================
