@@ -43,7 +43,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(STAMPS)/synth.sha: $(RTL_FILES) flow/config.mk FORCE
+$(STAMPS)/synth.sha: $(RTL_FILES) flow/config.mk flow/synth_names.tcl FORCE
 	$(stamp)
 $(STAMPS)/floorplan.sha: $(BUILD)/synth.v flow/config.mk $(SDC_FILES) flow/outline.tcl flow/floorplan.tcl \
                          flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg FORCE

@@ -48,6 +48,7 @@ export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_names.tcl
 
 # ============================================================================
 # Floorplan
