@@ -181,9 +181,12 @@ ci: ci-bench unit-cfg-regs unit-cfg-regs-fault ci-early check-floorplan
 FINAL_CHECKS = VT_DB=$(BUILD)/final.odb PINS_DB=$(BUILD)/final.odb CLOCKS_DB=$(BUILD)/final.odb \
                CLOCKS_SPEF=build/views/fuxin_sd_ss.spef SCAN_DB=$(BUILD)/final.odb RESET_NETLIST=$(BUILD)/synth.v
 
+# SIGNOFF_FLAGS takes --record for a run whose figures become runs/signoff.csv.
+SIGNOFF_FLAGS ?= -j 12
+
 signoff: final views
 	status=0; \
-	signoff run signoff/fuxin_sd.toml --out build/signoff/fuxin_sd || status=1; \
+	signoff run signoff/fuxin_sd.toml $(SIGNOFF_FLAGS) --out build/signoff/fuxin_sd || status=1; \
 	$(MAKE) --no-print-directory -k own-checks abutted-pair $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
