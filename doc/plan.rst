@@ -551,7 +551,11 @@ The nets above the leaf drivers (trunk and branches) are therefore routed on
 M6 and M7, whose resistance per um is about 0.6 times that of M5, while the
 leaf nets stay on the signal layers. The clock-gate copies share their
 originals' enable and test enable nets, so those nets are repaired for slew
-and capacitance once the copies exist, ahead of timing repair.
+and capacitance once the copies exist, ahead of timing repair. Routed so,
+clk_core has 344.6 ps of insertion and 51.8 ps of skew (run r11). The clk_cfg
+pin delay is still matched to the M5 estimate of clk_core, which lies 58.8 ps
+above the routed mean, so clk_cfg ends 48.9 ps late and misses both of its
+limits in that run.
 
 5.2 Clock gating
 ----------------

@@ -25,13 +25,20 @@ r08   views, abutted pair          4        n/a       n/a         n/a       n/a 
 r09   own clock tree and repair    4        0.0       n/a         -35.4     n/a       n/a    n/a       r09_cts_grt.rst
 r09   global route                 4        -12.9     n/a         -16.7     0         n/a    n/a       r09_cts_grt.rst
 r10   detailed route, GDS          4        -44.3     -1.62       -36.5     0         1      n/a       r10_routed_k4.rst
+r11   detailed placement           4        -47.8     n/a         n/a       n/a       n/a    n/a       r11_rebuild_k4.rst
+r11   placed setup repair          4        -2.8      -0.009      n/a       n/a       n/a    n/a       r11_rebuild_k4.rst
+r11   clock tree and repair        4        +16.7     n/a         -23.4     n/a       n/a    n/a       r11_rebuild_k4.rst
+r11   global route                 4        -18.4     n/a         +0.0      0         n/a    n/a       r11_rebuild_k4.rst
+r11   detailed route, GDS          4        -29.4     -1.04       -52.4     0         0      n/a       r11_rebuild_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
 for r03, after the tree and its repair for r04, r07 and r09. Run r09 reached
 global routing with no overflow, and run r10 detailed routing with one
-violation left (the DRC column counts the router's own violations). Its WNS,
-TNS and hold figures are sign-off's, at SS with extracted parasitics.
+violation left (the DRC column counts the router's own violations). The
+routed rows' WNS, TNS and hold figures are sign-off's, at SS with extracted
+parasitics (for run r11 the worst hold of every corner and mode). Run r11
+rebuilt every stage from synthesis.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL
