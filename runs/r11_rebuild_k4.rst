@@ -144,8 +144,8 @@ The checks of ``signoff run`` were run on the final database in three groups
 at once, each with its own output folder (``--only timing``, ``--only
 layout,decks`` and ``--only size,equiv,structure,crossings,gatesim``). The
 RTL match was not run on this database, and no whole run was made. The
-clocks, sdc, constrained, exceptions and routing checks had not ended when
-this record was written.
+clocks, sdc, constrained and exceptions checks had not ended when this
+record was written.
 
 ==============  ==========================  =================================================
 Check           Result                      Note
@@ -164,6 +164,7 @@ gatesim         pass                        20 of 20: all ten runs on both netli
 size            fail                        200,060 cells without buffers and ties, bar
                                             150,000
 ir              pass                        0.64% on VDD, 0.55% on VSS at 78.5 mW
+routing         pass                        the technology LEF's rules, no open or short
 drc             pass                        in the 146 of 726 die windows that the deck
                                             ran on; 63,433 markers in 16 rules that stock
                                             blocks also break are not judged

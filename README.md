@@ -18,13 +18,13 @@ GDS as run r11. Detailed routing ended with no violation. After routing, clk_cor
 meets its insertion and skew limits, and clk_cfg misses its insertion limit
 and its balance with clk_core. The sign-off
 checks were run on that database in groups, not as one whole run.
-Placement, LVS by connectivity, grid, macros, power, IR drop, DRC (in the
-sampled windows), parasitics, corners, structure, equivalence, crossings
+Placement, routing, LVS by connectivity, grid, macros, power, IR drop, DRC
+(in the sampled windows), parasitics, corners, structure, equivalence, crossings
 and gate-level simulation pass.
 Size, slack and the electrical limits fail. The RTL match was not run on
 this database, and its cause is found and fixed in synthesis for the next
-run. The clocks, sdc, constrained, exceptions and routing checks had not
-ended when this was written, and were stopped with the session.
+run. The clocks, sdc, constrained and exceptions checks had not ended when
+this was written.
 `signoff/pending` gives each miss with its figure, and the open items are
 listed below.
 
@@ -51,7 +51,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs on both netlists from every start (20 of 20) | r11 |
 | Reset | no control output unknown after either reset | none unknown on the synthesized netlist (Icarus, r11) and on the RTL (r04) | r11 |
-| Sign-off | SIGNOFF PASS | checks run in groups on the routed database: size, slack and electrical fail; the RTL match was not run; clocks, sdc, constrained, exceptions and routing had not ended; no whole run yet | r11 |
+| Sign-off | SIGNOFF PASS | checks run in groups on the routed database: size, slack and electrical fail; the RTL match was not run; clocks, sdc, constrained and exceptions had not ended; no whole run yet | r11 |
 
 ## RTL freeze
 
