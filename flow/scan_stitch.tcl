@@ -146,6 +146,9 @@ proc net_of_output {block iterm} {
     return $net
 }
 
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+if {$port_buffer_master eq "NULL"} { error "no BUFx4f_ASAP7_75t_L for the scan output buffers" }
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
@@ -165,11 +168,20 @@ foreach chain $chains {
     }
 
     # The scan output was tied low in the RTL. Its tie cell is removed once
-    # it drives nothing.
+    # it drives nothing. The last register's QN also drives its functional
+    # loads, so the port gets a buffer of its own beside that register: on
+    # run r11, 63 scan outputs met the register's net with no port buffer.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set last_box [[lindex $chain end] getBBox]
+    $port_buffer setLocation [$last_box xMin] [$last_box yMin]
+    $port_buffer setPlacementStatus PLACED
     if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
         set loads 0
         foreach iterm [$old getITerms] { if {[$iterm isInputSignal]} { incr loads } }
