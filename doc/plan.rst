@@ -553,9 +553,18 @@ leaf nets stay on the signal layers. The clock-gate copies share their
 originals' enable and test enable nets, so those nets are repaired for slew
 and capacitance once the copies exist, ahead of timing repair. Routed so,
 clk_core has 344.6 ps of insertion and 51.8 ps of skew (run r11). The clk_cfg
-pin delay is still matched to the M5 estimate of clk_core, which lies 58.8 ps
-above the routed mean, so clk_cfg ends 48.9 ps late and misses both of its
+pin delay was then matched to the M5 estimate of clk_core, which lies 58.8 ps
+above the routed mean, so clk_cfg ended 48.9 ps late and missed both of its
 limits in that run.
+
+From run r12 on, the tree stage and the routing hook estimate clock wires
+with the M6 figures. On run r11's tree database that estimate put clk_core's
+mean arrival 29.2 ps and clk_cfg's 7.9 ps above their routed, extracted
+means, so clk_cfg is balanced to arrive 21.3 ps earlier than clk_core in the
+estimate, which should leave the routed means within half a delay buffer
+(12.5 ps) of each other. The routing hook had estimated clock wires at the
+platform's 51 ohm/um, which showed 843 hold misses (worst -87.2 ps) on r11's
+tree database where the tree stage's own estimate showed 165.
 
 5.2 Clock gating
 ----------------
@@ -601,7 +610,8 @@ Shift mode                  Both clocks at 5.0 ns, scan_en held at 1
 =========================== ================================================
 
 In the RTL, scan_in is unused and scan_out is tied low until the chains are
-stitched.
+stitched. The chain's last register also drives its functional loads, so the
+stitch puts a port buffer (BUFx4f) between it and scan_out.
 
 6 Memories
 ==========
@@ -824,8 +834,17 @@ Repair                               Margin    Stages
 ==================================== ========= ==================================
 Setup                                20 ps     Floorplan, placement, clock tree
 Hold, every endpoint                 20 ps     Placement, clock tree
-Hold, endpoints fed from a port      15 ps     Before global routing
+Hold, endpoints fed from a port      25 ps     Before global routing
+Hold, other endpoints                0 ps      Before global routing, only as far
+                                               as setup slack allows (25 ps a
+                                               buffer, 10 ps left over)
+Fanout (flow only)                   64 loads  Clock tree, design repair
 ==================================== ========= ==================================
+
+The port-fed margin was 15 ps up to run r11, which still missed 14.9 ps at FF
+on ten scan inputs once extracted. The hook before global routing had no
+setup bound up to run r11; its 2,159 buffers took the estimated setup slack
+from +16.7 ps to -18.4 ps there.
 
 9 Module interfaces
 ===================

@@ -99,7 +99,7 @@ does not measure, and each is shown failing once on a faulty input
 | Check | Script | Bar |
 |---|---|---|
 | Floorplan, pins, layers, chains | `scripts/check_floorplan.tcl` | 54% at the floorplan, aspect 1.5, macros placed and oriented as planned, pin sides and layers, M1 to M7 |
-| SLVT share | at most 32% of cells | 1.27% (3,043 cells) on the final database | r11 |
+| SLVT share | `scripts/check_vt.tcl` | at most 32% of cells |
 | Pin offsets | `scripts/check_pins.tcl` | every west and east bus pin pair equal in offset, layer and shape |
 | Clock latency | `scripts/check_clocks.tcl` | insertion at most 350 ps, skew at most 80 ps, clk_cfg within 30 ps of clk_core |
 | Four-state reset | `scripts/reset_xcheck.sh` | no control output unknown after either reset (Icarus) |
