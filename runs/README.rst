@@ -30,6 +30,11 @@ r11   placed setup repair          4        -2.8      -0.009      n/a       n/a 
 r11   clock tree and repair        4        +16.7     n/a         -23.4     n/a       n/a    n/a       r11_rebuild_k4.rst
 r11   global route                 4        -18.4     n/a         +0.0      0         n/a    n/a       r11_rebuild_k4.rst
 r11   detailed route, GDS          4        -29.4     -1.04       -52.4     0         0      n/a       r11_rebuild_k4.rst
+r12   detailed placement           4        -54.0     n/a         n/a       n/a       n/a    n/a       r12_release_k4.rst
+r12   placed setup repair          4        +1.3      n/a         n/a       n/a       n/a    n/a       r12_release_k4.rst
+r12   clock tree and repair        4        +19.5     n/a         -28.7     n/a       n/a    n/a       r12_release_k4.rst
+r12   global route                 4        +19.5     n/a         +0.3      0         n/a    n/a       r12_release_k4.rst
+r12   detailed route, GDS          4        pending   pending     pending   0         0      n/a       r12_release_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -37,8 +42,10 @@ for r03, after the tree and its repair for r04, r07 and r09. Run r09 reached
 global routing with no overflow, and run r10 detailed routing with one
 violation left (the DRC column counts the router's own violations). The
 routed rows' WNS, TNS and hold figures are sign-off's, at SS with extracted
-parasitics (for run r11 the worst hold of every corner and mode). Run r11
-rebuilt every stage from synthesis.
+parasitics (for runs r11 and r12 the worst hold of every corner and mode).
+Runs r11 and r12 rebuilt every stage from synthesis; r12 is ``make signoff``
+from a clean checkout. The r12 figures at global route are the hook's, with
+placement parasitics.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

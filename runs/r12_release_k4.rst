@@ -1,0 +1,211 @@
+======================================================================
+Run r12: the release run, ``make signoff`` from a clean checkout
+======================================================================
+
+Run r12 is ``make signoff SIGNOFF_FLAGS="-j 12 --record"`` in a fresh clone
+of the repository, with an empty ``build/``. It rebuilds every stage from
+synthesis, writes the views, runs the whole sign-off and then the own checks
+and the abutted pair. It is the first run with ``flow/synth_names.tcl`` in
+synthesis, and it carries the fixes below for the misses of run r11, none of
+which needs new RTL.
+
+Diagnosis on run r11's databases
+--------------------------------
+
+Before the run, the causes of r11's misses were measured on r11's own
+databases (scratch sessions, not part of the flow).
+
+**clk_cfg late by 48.9 ps.** ``scripts/check_clocks.tcl`` on r11's tree
+database, with every clock wire estimated once as M5 (as the tree stage did)
+and once as M6::
+
+    M5  clk_core insertion  max 406.2 ps, min 345.0, mean 372.8
+        clk_cfg insertion   max 373.6 ps, min 368.6, mean 371.0
+    M6  clk_core insertion  max 378.3 ps, min 319.5, mean 343.2
+        clk_cfg insertion   max 373.1 ps, min 368.5, mean 370.8
+
+After routing and extraction r11 had clk_core's mean at 314.0 ps and
+clk_cfg's at 362.9 ps. The M6 estimate is the nearer (29.2 ps and 7.9 ps
+high), and the two errors differ by 21.3 ps: clk_core's long tree is
+overstated more than clk_cfg's short one. The tree stage now estimates clock
+wires as M6 and balances clk_cfg to arrive 21.3 ps before clk_core in the
+estimate, so that the routed means should agree within half a delay buffer.
+A trial of the changed ``flow/cts_post.tcl`` on r11's tree database (which
+already holds 19 delay buffers) added none and read clk_cfg 27.6 ps after
+clk_core.
+
+**Setup lost before global routing.** The hook before global routing runs in
+a new session, where the platform estimates clock wires at 51 ohm/um. The
+same hold query on r11's tree database gave, with the tree stage's estimate
+and with the platform's::
+
+    M5 estimate    worst hold -23.41 ps, worst setup +16.73 ps, 165 hold misses (88 port-fed)
+    51 ohm/um      worst hold -87.22 ps, worst setup  +0.27 ps, 843 hold misses (107 port-fed)
+
+The worst misses of the second view are clk_cfg registers launching into
+clk_core ones (``u_cfg_regs`` into ``u_bus_tap/loading_setting``), whose
+clocks the inflated estimate pulls apart. The hook then buffered 977
+endpoints in its first round. None of the 165 misses of the tree stage's view
+had less than 30 ps of setup slack. The hook now estimates clock wires as M6,
+holds port-fed endpoints to 25 ps, and gives any other endpoint only as many
+buffers as its setup slack allows (25 ps a buffer, 10 ps left over). A trial
+of the changed hook on r11's tree database, at both corners::
+
+    Hold round 0: 162 endpoints below target, 0 held back by setup, 162 to buffer
+    Hold round 1: 0 endpoints below target, 0 held back by setup, 0 to buffer
+    Hold: 436 delay buffers; 0 endpoint rounds held back by setup slack
+    worst slack min 0.00
+    worst slack max 17.25
+
+against 2,159 buffers and a worst setup slack of -18.41 ps in r11.
+
+**Slew on two nets of over 80 loads.** The net of the test enables of
+``u_whiten/u_operand_gate``'s clock-gate copies had 83 loads on one BUFx10
+on r11's tree database, and the design repair after the tree had passed it.
+Counted there, 1,537 signal nets had 32 or more loads, 476 had 50 or more,
+169 more than 64, 33 at least 80 and 4 at least 100. The tree stage now sets
+a fanout limit of 64 before its design repair (the limit is the flow's own;
+the sign-off constraints set none). The trial split 156 nets::
+
+    [INFO RSZ-0035] Found 156 fanout violations.
+    [INFO RSZ-0039] Resized 162 instances.
+    [INFO RSZ-0038] Inserted 269 buffers in 156 nets.
+
+**Scan outputs without port buffers.** Each chain's last register drives its
+functional loads and the scan output on one net. The stitch now puts a
+BUFx4f beside that register to drive the port; on r11's floorplan database
+the changed stitch buffered all 80 scan outputs.
+
+Synthesis and placement
+-----------------------
+
+The run started at 20:29:51. Synthesis took 16 minutes and gave 218,136
+standard cells and eight SRAMs (r11: 217,116). The stitch made 80 chains of
+28,172 scan flops. Floorplan to the placed repair took 43 minutes. Detailed
+placement ended at -54.0 ps, and the placed repair closed it::
+
+    [INFO RSZ-0094] Found 144 endpoints with setup violations.
+        0* | ... |  -53.997 | ... u_level4/g_search.g_own.u_children/...
+     final | ... |    1.320 | ...
+    [INFO RSZ-0032] Inserted 65 hold buffers.
+
+Clock tree and repair
+---------------------
+
+The tree hook built 1,347 leaf drivers (1,151 of them clock-gate copies) and
+put 16 delay buffers at the clk_cfg pin (r11: 19)::
+
+    CTS: clk_core root at 114.0 135.4, trunk of 3 buffers over 245.1 um
+    CTS: clk_cfg root at 27.8 6.0, trunk of 1 buffers over 28.5 um
+    CTS: 16 delay buffers on clk_cfg; its estimated mean arrival is -24.2 ps after clk_core's
+
+The design repair with the fanout limit::
+
+    [INFO RSZ-0034] Found 79 slew violations.
+    [INFO RSZ-0035] Found 174 fanout violations.
+    [INFO RSZ-0036] Found 5 capacitance violations.
+    [INFO RSZ-0038] Inserted 593 buffers in 240 nets.
+
+Setup repair reached its full 20 ps margin (r11: +16.7 ps). Hold repair
+inserted twice as many buffers as in r11 for the same area (+4.4% against
++4.5%), and stopped with -28.7 ps left on one scan input::
+
+    [INFO RSZ-0046] Found 25105 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 24599 hold buffers.
+    worst slack max 19.51
+    worst slack min -28.72
+
+The stage took 52 minutes.
+
+Global routing
+--------------
+
+The hook before global routing, now with the M6 clock estimate and the setup
+bound::
+
+    Hold round 0: 244 endpoints below target, 0 held back by setup, 244 to buffer
+    Hold round 1: 46 endpoints below target, 0 held back by setup, 46 to buffer
+    Hold round 2: 29 endpoints below target, 0 held back by setup, 29 to buffer
+    Hold round 3: 12 endpoints below target, 0 held back by setup, 12 to buffer
+    Hold: 746 delay buffers; 0 endpoint rounds held back by setup slack
+    worst slack min 0.26
+    worst slack max 19.51
+
+Setup kept its +19.5 ps (r11 fell from +16.7 ps to -18.4 ps here).
+
+Global routing had no overflow (1,561,112 um on M2 to M7, 239,106 nets;
+M2 37.7%, M3 45.1% used). The stage took 32 minutes with the hook.
+
+Detailed routing
+----------------
+
+Detailed routing took 84 minutes (peak 32.5 GB) and ended with no violation
+and no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 64233.
+    [INFO DRT-0199]   Number of violations = 8775.
+    [INFO DRT-0199]   Number of violations = 6066.
+    [INFO DRT-0199]   Number of violations = 241.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+The routed wire is 1,181,174 um.
+
+Fill, the flow's report and the GDS merge took 14 minutes: the GDS was
+written at 00:32:43, four hours and three minutes after the start.
+
+.. image:: r12_routed_k4.png
+   :width: 320
+
+Own checks on the final database
+--------------------------------
+
+Run by hand on the final database while the make wrote the views (the make
+runs them again after the sign-off). ``scripts/check_clocks.tcl`` with the
+views' extracted SS parasitics::
+
+    clk_core insertion       ok   max 339.5 ps, min 289.1, mean 310.8 (28073 sinks, 8 SRAMs, limit 350)
+    clk_core skew            ok   50.4 ps between late arrivals (limit 80), 92.0 from the earliest early arrival
+    clk_cfg insertion        ok   max 322.7 ps, min 315.3, mean 318.5 (107 sinks, 0 SRAMs, limit 350)
+    clk_cfg skew             ok   7.4 ps between late arrivals (limit 80), 50.5 from the earliest early arrival
+    clk_cfg to clk_core      ok   mean insertion differs by +7.7 ps (limit 30)
+    check_clocks: PASS
+
+clk_cfg now arrives 7.7 ps after clk_core (r11: 48.9 ps); the calibration
+had predicted 2.9 ps before it. ``scripts/check_vt.tcl``::
+
+    standard cells            237986 (left out: tapcell 8610, macro 8, decap 130863, filler 138967)
+    slvt cells                2416
+    slvt share           ok   1.02% (limit 32%)
+
+``scripts/check_pins.tcl``: 141 of 141 west and east bus pin pairs equal in
+offset, layer and shape (PASS).
+
+Sign-off
+--------
+
+``signoff run signoff/fuxin_sd.toml -j 12 --record`` started at about 00:53,
+after the views (abstract 28 s; SS 376 s, TT 397 s, FF 403 s, each corner in
+a session of its own). Results as they came in::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 89 s
+            fail cells: 2.0075e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+    PASS  design       14 of 14 items passed, 106 s
+    PASS  bench        14 of 14 items passed, 107 s
+    PASS  structure    7 of 7 items passed, 127 s
+    PASS  coverage     3 of 3 items passed, 257 s
+    PASS  equiv        6 of 6 items passed, 347 s
+    PASS  mutants      2 of 2 items passed, 541 s
+    PASS  gatesim      20 of 20 items passed, 729 s
+    PASS  crossings    3 of 3 items passed, 1807 s
+    FAIL  rtl          7 of 8 items passed, 1897 s
+            fail pending/*: nothing fails under the pending row fuxin_sd:rtl: remove the row
+            note: not a full proof: 30 of 87961 compare points rest on 20000 random cycles
+
+The RTL match passes with ``flow/synth_names.tcl``; its only failure is the
+pending row written for r11, which was then removed.

@@ -11,20 +11,19 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed fuxin_sd, run r11](runs/r11_routed_k4.png)
+![Routed fuxin_sd, run r12](runs/r12_routed_k4.png)
 
-**Status: not signed off.** The flow was last run whole from synthesis to
-GDS as run r11. Detailed routing ended with no violation. After routing, clk_core
-meets its insertion and skew limits, and clk_cfg misses its insertion limit
-and its balance with clk_core. The sign-off
-checks were run on that database in groups, not as one whole run.
-Placement, routing, LVS by connectivity, grid, macros, power, IR drop, DRC
-(in the sampled windows), parasitics, corners, structure, equivalence, crossings
-and gate-level simulation pass.
-Size, slack and the electrical limits fail. The RTL match was not run on
-this database, and its cause is found and fixed in synthesis for the next
-run. The clocks, sdc, constrained and exceptions checks had not ended when
-this was written.
+**Status: not signed off.** Run r12 is `make signoff` from a clean checkout
+with an empty `build/`. It rebuilt every stage from synthesis and reached GDS
+in four hours, with no routing violation, and wrote the views. Its whole
+sign-off run was still going when this was written. So far size fails, as
+planned (section "Open items"), and lock, design, bench, structure, coverage,
+equivalence, mutants, gate-level simulation, crossings and the RTL match pass
+(the last fails only because its pending row is now empty, and the row is
+removed). On the final database of r12 the clock check passes (clk_cfg now
+within 7.7 ps of clk_core), as do the SLVT share and the pin offsets.
+The timing and layout checks of r12 are not in yet; the figures below that
+name run r11 are from the groups run on r11's final database.
 `signoff/pending` gives each miss with its figure, and the open items are
 listed below.
 
@@ -39,17 +38,17 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +205.0 ps | r11 |
 | Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
-| Size | about 50,000 placed cells (estimate) | 217,116 synthesized standard cells and 8 SRAMs (200,060 without buffers and ties); K=4 is the smallest accepted K | r11 |
+| Size | about 50,000 placed cells (estimate) | 218,136 synthesized standard cells and 8 SRAMs (200,750 without buffers and ties); K=4 is the smallest accepted K | r12 |
 | Outline | aspect 1.5 at 54% starting utilization | core 214.596 x 321.840 um, 54.00%, aspect 1.4997 | r06 |
-| SLVT share | at most 32% of cells | 1.27% (3,043 cells) on the final database | r11 |
-| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r11 |
+| SLVT share | at most 32% of cells | 1.02% (2,416 cells) on the final database | r12 |
+| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r12 |
 | Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,173 scan flops; a pattern shifted through every chain of the final netlist | r11 |
-| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 344.6 ps with 51.8 ps skew; clk_cfg 366.2 ps with 6.7 ps, means 48.9 ps apart (fails) | r11 |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 339.5 ps with 50.4 ps skew; clk_cfg 322.7 ps with 7.4 ps; means 7.7 ps apart | r12 |
 | Static IR drop | at most 1% per rail (block share of 2%) | 0.64% on VDD, 0.55% on VSS at 78.5 mW of workload power (sign-off ir) | r11 |
 | Abutted pair | Liberty and extracted timing within 5 ps | setup within 2.97 ps at every corner, hold up to 24.66 ps apart (fails on 423 checks); flat hold slack at least 193.3 ps | r11 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
-| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs on both netlists from every start (20 of 20) | r11 |
+| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs on both netlists from every start (20 of 20) | r12 |
 | Reset | no control output unknown after either reset | none unknown on the synthesized netlist (Icarus, r11) and on the RTL (r04) | r11 |
 | Sign-off | SIGNOFF PASS | checks run in groups on the routed database: size, slack and electrical fail; the RTL match was not run; clocks, sdc, constrained and exceptions had not ended; no whole run yet | r11 |
 
@@ -130,25 +129,24 @@ timing gives the early and late clock paths different pin loads.
   ECO stage is part of the flow yet.
 - **Clock tree.** The project's own trees (clock gates copied next to their
   register groups, a four-way tree of equal depth, a repeated trunk whose
-  nets, like the branches, are routed on M6 and M7) give clk_core 344.6 ps
-  of insertion and 51.8 ps of skew after routing (run r11). clk_cfg misses
-  its insertion limit (366.2 ps) and its balance with clk_core (48.9 ps
-  against 30), because its pin delay was matched to an M5 estimate of
-  clk_core that came out 58.8 ps above the routed mean. Hold repair adds
-  about 12,200 buffers, nearly all on scan inputs.
+  nets, like the branches, are routed on M6 and M7) meet every clock limit
+  after routing in run r12: clk_core 339.5 ps of insertion and 50.4 ps of
+  skew, clk_cfg 322.7 ps, 7.7 ps after clk_core. In run r11 clk_cfg had
+  been balanced to an M5 estimate and ended 48.9 ps late; the tree stage now
+  estimates clock wires as M6 and balances clk_cfg with the offset measured
+  on r11. Hold repair after the tree adds about 24,600 buffers (4.4% of the
+  area), nearly all on scan inputs.
 - **Electrical.** 116 pins exceed the slew limit at SS (run r11), on two
   nets of over 80 loads that the repair after the tree passed at the
   placement estimate. 68 ports, most of them scan outputs, have no port
   buffer.
-- **RTL match.** Synthesis widened 40 array memories and named flops after
-  the merged words, so sign-off's comparison with the RTL paired flops
-  wrongly (5,782 registers differ on the synthesized netlist of run r11).
-  `flow/synth_names.tcl` maps the arrays to flops first; with it the check
-  passed on a trial synthesis. Run r11 was built before that change, and the
-  flow has not yet been run to layout with it.
-- **Whole sign-off run.** The checks ran in groups on the final database of
-  run r11. No whole `signoff run` has been made, so `runs/signoff.csv` does
-  not exist and the record check fails.
+- **RTL match.** Passes on run r12 (`flow/synth_names.tcl` maps array
+  memories to flops before synthesis could widen them; r11 failed on 5,782
+  wrongly paired registers). 30 of 87,961 compare points rest on 20,000
+  random cycles, not on a proof.
+- **Whole sign-off run.** Run r12 is the first whole run, started by
+  `make signoff` from a clean checkout; its timing and layout checks and
+  `runs/signoff.csv` were not in when this was written.
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 - **Matrix budgets.** The matrix unit's interval (99.5 cycles per two-layer
