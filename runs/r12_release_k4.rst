@@ -207,5 +207,23 @@ a session of its own). Results as they came in::
             fail pending/*: nothing fails under the pending row fuxin_sd:rtl: remove the row
             note: not a full proof: 30 of 87961 compare points rest on 20000 random cycles
 
+    FAIL  drc          3 of 4 items passed, 2553 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (84.35, 46.07) in fuxin_sd; stock blocks have none
+            note: the deck ran on 146 of the die's 726 windows; --seed draws others
+            note: 63617 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  grid         7 of 7 items passed, 2559 s
+    PASS  lvs          7 of 7 items passed, 2718 s
+    PASS  placement    4 of 4 items passed, 2893 s
+    PASS  macros       11 of 11 items passed, 3426 s
+
 The RTL match passes with ``flow/synth_names.tcl``; its only failure is the
 pending row written for r11, which was then removed.
+
+The DRC marker lies on the west end of the clock-gate copy
+``u_re_buffer/u_queue_gate/u_icg_clone11`` (ICGx8DC, 84.078 to 86.670 um,
+45.900 to 46.170 um), between it and the scan flop
+``u_re_buffer/run_count[10][6]`` below-left of it: two V1 cuts whose corners
+stand closer than 23 nm. The router reported no violation there; its rule
+set does not hold this end-cap rule. r11 had no marker in its sampled
+windows. No ECO round exists to reroute the net, so it is listed in
+``signoff/pending``.
