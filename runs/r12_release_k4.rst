@@ -185,6 +185,17 @@ had predicted 2.9 ps before it. ``scripts/check_vt.tcl``::
 ``scripts/check_pins.tcl``: 141 of 141 west and east bus pin pairs equal in
 offset, layer and shape (PASS).
 
+``scripts/scan_shift.sh`` on the final database (the scan outputs now pass
+through their port buffers)::
+
+    chain  0  ok   356 flops, parity 0, first known at edge 356, 65 of 65 bits right
+    chain  1  ok   107 flops, parity 1, first known at edge 107, 314 of 314 bits right
+    ...
+    scan_shift: PASS (80 chains, 28172 flops, longest 356)
+
+``scripts/reset_xcheck.sh`` on r12's synthesized netlist: no control output
+unknown after power-up, the core reset or the cfg reset (PASS).
+
 Sign-off
 --------
 
@@ -216,8 +227,42 @@ a session of its own). Results as they came in::
     PASS  placement    4 of 4 items passed, 2893 s
     PASS  macros       11 of 11 items passed, 3426 s
 
+    OPEN  electrical   7 of 13 items passed, 4625 s
+            fail slew/func/SS: 1987 pins over; worst u_matrix_unit/g_engine[1].u_engine/u_pipe_gate/u_icg/SE 0.5395 ns (at most 0.32)
+            fail slew/func/TT: 124 pins over; worst u_matrix_unit/g_engine[1].u_engine/u_pipe_gate/u_icg/SE 0.4789 ns (at most 0.32)
+            fail slew/func/FF: 120 pins over; worst u_whiten/u_sequence_gate/u_icg_clone5/SE 0.464 ns (at most 0.32)
+            (the same three in the shift mode)
+    PASS  parasitics   3 of 3 items passed, 4631 s
+    OPEN  slack        31 of 36 items passed, 4640 s
+            fail setup/func/SS: -0.035692 ns (at least 0), u_matrix_unit/g_engine[1].u_engine/term[0]$_SDFFE_PP0P_/QN to u_matrix_unit/g_engine[1].u_engine/factor_b[0][2]$_DFF_P_/D; 63 of 58295 endpoints miss, by 0.7165 ns in all
+            fail hold/func/TT: -0.002341 ns (at least 0), u_level1/g_slot[0].r11[15]$_DFF_P_/QN to u_matrix_unit/g_engine[1].u_engine/partial_carry[25]$_DFF_P_/SI; 2 of 58293 endpoints miss, by 0.002504 ns in all
+            fail hold/func/FF: -0.015714 ns (at least 0), (same path); 48 of 58293 endpoints miss, by 0.1951 ns in all
+            (hold the same in the shift mode)
+    PASS  corners      11 of 11 items passed, 4642 s
+    PASS  power        4 of 4 items passed, 4879 s
+
 The RTL match passes with ``flow/synth_names.tcl``; its only failure is the
 pending row written for r11, which was then removed.
+
+**Electrical.** The port-buffer item passes (r11: 68 ports without one), and
+no pin is over its capacitance limit. The slew misses grew from 116 to 1,987
+pins at SS. The worst net, the test enables of
+``u_matrix_unit/g_engine[1].u_engine/u_pipe_gate``'s copies, holds 64 loads
+on a BUFx4: the fanout limit split the nets, and the design repair sized the
+new drivers to the placement estimate, which these long nets of clock-gate
+copies spread over a whole engine exceed once routed. The limit of 64 does
+not answer the cause; a slew margin on these nets, or a smaller fanout
+limit for test-enable nets, is the next step.
+
+**Slack.** Hold at SS now passes in both modes (r11: -52.4 ps on scan_in[0]
+into the clk_cfg chain). Setup at SS is -35.7 ps on 63 endpoints (r11:
+-29.4 ps on 143). The worst path runs from ``term[0]`` of matrix engine 1
+through two long nets (a BUFx10 with 24 loads, then an OR3x1 whose arc takes
+136 ps with its wire) into ``factor_b[0][2]``. At FF, 48 scan shift paths miss
+hold by up to 15.7 ps; in the worst, ``u_level1/g_slot[0].r11[15]`` feeds an
+SI pin in matrix engine 1 through one BUFx2 hold buffer, and the capture clock
+arrives 56 ps after the launch clock (a different branch, and 14.7 ps of
+leaf wire to the capturing flop).
 
 The DRC marker lies on the west end of the clock-gate copy
 ``u_re_buffer/u_queue_gate/u_icg_clone11`` (ICGx8DC, 84.078 to 86.670 um,
