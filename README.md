@@ -35,7 +35,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | sign-off, func mode: setup -29.4 ps on 143 endpoints (TNS -1.04 ns), hold -52.4 ps on one port path; placed WNS -2.8 ps | r11 |
+| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | sign-off, func mode: setup -35.7 ps on 63 endpoints (TNS -0.72 ns); hold met at SS, -2.3 ps at TT and -15.7 ps at FF on scan shift paths; placed WNS +1.3 ps (flow) | r12 |
 | clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +205.0 ps | r11 |
 | Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
@@ -119,15 +119,15 @@ timing gives the early and late clock paths different pin loads.
   bit-products per cycle at the 104-cycle bundle interval, and each search
   level holds two sorted lists, two key tables and K child lanes. The size
   check of `signoff` (150,000 synthesized cells) fails.
-- **Timing.** After routing (run r11), sign-off reads -29.4 ps of setup at
-  SS in the func mode on 143 endpoints of one matrix engine, and hold misses
-  of up to -52.4 ps on scan_in[0] into the first register of a clk_cfg
-  chain and of up to -14.9 ps at FF on ten scan inputs. Setup is met at TT
-  and FF and in the shift mode. No ECO round on the routed database has been
-  made. A trial of the ECO script on the platform's small gcd design stopped
-  in the timing repair (RSZ-0074, no global routes in a database read from
-  disk) and, with a new global route, in detailed routing (DRT-0206), so no
-  ECO stage is part of the flow yet.
+- **Timing.** After routing (run r12), sign-off reads -35.7 ps of setup at
+  SS in the func mode on 63 endpoints (matrix engine 1 and the LLR unit), and
+  hold misses of up to -15.7 ps at FF on 48 scan shift paths whose capture
+  clock arrives up to 56 ps after the launch clock (-2.3 ps at TT on two).
+  Hold at SS passes. Setup is met at TT and FF and in the shift mode. No ECO
+  round on the routed database has been made. A trial of the ECO script on
+  the platform's small gcd design stopped in the timing repair (RSZ-0074, no
+  global routes in a database read from disk) and, with a new global route,
+  in detailed routing (DRT-0206), so no ECO stage is part of the flow yet.
 - **Clock tree.** The project's own trees (clock gates copied next to their
   register groups, a four-way tree of equal depth, a repeated trunk whose
   nets, like the branches, are routed on M6 and M7) meet every clock limit
@@ -137,10 +137,14 @@ timing gives the early and late clock paths different pin loads.
   estimates clock wires as M6 and balances clk_cfg with the offset measured
   on r11. Hold repair after the tree adds about 24,600 buffers (4.4% of the
   area), nearly all on scan inputs.
-- **Electrical.** 116 pins exceed the slew limit at SS (run r11), on two
-  nets of over 80 loads that the repair after the tree passed at the
-  placement estimate. 68 ports, most of them scan outputs, have no port
-  buffer.
+- **Electrical.** 1,987 pins exceed the slew limit at SS (run r12; r11:
+  116), nearly all test enables of clock-gate copies. The tree stage now
+  splits nets of more than 64 loads, but the repair sizes the new drivers
+  (a BUFx4 for 64 test enables spread over a matrix engine) to the placement
+  estimate, which the routed nets exceed. Every port now has a port buffer.
+- **DRC.** One V1 corner-spacing marker (V1.S.2) beside a clock-gate copy
+  in the sampled windows of run r12, which the detailed router does not
+  check.
 - **RTL match.** Passes on run r12 (`flow/synth_names.tcl` maps array
   memories to flops before synthesis could widen them; r11 failed on 5,782
   wrongly paired registers). 30 of 87,961 compare points rest on 20,000
