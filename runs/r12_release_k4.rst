@@ -196,6 +196,21 @@ through their port buffers)::
 ``scripts/reset_xcheck.sh`` on r12's synthesized netlist: no control output
 unknown after power-up, the core reset or the cfg reset (PASS).
 
+``scripts/abutted_pair.sh`` on the views of r12 (each corner's flat timing
+took 408 to 503 s)::
+
+    ss     setup  bus_tag[0]            629.93    633.86     -3.93  worst
+    tt     setup  bus_tag[0]            726.66    729.32     -2.66  worst
+    ff     setup  bus_tag[0]            783.29    785.26     -1.96  worst
+    ss     hold   bus_data[77]          386.94    361.14     25.80  worst
+    tt     hold   bus_data[72]          275.88    257.06     18.83  worst
+    ff     hold   bus_data[73]          214.28    199.05     15.23  worst
+    abutted pair FAIL: 423 bus checks differ by more than 5.0 ps or lack a path
+
+As in r10 and r11, the Liberty pair's hold is 15 to 26 ps more optimistic
+than flat timing, and setup agrees; the flat hold slack between the two
+instances is at least 134.8 ps.
+
 Sign-off
 --------
 

@@ -43,14 +43,14 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Outline | aspect 1.5 at 54% starting utilization | core 214.596 x 321.840 um, 54.00%, aspect 1.4997 | r06 |
 | SLVT share | at most 32% of cells | 1.02% (2,416 cells) on the final database | r12 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r12 |
-| Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,173 scan flops; a pattern shifted through every chain of the final netlist | r11 |
+| Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,172 scan flops, every scan output buffered; a pattern shifted through every chain of the final netlist | r12 |
 | Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 339.5 ps with 50.4 ps skew; clk_cfg 322.7 ps with 7.4 ps; means 7.7 ps apart | r12 |
 | Static IR drop | at most 1% per rail (block share of 2%) | 0.64% on VDD, 0.55% on VSS at 78.5 mW of workload power (sign-off ir) | r11 |
-| Abutted pair | Liberty and extracted timing within 5 ps | setup within 2.97 ps at every corner, hold up to 24.66 ps apart (fails on 423 checks); flat hold slack at least 193.3 ps | r11 |
+| Abutted pair | Liberty and extracted timing within 5 ps | setup within 3.93 ps at every corner, hold up to 25.80 ps apart (fails on 423 checks); flat hold slack at least 134.8 ps | r12 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs on both netlists from every start (20 of 20) | r12 |
-| Reset | no control output unknown after either reset | none unknown on the synthesized netlist (Icarus, r11) and on the RTL (r04) | r11 |
+| Reset | no control output unknown after either reset | none unknown on the synthesized netlist (Icarus, r12) and on the RTL (r04) | r12 |
 | Sign-off | SIGNOFF PASS | checks run in groups on the routed database: size, slack and electrical fail; the RTL match was not run; clocks, sdc, constrained and exceptions had not ended; no whole run yet | r11 |
 
 ## RTL freeze
@@ -105,11 +105,11 @@ does not measure, and each is shown failing once on a faulty input
 | Four-state reset | `scripts/reset_xcheck.sh` | no control output unknown after either reset (Icarus) |
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifted through every chain |
 | Register clears | `scripts/unit_cfg_regs.sh` | a STATUS event in either core cycle of a clear is kept, a counted event during COUNTER_CLEAR is lost (unit testbench) |
-| Abutted pair | `scripts/abutted_pair.sh` | two abutted instances timed from the Liberty models and flat from the netlists agree within 5 ps on every bus path at SS, TT and FF |
+| Abutted pair | Liberty and extracted timing within 5 ps | setup within 3.93 ps at every corner, hold up to 25.80 ps apart (fails on 423 checks); flat hold slack at least 134.8 ps | r12 |
 
 The block has one level, so flat timing across a hierarchy does not apply.
-The abutted-pair script fails on hold on the final database (runs r10 and
-r11), as it did on a stand-in (run r08). A timing model holds one delay for each arc, while flat
+The abutted-pair script fails on hold on the final database (runs r10, r11
+and r12), as it did on a stand-in (run r08). A timing model holds one delay for each arc, while flat
 timing gives the early and late clock paths different pin loads.
 
 ## Open items
