@@ -256,8 +256,16 @@ a session of its own). Results as they came in::
     PASS  corners      11 of 11 items passed, 4642 s
     PASS  power        4 of 4 items passed, 4879 s
 
+    PASS  exceptions   3 of 3 items passed, 7572 s
+    PASS  constrained  19 of 19 items passed, 7573 s
+    FAIL  clocks       16 of 17 items passed, 7574 s
+            fail pending/*: nothing fails under the pending row fuxin_sd:clocks: remove the row
+    PASS  sdc          21 of 21 items passed, 7574 s
+
 The RTL match passes with ``flow/synth_names.tcl``; its only failure is the
-pending row written for r11, which was then removed.
+pending row written for r11, which was then removed. The clocks check passes
+in the same way (its row was written for r11, whose run had not reached it),
+and its row is removed too.
 
 **Electrical.** The port-buffer item passes (r11: 68 ports without one), and
 no pin is over its capacitance limit. The slew misses grew from 116 to 1,987

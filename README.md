@@ -21,10 +21,12 @@ planned (section "Open items"), and lock, design, bench, structure, coverage,
 equivalence, mutants, gate-level simulation, crossings and the RTL match pass
 (the last fails only because its pending row is now empty, and the row is
 removed). DRC fails on one via-spacing marker in the sampled windows; grid,
-LVS by connectivity, placement and macros pass. On the final database of r12 the clock check passes (clk_cfg now
+LVS by connectivity, placement and macros pass. Parasitics, corners, power,
+exceptions, constrained and sdc pass, and clocks passes but for its stale
+pending row (removed). Slack and electrical fail (below). On the final database of r12 the clock check passes (clk_cfg now
 within 7.7 ps of clk_core), as do the SLVT share and the pin offsets.
-The timing and layout checks of r12 are not in yet; the figures below that
-name run r11 are from the groups run on r11's final database.
+The routing, IR and record checks of r12 were not in yet; the figures below
+that name run r11 are from the groups run on r11's final database.
 `signoff/pending` gives each miss with its figure, and the open items are
 listed below.
 
