@@ -261,6 +261,12 @@ a session of its own). Results as they came in::
     FAIL  clocks       16 of 17 items passed, 7574 s
             fail pending/*: nothing fails under the pending row fuxin_sd:clocks: remove the row
     PASS  sdc          21 of 21 items passed, 7574 s
+    PASS  ir           2 of 2 items passed, 8324 s
+            note: static, with ideal supplies: VSS over its 20 pin shapes on M7; VDD over its 20 pin shapes on M7
+
+The IR check's own reports give 0.98% of drop on VDD (6.83 mV) and 1.00% on
+VSS (6.98 mV), against 0.64% and 0.55% in r11: the rails carry r12's 24,600
+hold buffers and 593 repair buffers, and VSS stands at its limit.
 
 The RTL match passes with ``flow/synth_names.tcl``; its only failure is the
 pending row written for r11, which was then removed. The clocks check passes

@@ -25,7 +25,8 @@ LVS by connectivity, placement and macros pass. Parasitics, corners, power,
 exceptions, constrained and sdc pass, and clocks passes but for its stale
 pending row (removed). Slack and electrical fail (below). On the final database of r12 the clock check passes (clk_cfg now
 within 7.7 ps of clk_core), as do the SLVT share and the pin offsets.
-The routing, IR and record checks of r12 were not in yet; the figures below
+IR drop passes (0.98% on VDD, 1.00% on VSS, at the limit; r11: 0.64% and
+0.55%). The routing and record checks of r12 were not in yet; the figures below
 that name run r11 are from the groups run on r11's final database.
 `signoff/pending` gives each miss with its figure, and the open items are
 listed below.
@@ -47,7 +48,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r12 |
 | Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,172 scan flops, every scan output buffered; a pattern shifted through every chain of the final netlist | r12 |
 | Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 339.5 ps with 50.4 ps skew; clk_cfg 322.7 ps with 7.4 ps; means 7.7 ps apart | r12 |
-| Static IR drop | at most 1% per rail (block share of 2%) | 0.64% on VDD, 0.55% on VSS at 78.5 mW of workload power (sign-off ir) | r11 |
+| Static IR drop | at most 1% per rail (block share of 2%) | 0.98% on VDD, 1.00% on VSS (sign-off ir passes) | r12 |
 | Abutted pair | Liberty and extracted timing within 5 ps | setup within 3.93 ps at every corner, hold up to 25.80 ps apart (fails on 423 checks); flat hold slack at least 134.8 ps | r12 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
