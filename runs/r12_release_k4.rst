@@ -265,8 +265,9 @@ a session of its own). Results as they came in::
             note: static, with ideal supplies: VSS over its 20 pin shapes on M7; VDD over its 20 pin shapes on M7
 
 The IR check's own reports give 0.98% of drop on VDD (6.83 mV) and 1.00% on
-VSS (6.98 mV), against 0.64% and 0.55% in r11: the rails carry r12's 24,600
-hold buffers and 593 repair buffers, and VSS stands at its limit.
+VSS (6.98 mV), against 0.64% and 0.55% in r11; VSS stands at its limit.
+r12 has about 12,400 more hold buffers than r11; whether they or the power
+figure cause the rise was not measured.
 
 The RTL match passes with ``flow/synth_names.tcl``; its only failure is the
 pending row written for r11, which was then removed. The clocks check passes
