@@ -302,3 +302,29 @@ stand closer than 23 nm. The router reported no violation there; its rule
 set does not hold this end-cap rule. r11 had no marker in its sampled
 windows. No ECO round exists to reroute the net, so it is listed in
 ``signoff/pending``.
+
+At 03:31, 2 h 38 min into the sign-off run, the routing check was still
+running: it checks the routed layout in tiles, and had split tiles 17 and 21
+into six and four parts. The record check comes after it. The run was left
+going; this record was written before it ended, so it holds no verdict and
+``runs/signoff.csv`` was not written.
+
+Summary
+-------
+
+=============================  ===================  ===================
+Item                           r11 (groups)         r12 (whole run)
+=============================  ===================  ===================
+Setup at SS, func              -29.4 ps, 143 ends   -35.7 ps, 63 ends
+Hold at SS / TT / FF           -52.4 / -35.6 /      met / -2.3 /
+                               -23.3 ps             -15.7 ps
+Slew pins over at SS           116                  1,987
+Ports without a buffer         68                   0
+clk_cfg after clk_core         48.9 ps              7.7 ps
+clk_core insertion, skew       344.6 ps, 51.8 ps    339.5 ps, 50.4 ps
+RTL match                      fails                passes
+DRC markers (sampled)          0                    1
+IR drop VDD / VSS              0.64% / 0.55%        0.98% / 1.00%
+Hold buffers (tree stage)      12,157               24,599
+Routing hook buffers           2,159                746
+=============================  ===================  ===================

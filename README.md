@@ -16,18 +16,17 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 **Status: not signed off.** Run r12 is `make signoff` from a clean checkout
 with an empty `build/`. It rebuilt every stage from synthesis and reached GDS
 in four hours, with no routing violation, and wrote the views. Its whole
-sign-off run was still going when this was written. So far size fails, as
-planned (section "Open items"), and lock, design, bench, structure, coverage,
-equivalence, mutants, gate-level simulation, crossings and the RTL match pass
-(the last fails only because its pending row is now empty, and the row is
-removed). DRC fails on one via-spacing marker in the sampled windows; grid,
-LVS by connectivity, placement and macros pass. Parasitics, corners, power,
-exceptions, constrained and sdc pass, and clocks passes but for its stale
-pending row (removed). Slack and electrical fail (below). On the final database of r12 the clock check passes (clk_cfg now
-within 7.7 ps of clk_core), as do the SLVT share and the pin offsets.
-IR drop passes (0.98% on VDD, 1.00% on VSS, at the limit; r11: 0.64% and
-0.55%). The routing and record checks of r12 were not in yet; the figures below
-that name run r11 are from the groups run on r11's final database.
+sign-off run had every check in but routing and the record after 2 h 19 min,
+and the routing check was still running 2 h 38 min in, when this was written, so there is no
+verdict and no `runs/signoff.csv` yet. Lock, design, bench, structure,
+coverage, equivalence, mutants, gate-level simulation, crossings, grid, LVS
+by connectivity, placement, macros, parasitics, corners, power, IR drop,
+exceptions, constrained and sdc pass. The RTL match and clocks pass but for
+their stale pending rows, which are removed. Size (as planned), slack,
+electrical and DRC (one marker) fail. On the final database of r12 the own
+checks pass (clocks, SLVT share, pin offsets, scan shift, and the reset
+X-check on the synthesized netlist), except the abutted pair. Figures that
+name run r11 are from the groups run on r11's final database.
 `signoff/pending` gives each miss with its figure, and the open items are
 listed below.
 
@@ -54,7 +53,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs on both netlists from every start (20 of 20) | r12 |
 | Reset | no control output unknown after either reset | none unknown on the synthesized netlist (Icarus, r12) and on the RTL (r04) | r12 |
-| Sign-off | SIGNOFF PASS | checks run in groups on the routed database: size, slack and electrical fail; the RTL match was not run; clocks, sdc, constrained and exceptions had not ended; no whole run yet | r11 |
+| Sign-off | SIGNOFF PASS | whole run from a clean checkout: size, slack, electrical and DRC fail; 20 groups pass; routing and record not in when this was written | r12 |
 
 ## RTL freeze
 
@@ -153,8 +152,9 @@ timing gives the early and late clock paths different pin loads.
   wrongly paired registers). 30 of 87,961 compare points rest on 20,000
   random cycles, not on a proof.
 - **Whole sign-off run.** Run r12 is the first whole run, started by
-  `make signoff` from a clean checkout; its timing and layout checks and
-  `runs/signoff.csv` were not in when this was written.
+  `make signoff` from a clean checkout. Its routing check had not ended when
+  this was written, so `runs/signoff.csv` does not exist and the record
+  check fails.
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 - **Matrix budgets.** The matrix unit's interval (99.5 cycles per two-layer
