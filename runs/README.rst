@@ -34,7 +34,7 @@ r12   detailed placement           4        -54.0     n/a         n/a       n/a 
 r12   placed setup repair          4        +1.3      n/a         n/a       n/a       n/a    n/a       r12_release_k4.rst
 r12   clock tree and repair        4        +19.5     n/a         -28.7     n/a       n/a    n/a       r12_release_k4.rst
 r12   global route                 4        +19.5     n/a         +0.3      0         n/a    n/a       r12_release_k4.rst
-r12   detailed route, GDS          4        pending   pending     pending   0         0      n/a       r12_release_k4.rst
+r12   detailed route, GDS          4        -35.7     -0.72       -15.7     0         0      n/a       r12_release_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
