@@ -303,11 +303,21 @@ set does not hold this end-cap rule. r11 had no marker in its sampled
 windows. No ECO round exists to reroute the net, so it is listed in
 ``signoff/pending``.
 
-At 03:31, 2 h 38 min into the sign-off run, the routing check was still
-running: it checks the routed layout in tiles, and had split tiles 17 and 21
-into six and four parts. The record check comes after it. The run was left
-going; this record was written before it ended, so it holds no verdict and
-``runs/signoff.csv`` was not written.
+The routing check passed after 10,028 s, and the run ended at 03:40 (2 h
+47 min)::
+
+    PASS  routing      6 of 6 items passed, 10028 s
+    PASS  goals        1 of 1 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row fuxin_sd:record: remove the row
+            note: 17 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=2.1814e+05 ... power_mw=79.171 period_ns=1 setup_slack_ns=-0.035692 hold_slack_ns=-0.015714 ...
+    SIGNOFF FAIL fuxin_sd (not signed off): 22 passed; failed: rtl, drc, clocks, record; open: size, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` is the file that run wrote. The rtl, clocks and record
+rows of ``signoff/pending`` are removed, since their checks pass; the make's
+own checks were still running after it when this record was written (the
+same scripts had passed by hand, above).
 
 Summary
 -------

@@ -15,20 +15,16 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 
 **Status: not signed off.** Run r12 is `make signoff` from a clean checkout
 with an empty `build/`. It rebuilt every stage from synthesis and reached GDS
-in four hours, with no routing violation, and wrote the views. Its whole
-sign-off run had every check in but routing and the record after 2 h 19 min,
-and the routing check was still running 2 h 38 min in, when this was written, so there is no
-verdict and no `runs/signoff.csv` yet. Lock, design, bench, structure,
-coverage, equivalence, mutants, gate-level simulation, crossings, grid, LVS
-by connectivity, placement, macros, parasitics, corners, power, IR drop,
-exceptions, constrained and sdc pass. The RTL match and clocks pass but for
-their stale pending rows, which are removed. Size (as planned), slack,
-electrical and DRC (one marker) fail. On the final database of r12 the own
-checks pass (clocks, SLVT share, pin offsets, scan shift, and the reset
-X-check on the synthesized netlist), except the abutted pair. Figures that
-name run r11 are from the groups run on r11's final database.
-`signoff/pending` gives each miss with its figure, and the open items are
-listed below.
+in four hours, with no routing violation, wrote the views and ran the whole
+sign-off in 2 h 47 min. The verdict is `SIGNOFF FAIL fuxin_sd (not signed
+off): 22 passed; failed: rtl, drc, clocks, record; open: size, slack,
+electrical`. rtl, clocks and record failed only on pending rows that their
+passing checks left empty, and those rows are removed; `runs/signoff.csv`
+holds the run's figures. Size (as planned), slack, electrical and DRC (one
+marker) remain. On the final database of r12 the own checks pass (clocks,
+SLVT share, pin offsets, scan shift, and the reset X-check on the
+synthesized netlist), except the abutted pair. `signoff/pending` gives each
+miss with its figure, and the open items are listed below.
 
 ## Targets and results
 
@@ -53,7 +49,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs on both netlists from every start (20 of 20) | r12 |
 | Reset | no control output unknown after either reset | none unknown on the synthesized netlist (Icarus, r12) and on the RTL (r04) | r12 |
-| Sign-off | SIGNOFF PASS | whole run from a clean checkout: size, slack, electrical and DRC fail; 20 groups pass; routing and record not in when this was written | r12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL from a clean checkout: size, slack, electrical and DRC miss; rtl, clocks and record failed only on stale pending rows (removed); 22 checks pass | r12 |
 
 ## RTL freeze
 
@@ -151,10 +147,9 @@ timing gives the early and late clock paths different pin loads.
   memories to flops before synthesis could widen them; r11 failed on 5,782
   wrongly paired registers). 30 of 87,961 compare points rest on 20,000
   random cycles, not on a proof.
-- **Whole sign-off run.** Run r12 is the first whole run, started by
-  `make signoff` from a clean checkout. Its routing check had not ended when
-  this was written, so `runs/signoff.csv` does not exist and the record
-  check fails.
+- **Whole sign-off run.** Run r12 made the first whole run from a clean
+  checkout; `runs/signoff.csv` holds its 17 figures (setup -35.7 ps, hold
+  -15.7 ps, 79.2 mW, 218,140 synthesized cells, 1,181,200 um of wire).
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 - **Matrix budgets.** The matrix unit's interval (99.5 cycles per two-layer
