@@ -149,7 +149,7 @@ timing gives the early and late clock paths different pin loads.
   random cycles, not on a proof.
 - **Whole sign-off run.** Run r12 made the first whole run from a clean
   checkout; `runs/signoff.csv` holds its 17 figures (setup -35.7 ps, hold
-  -15.7 ps, 79.2 mW, 218,140 synthesized cells, 1,181,200 um of wire).
+  -15.7 ps, 79.2 mW, 218,136 synthesized cells, 1,181,170 um of wire).
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 - **Matrix budgets.** The matrix unit's interval (99.5 cycles per two-layer
