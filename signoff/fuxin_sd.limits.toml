@@ -2,7 +2,8 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000            # ceiling: twice the planned 50,000 placed cells
+cells = 440000            # ceiling: twice the corrected estimate of 220,000 synthesized cells at K = 4
+                          # (the first estimate of 50,000 was exceeded at every accepted K)
 
 [limits]
 ir_drop_pct = 1.0         # block share of the 2% per rail; the modem grid takes the rest
@@ -66,8 +67,17 @@ load_ff    = 4.0
 input_pct  = [0.0, 20.0]  # scan ports, and every port in scan shift
 output_pct = [0.0, 20.0]
 
-# Detection throughput from the sustained workload
+# Detection throughput from the sustained workload: one RE every K = 4 cycles
+# at 1.0 GHz, less one cycle at the edges of the measured window
 
 [[goal]]
 figure = "bench_re_per_us"
-min    = 125.0
+min    = 249.0
+
+# Outline frozen with the RTL: aspect 1.5 at 54% starting utilization of the
+# frozen netlist (71,401.7 um2 at the freeze, 71,625.7 um2 in the first whole run)
+
+[[goal]]
+figure = "die_area_um2"
+min    = 71300.0
+max    = 71700.0
