@@ -19,16 +19,17 @@ A beat that enters instance 0 in cycle t reaches each instance as listed below.
 The east pins of instance 3 may be left unconnected.
 
 ========== ===================== ================== ======================
-Instance   West edge at x        Beat at west pins  Beat at east pins
+Instance   West edge at x (um)   Beat at west pins  Beat at east pins
 ========== ===================== ================== ======================
 0          0                     t                  t + 2
-1          1 x 218.646  t + 2              t + 4
-2          2 x 218.646  t + 4              t + 6
-3          3 x 218.646  t + 6              t + 8
+1          219.240               t + 2              t + 4
+2          438.480               t + 4              t + 6
+3          657.720               t + 6              t + 8
 ========== ===================== ================== ======================
 
-The die of one instance is 218.646 um wide and 325.620 um
-tall. The row is 4 x 218.646 um long.
+The die of one instance is 219.240 um wide and 326.700 um tall, and the row is
+876.960 um long. The outline is fixed in the flow, so a new synthesis of the
+block does not move its pins.
 
 2 Abutment
 ==========
@@ -40,25 +41,56 @@ and east bus pins of the final layout.
 
 The bus crosses an abutment in one clk_core cycle. The driving instance's output
 register reaches its east pin within 350 ps of the mean clock arrival at its
-registers, which is the arrival that the receiving instance's 350 ps input delay
+registers (the 650 ps output budget of section 3), which is the arrival that the receiving instance's 350 ps input delay
 assumes. The crossing therefore holds only if the clock reaches the registers
 of adjacent instances at the same time, and any difference between the clock
 arrivals at adjacent instances comes out of the slack in the table below.
 
-The checks on the abutted pair are listed in the following table.
+The checks on the abutted pair are listed in the following table, with the
+results of run r12.
 
-=================================== ======================= ========================
-Check                               Bar                     Result
-=================================== ======================= ========================
-West and east pin offsets, layers   Equal                   Equal, 141 of 141 (run r04)
-Pair, Liberty vs extracted, SS      Within 5 ps             Not run
-Pair, Liberty vs extracted, TT      Within 5 ps             Not run
-Pair, Liberty vs extracted, FF      Within 5 ps             Not run
-Setup slack across the abutment, SS At least 0              Not run
-Hold slack across the abutment, FF  At least 0              Not run
-=================================== ======================= ========================
+=================================== =============== ==========================================
+Check                               Bar             Result (run r12)
+=================================== =============== ==========================================
+West and east pin offsets, layers   Equal           Equal, 141 of 141
+Pair, Liberty vs extracted, SS      Within 5 ps     Setup 3.93 ps apart, hold 25.80 ps apart
+Pair, Liberty vs extracted, TT      Within 5 ps     Setup 2.66 ps apart, hold 18.83 ps apart
+Pair, Liberty vs extracted, FF      Within 5 ps     Setup 1.96 ps apart, hold 15.23 ps apart
+Hold slack across the abutment      At least 0      At least 134.8 ps, flat
+Setup slack across the abutment, SS At least 0      Not recorded
+=================================== =============== ==========================================
 
-3 Clocks and latency
+The pair check fails on hold (423 bus checks differ by more than 5 ps),
+because a timing model holds one delay for each arc while the flat form gives
+the early and late clock paths different loads. The Liberty hold slack is 15 to
+26 ps more optimistic than the flat one. Hold across the abutment should
+therefore be taken from the netlists and SPEF of the views until the check
+passes.
+
+3 Port budgets
+==============
+
+The block's constraints budget each port as listed below. The delays count from
+the mean clock arrival at the block's registers, and every minimum delay is 0.
+Inputs are timed with a BUFx2_ASAP7_75t_R driver and outputs with a 4 fF load.
+
+=============================== =========== =============== ===============
+Ports                           Clock       Input delay     Output delay
+=============================== =========== =============== ===============
+bus_in_*                        clk_core    350 ps
+bus_out_*                       clk_core                    650 ps
+llr_tready                      clk_core    450 ps
+llr_tvalid, tdata, tlast, tuser clk_core                    450 ps
+cfg_*                           clk_cfg     1.0 ns          1.0 ns
+scan_en, scan_in, scan_out      clk_core    200 ps          200 ps
+=============================== =========== =============== ===============
+
+The bus output budget is tighter than the 350 ps output delay of the
+requirements, for the crossing of section 2. In the shift mode both clocks run at 5.0 ns and every port is budgeted at
+1.0 ns. The reset ports are asynchronous and pass synchronizers inside the
+block, so they have no input delay budget.
+
+4 Clocks and latency
 ====================
 
 clk_core and clk_cfg enter at the southwest corner of each instance, on the
@@ -67,18 +99,30 @@ rising edge coincides with every other rising edge of clk_core at the pins of
 all instances. Inside the block the two are timed together, with no
 synchronizer between them.
 
-The modem's trunk balances the array by the insertion delay of each instance,
-which the Liberty views carry. The insertion and skew at each corner, with the
-5% late derate at SS, go in the table below once the clock tree is built. The
-block has not reached clock tree synthesis yet.
+The modem's trunk balances the array by the insertion delay of each instance.
+The limits are 350 ps of insertion and 80 ps of skew on each clock at SS with
+the 5% late derate, and clk_cfg within 30 ps of clk_core. The figures measured
+on the routed, extracted block of run r12 are listed below.
 
-=========== ======================= ======================= ====================
-Corner      clk_core insertion      clk_cfg insertion       Skew (core, cfg)
-=========== ======================= ======================= ====================
-SS          Not built   Not built    Not built
-TT          Not built   Not built    Not built
-FF          Not built   Not built    Not built
-=========== ======================= ======================= ====================
+=========== =========== =========== =========== ===========
+Clock       Maximum     Minimum     Mean        Skew
+=========== =========== =========== =========== ===========
+clk_core    339.5 ps    289.1 ps    310.8 ps    50.4 ps
+clk_cfg     322.7 ps    315.3 ps    318.5 ps    7.4 ps
+=========== =========== =========== =========== ===========
+
+The mean insertion of clk_cfg is 7.7 ps after that of clk_core. The Liberty
+views carry the insertion of each clock pin at each corner as its minimum and
+maximum clock tree path. Those of run r12 (rising edge, no derate) are listed
+below.
+
+=========== ======================= =======================
+Corner      clk_core                clk_cfg
+=========== ======================= =======================
+SS          248.4 to 309.0 ps       277.7 to 297.4 ps
+TT          202.3 to 251.2 ps       210.9 to 226.3 ps
+FF          178.0 to 221.9 ps       175.7 to 188.5 ps
+=========== ======================= =======================
 
 The latencies seen from outside are listed in the following table.
 
@@ -95,7 +139,7 @@ The RE latency runs from the west pins to llr_tvalid, for an RE whose bundle is
 ready, with llr_tready high. The matrix latency runs from the last channel beat
 of a bundle at the west pins to its matrix-store write.
 
-4 Resets
+5 Resets
 ========
 
 Each instance has rst_core_n and rst_cfg_n, asserted asynchronously and
@@ -109,7 +153,36 @@ clocks start. An unknown valid then leaves instance 3's input register before
 its tap comes out of reset. Each instance can be reset alone without disturbing
 the bus for the others.
 
-5 Power and IR drop
+Each reset acts on its own domain only, so the two can be asserted and released
+in either order. Each port must be held low for at least one edge of its clock.
+The handshake outputs of a domain (cfg_awready, cfg_wready, cfg_bvalid,
+cfg_arready and cfg_rvalid, or llr_tvalid) stay low until just after the second
+edge at which the port is sampled high, and a request presented in the next
+cycle is taken at the following edge. A core reset discards an LLR beat that
+is presented and not yet taken. A configuration reset loses an open AXI4-Lite
+transaction, so the master must be reset with it or abandon the transaction.
+
+6 Scan
+======
+
+Full scan uses 80 chains from scan_in[i] to scan_out[i], shifted while scan_en
+is 1. In functional operation scan_en must be held at 0. In the shift mode both
+clocks run at 5.0 ns (200 MHz) with coincident rising edges, and every clock
+gate is open. The chains of run r12 are listed below.
+
+=================================== ==========================================
+Item                                Run r12
+=================================== ==========================================
+Chains                              80, one of them for the 107 clk_cfg flops
+Scan flops                          28,172
+Longest chain                       356 flops (limit 400)
+Scan outputs                        Each driven by its own BUFx4f port buffer
+=================================== ==========================================
+
+The order of the flops on each chain is that of the final netlist in the views.
+At run r12, 48 shift paths still miss hold at FF by up to 15.7 ps.
+
+7 Power and IR drop
 ===================
 
 The block's supply pins are its M7 straps. The modem's M8 and M9 grid lands on
@@ -124,43 +197,67 @@ Block       M7 pins to the cells and macros         1%      7 mV per rail
 Modem grid  Bumps to the M7 pins of all instances   1%      7 mV per rail
 =========== ======================================= ======= ==============
 
-The power of one instance under the sustained workload is listed below. The
-SRAM figures are the values fixed for IR analysis, and the cell power rests on
-typical-only SRAM models, so all figures here are estimates.
+The static drop of run r12, with ideal supplies at the M7 pins, is listed
+below. Both worst points lie beside a clock leaf driver at about (106.2, 239.9)
+um, just below the SRAM row. VSS has no margin left within the block's share.
+
+=========== =============== ===============
+Rail        Drop            Share of 0.7 V
+=========== =============== ===============
+VDD         6.83 mV         0.98%
+VSS         6.98 mV         1.00%
+=========== =============== ===============
+
+The power of one instance under the sustained workload (two slots at 256-QAM
+with two layers, TT corner) is listed below, as the sign-off of run r12
+reported it.
 
 =================================== ==================================
 Item                                Power
 =================================== ==================================
-Six 256x128 SRAMs                   18 mW
-Two 256x64 SRAMs                    4 mW
-Standard cells                      Not measured
+Clock network                       14.6 mW
+Registers                           9.5 mW
+Other logic                         10.4 mW
+Eight SRAMs                         44.6 mW
+Total                               79.2 mW
 =================================== ==================================
 
-The static drop is measured on the routed block, which does not exist yet.
+The SRAM figure rests on the typical-only fakeram models, so it and the total
+are estimates. The activity comes from a simulation without cell delays, so
+glitch power is left out. For the IR analysis the requirements fix the SRAMs at
+3 mW per 256x128 and 2 mW per 256x64 macro (22 mW in all).
 
-The M7 straps are 0.544 um wide at a pitch of
-10.8 um. The modem's M8 straps must cross them over the full
-height of the block.
+The grid is built by ``flow/pdn.tcl`` from M1 and M2 rails along the rows, M5
+and M6 straps at a pitch of 5.4 um, and M7 straps at a pitch of 10.8 um. The M7
+straps are the supply pins: 20 for VDD and 20 for VSS, 0.544 um wide, in VDD and
+VSS pairs 0.160 um apart, running north to south over the full height of the
+core. The modem's M8 straps must cross them over the full height of the block.
 
-6 Pin order
+8 Pin order
 ===========
 
-The pin order is committed as ``flow/pin_order.cfg``. It gives each pin its edge,
-layer and offset, and the floorplan and the LEF are made from it. The groups
-along each edge are listed in the following table.
+The pin order is committed as ``flow/pin_order.cfg`` and copied into the views.
+It gives each edge its layers, pitch and pin order, and the floorplan and the
+LEF are made from it. The groups along each edge are listed in the following
+table.
 
-======= =================================================== ==========
-Edge    Groups, in order                                    Layer
-======= =================================================== ==========
-West    bus_in_valid, bus_in_tag, bus_in_data, in a band    M4 and M6
-        at mid-height
-East    bus_out_* at the offsets of the west pins           M4 and M6
-South   clk_core, clk_cfg, rst_core_n, rst_cfg_n from the   M5
-        west end, then AXI4-Lite, scan and the LLR stream
+======= =================================================== ========== ========
+Edge    Groups, in order                                    Layer      Pitch
+======= =================================================== ========== ========
+West    bus_in_valid, bus_in_tag, bus_in_data, from south   M4 and M6  0.192 um
+        to north in a band centred at mid-height
+East    bus_out_* at the offsets of the west pins           M4 and M6  0.192 um
+South   clk_core, clk_cfg, rst_core_n, rst_cfg_n from the   M5         1.008 um
+        west end
+South   Then AXI4-Lite, scan (scan_in[i] beside             M5         0.288 um
+        scan_out[i]) and the LLR stream
 North   None, the SRAM row
-======= =================================================== ==========
+======= =================================================== ========== ========
 
-7 Views
+The bus pins alternate between M4 and M6. A slot that falls on a supply strap
+of its layer is skipped on both edges, so the west and east offsets stay equal.
+
+9 Views
 =======
 
 The views are built by ``make views`` into ``build/views``. They are listed in
@@ -179,11 +276,13 @@ SPEF                SS, TT, FF                   Extracted from the routed datab
 SDC                 func, shift                  The block's own constraints
 =================== ============================ ==================================
 
-Views that contain SRAM timing or power rest on the abstract fakeram models
-and are estimates.
+The fakeram SRAM views are typical-only abstracts. Every figure that rests on
+them (SRAM timing at SS and FF, power and IR drop) is therefore an estimate,
+and the block's constraints give the SRAM arcs a 10% derate, twice that of the
+cells.
 
-8 Software
-==========
+10 Software
+===========
 
 After both resets, software brings an instance up in this order:
 

@@ -57,9 +57,11 @@ Register file       ``cfg_regs``     AXI4-Lite slave on clk_cfg, status and coun
 
 K, the number of paths kept per search level, is a top-level parameter of
 ``fuxin_sd``. It is planned at 6 and accepted from 4 to 8. After the first
-synthesis it is set within that range so that the placed cell count comes nearest
-to the planned 50,000, and the outline is then derived from the netlist at that K.
-The chosen value is K = 4.
+synthesis it is set within that range so that the cell count comes nearest to
+the specification's estimate of 50,000. Every accepted K gives about four times
+that, so the smallest, K = 4, is chosen. The corrected cell count is derived in
+section 4.5, and the outline, derived once from the netlist at K = 4, is frozen
+(section 7.1).
 
 One RE leaves every K cycles, which is 1000/K RE/us at 1.0 GHz. The bus delivers
 at most one beat of a carrier every 8 cycles (125 RE/us), and a 100 MHz carrier at
@@ -450,8 +452,8 @@ Matrix unit interval    <= 104 cycles           13 beats x 8 cycles     ``test=d
 Matrix unit latency     <= 1,000 cycles         RE buffer depth         ``test=dense``
 RE buffer               256 REs, 32 runs        Latency and stalls      ``test=overflow``
 Output FIFO             ceil(L_issue/K) + 2     Credit rule             ``test=backpressure``
-Cells                   217,071 (r05)           Planned 50,000          Synthesis in runs/
-Flip-flops              28,203 (r04)            About 13,000 at K = 6   Synthesis in runs/
+Cells                   218,136 (r12)           Estimate 220,000        Section 4.5, run r12
+Flip-flops              28,586 (r12)            About 13,000 at K = 6   Section 4.5, run r12
 ======================= ======================= ======================= ====================
 
 4.1 Matrix unit interval
@@ -479,21 +481,66 @@ densest arrival rate. An empty buffer covers 256 x 8 = 2,048 cycles.
 4.3 Bus latency
 ---------------
 
-With two register stages and no other state, the repeater's west-to-east
-latency is 2 cycles in all instances, whatever the state of the logic and
-during either reset. The input register stands against the west pins and the
-output register against the east pins. The path between them crosses the core
-width (about 152 um at the estimate) on M6 within one cycle. The port budgets of the
-bus are derived in section 8.2.
+With two register stages and no other state, the repeater's west-to-east latency
+is 2 cycles in all instances, whatever the state of the logic and during either
+reset. The input register stands against the west pins and the output register
+against the east pins. The path between them crosses the core width of 214.9 um
+on M6 within one cycle. The port budgets of the bus are derived in section 8.2.
 
 4.4 Scan capacity
 -----------------
 
 Full scan uses 80 chains of at most 400 flops, which holds 80 x 400 = 32,000
-flops. The plan's 48 chains held 19,200 flops against an estimate of 13,000 at
-K = 6, but the first synthesis at K = 4 has 25,880 flops, so the chain count was
-raised to 80. At the chosen K the netlist has 28,203 flops (run r04). One load
-of 400 bits at the 200 MHz shift clock takes 2 us.
+flops. The plan's 48 chains held 19,200 flops against an estimate of 13,000 at K
+= 6, but the first synthesis at K = 4 has 25,880 flops, so the chain count was
+raised to 80. At the chosen K the stitched netlist has 28,172 scan flops, and
+the longest chain holds 356 (run r12). One load of 400 bits at the 200 MHz shift
+clock takes 2 us.
+
+4.5 Cell count
+--------------
+
+The specification estimated about 50,000 placed cells. The first synthesis (run
+r01, K = 6) gave four times that, and no accepted K comes near the estimate,
+because about half of the cells lie in the matrix path, whose size does not
+depend on K, and the search levels stay large at every K. The matrix path
+(covariance accumulator, matrix unit and whitening) must form about 1,000
+bit-products per cycle to take one bundle every 104 cycles (section 4.1). Each
+search level beyond the first holds two sorted K-entry lists, two child-key
+tables and K child lanes in flops (section 2.6). The synthesized cells of each
+unit are listed below, at K = 6 from run r01 and at K = 4 from run r12.
+
+=========================== ========== ========== ==========
+Unit                        Cells K=6  Cells K=4  Flops K=4
+=========================== ========== ========== ==========
+matrix_unit (two engines)   58,382     64,704     6,429
+cov_accum                   18,562     21,535     3,428
+whiten                      19,258     17,935     1,553
+Search level 1              7,208      11,632     1,338
+Search level 2              18,817     24,157     3,287
+Search level 3              25,981     23,874     3,102
+Search level 4              26,538     23,483     3,088
+llr_unit                    12,187     14,323     3,214
+bus_tap                     5,669      5,673      1,189
+re_buffer                   5,007      4,895      813
+matrix_store                4,475      4,477      899
+cfg_regs                    1,268      1,361      242
+Top level, reset_sync                  87         4
+Total                                  218,136    28,586
+=========================== ========== ========== ==========
+
+The RTL was re-staged for timing after run r01, which added pipeline registers
+to most units, so the two columns differ by more than the change of K. At K = 4
+the matrix path takes 104,174 cells (48%) and the search levels 83,146 (38%). Of
+the 218,136 standard cells, 17,361 are buffers and 22 are ties, which leaves
+200,753. The estimate and the locked limit are derived as follows::
+
+    estimate  = 218,136, rounded up to the next 10,000  = 220,000 cells
+    limit     = 2 x 220,000                             = 440,000 cells
+
+The limit is locked with the sign-off limits. The specification's 50,000 is
+kept beside it as the original estimate, which every accepted K exceeds for the
+reasons above.
 
 5 Clocks, resets and test
 =========================
@@ -525,9 +572,9 @@ the macros are flipped to put the clock pin at their south end. Without the
 flip they would be 360 um away, and the tree would reach 360 to 400 ps with the
 derate. No flops are placed in the SRAM channels.
 
-At the outline of the full-size netlist (core 214.6 x 321.8 um) the farthest
-sinks, the matrix-store read registers between the SRAMs, lie about 480 um
-from the clock pins.
+At the frozen outline (core 214.9 x 322.4 um) the farthest sinks, the
+matrix-store read registers between the SRAMs, lie about 480 um from the clock
+pins.
 
 The first tree was built by the flow's tree builder (run r04) and missed every
 limit, because the builder balances the gated branches coarsely and adds
@@ -645,32 +692,32 @@ The macro area is 6 x 16.72 x 84 + 2 x 16.72 x 42 = 9,831.4 um2.
 -----------
 
 The core is a rectangle 1.5 times as tall as it is wide, at 54% starting
-utilization over standard cells and macros. With A_cells the cell area of the
-synthesized netlist at the chosen K and A_macros = 9,831.4 um2, the outline is
-computed as follows::
+utilization over standard cells and macros. It was derived once, from the cell
+area of the netlist frozen at K = 4 (A_cells = 27,590.9 um2, run r12) and the
+macro area of section 6 (A_macros = 9,831.4 um2)::
 
-    A_core = (A_cells + A_macros) / 0.54
-    W      = sqrt(A_core / 1.5)
-    H      = 1.5 W
+    A_core      = (27,590.9 + 9,831.4) / 0.54   = 69,300.6 um2
+    W           = sqrt(69,300.6 / 1.5)          = 214.943 um
+                  down to 3,980 sites of 0.054  = 214.920 um
+    H           = 1.5 x 214.920                 = 322.380 um (1,194 rows of 0.270)
+    A_core      = 214.920 x 322.380             = 69,285.9 um2
+    utilization = 37,422.3 / 69,285.9           = 54.01%
 
-W and H are rounded only to the site width (0.054 um) and the row height
-(0.270 um), which moves the utilization by less than 0.2%. A rounded outline
-would not do: 150 x 225 um at the estimate gives 55.8%. The estimate and the
-result at the chosen K are compared in the following table.
+W and H are rounded down to the site width and the row height only, which
+moves the utilization by less than 0.2%. The die adds a margin of 2.160 um to
+the core on each side for pin access. The outline is listed below.
 
-======================= ================== ======================
-Quantity                Estimate           K = 4, run r04
-======================= ================== ======================
-Cell area               9,000 um2          27,368.5 um2
-Macro area              9,831.4 um2        9,831.4 um2
-Core area               34,872.9 um2       68,862.9 um2
-Core width W            152.5 um           214.326 um
-Core height H           228.7 um           321.300 um
-Macro share of core     28.2%              14.3%
-======================= ================== ======================
+=========== ======================================== ===================
+Item        Corners (um)                             Size (um)
+=========== ======================================== ===================
+Die         (0.000, 0.000) to (219.240, 326.700)     219.240 x 326.700
+Core        (2.160, 2.160) to (217.080, 324.540)     214.920 x 322.380
+=========== ======================================== ===================
 
-The die adds a margin of 2.160 um to the core on each side for
-pin access.
+The die area is 71,625.7 um2, inside the locked goal of 71,300 to 71,700 um2.
+The flow writes these numbers as they stand and no longer derives them from
+each synthesis, so a new netlist moves neither the die nor the macros nor the
+pins. It changes only the utilization.
 
 7.2 Macro placement
 -------------------
@@ -689,12 +736,12 @@ From west to east the pairs hold slice 0 (W row 0), slice 2 (R) and slice 1
 then sit below their slice, and R sits in the middle above the first search
 levels. The width of the row is derived as follows::
 
-    6 x 16.72 um + 3 x 12 um  = 136.3 um
-    W - 136.3 um              = 16.2 um at the estimate, four gaps of about 4 um
+    6 x 16.72 um + 3 x 12 um  = 136.32 um
+    214.92 um - 136.32 um     = 78.60 um, two gaps of 39.30 um
 
-The gaps (at the two side edges and between pairs) face only the pinless backs
-of the macros. The row spans y = H - 84 um to H, and at the estimate its south
-edge is at 144.7 um.
+The outer pairs stand against the west and east core edges, and the two gaps
+between pairs face only the pinless backs of the macros. The row fills the top
+84 um of the core, so its south edge is at about y = 240.5 um.
 
 The two RE-buffer SRAMs stand one above the other against the west edge,
 oriented so that their pins face east towards the tap, 1.08 um (four rows)

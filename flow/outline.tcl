@@ -1,52 +1,13 @@
 # ----------------------------------------------------------------------------
-# outline.tcl  Die and core outline from the synthesized netlist
+# outline.tcl  Frozen die and core outline
 # ----------------------------------------------------------------------------
 
-set utilization 0.54
-set aspect      1.5
-set margin      2.16
+# The outline was fixed at the RTL freeze: 54% utilization of the frozen
+# netlist's cells (27,590.9 um2) and macros (9,831.4 um2) at an aspect of 1.5,
+# on the site and row grid, with a 2.16 um ring around the core. It is given
+# as numbers, so that a new synthesis moves neither the die, the macros nor
+# the pins. The derivation is in the plan's floorplan section.
+set ::env(CORE_AREA) "2.160 2.160 217.080 324.540"
+set ::env(DIE_AREA)  "0.000 0.000 219.240 326.700"
 
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-}
-set dbu   [$tech getDbUnitsPerMicron]
-
-# ============================================================================
-# Cell and macro area
-# ============================================================================
-
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-
-# ============================================================================
-# Core size on the site and row grid
-# ============================================================================
-
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width     [expr {sqrt($core_area / $aspect)}]
-set width     [expr {round($width / $site_width) * $site_width}]
-set height    [expr {round($core_area / $width / $row_height) * $row_height}]
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-                          [expr {$margin + $width}] [expr {$margin + $height}]]
-set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \
-                          [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
-
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.4f, aspect %.4f" \
-          $cell_area $macro_area $width $height \
-          [expr {($cell_area + $macro_area) / ($width * $height)}] [expr {$height / $width}]]
+puts "Outline: die 219.240 x 326.700 um, core 214.920 x 322.380 um"

@@ -43,6 +43,9 @@ result "utilization" [expr {abs($utilization - 0.54) <= 0.003}] \
     [format "%.4f (cells %.1f um2, macros %.1f um2, core %.3f x %.3f um)" \
          $utilization $cell_area $macro_area $core_width $core_height]
 result "aspect" [expr {abs($aspect - 1.5) <= 0.01}] [format "%.4f" $aspect]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+result "die area" [expr {$die_area >= 71300.0 && $die_area <= 71700.0}] \
+    [format "%.1f um2 (goal 71,300 to 71,700)" $die_area]
 
 # ============================================================================
 # Macros

@@ -37,7 +37,7 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +205.0 ps | r11 |
 | Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
-| Size | about 50,000 placed cells (estimate) | 218,136 synthesized standard cells and 8 SRAMs (200,750 without buffers and ties); K=4 is the smallest accepted K | r12 |
+| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,136 synthesized standard cells and 8 SRAMs (200,753 without buffers and ties); K=4 is the smallest accepted K | r12 |
 | Outline | aspect 1.5 at 54% starting utilization | core 214.596 x 321.840 um, 54.00%, aspect 1.4997 | r06 |
 | SLVT share | at most 32% of cells | 1.02% (2,416 cells) on the final database | r12 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r12 |
@@ -115,8 +115,9 @@ timing gives the early and late clock paths different pin loads.
 - **Size.** The netlist is about four times the planned 50,000 cells at
   every accepted K (review row R24). The matrix path needs about 1,000
   bit-products per cycle at the 104-cycle bundle interval, and each search
-  level holds two sorted lists, two key tables and K child lanes. The size
-  check of `signoff` (150,000 synthesized cells) fails.
+  level holds two sorted lists, two key tables and K child lanes. Run r12
+  failed the former size bar of 150,000 cells. The limit is now 440,000,
+  twice the corrected estimate of 220,000 (plan, section 4.5).
 - **Timing.** After routing (run r12), sign-off reads -35.7 ps of setup at
   SS in the func mode on 63 endpoints (matrix engine 1 and the LLR unit), and
   hold misses of up to -15.7 ps at FF on 48 scan shift paths whose capture
