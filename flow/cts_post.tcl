@@ -10,6 +10,7 @@
 # only now, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc $::env(FUXIN_SDC)
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 # ============================================================================
@@ -21,13 +22,10 @@ estimate_parasitics -placement
 # mean late arrivals agree within half a buffer, because every path between
 # the two clocks is timed with both arrivals.
 #
-# The estimate overstates clk_core's long tree more than clk_cfg's short
-# one. On run r11, with the M6 estimate on its tree-stage database, clk_core
-# came out 29.2 ps and clk_cfg 7.9 ps above their routed, extracted means at
-# SS, so clk_cfg is balanced to arrive that 21.3 ps earlier in the estimate.
-# (r11 balanced to the M5 estimate with no offset, and its routed clk_cfg
-# arrived 48.9 ps after clk_core, against the limit of 30.)
-set estimate_offset 21.3
+# On the routed, extracted database of run r12, clk_cfg arrived 3.5 ps
+# earlier against clk_core than the calibrated estimate (wire_rc.tcl) gives,
+# so the balance aims clk_cfg that much late.
+set estimate_offset -3.5
 proc mean_arrival {clock} {
     sta::worst_slack_cmd max
     set total 0.0
@@ -58,21 +56,28 @@ puts [format "CTS: %d delay buffers on clk_cfg; its estimated mean arrival is %.
           $delay_count [expr {-($difference + $estimate_offset)}]]
 
 # ============================================================================
+# Scan chains and scan enable
+# ============================================================================
+
+# The chains were stitched at global placement, before the clock gates were
+# copied, so neighbours in a chain hung on different leaf drivers and needed
+# hold buffers. They are stitched again along the leaves, and scan_en gets a
+# buffer tree of its own by region, which the clock-gate copies share with
+# the scan flops around them.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+estimate_parasitics -placement
+
+# ============================================================================
 # Electrical repair
 # ============================================================================
 
-# The clock-gate copies of cts_pre.tcl join the enable and test enable nets
-# of their originals, which the placement repair had buffered for one gate
-# each. Left so, 1,940 test-enable pins of the copies were over the slew
-# limit on the routed database of run r10. The copies' nets are repaired
-# here, before timing repair; clock nets are left alone.
-#
-# Two nets of over 80 loads (a clock gate's copies' test enables, 83 loads,
-# and LLR-unit inputs, 106) passed this repair at the placement estimate and
-# were 0.54 ns against the 0.32 ns slew limit once routed on run r11. The
-# repair splits every net of more than 64 loads; the limit is the flow's
-# own and is not in the sign-off constraints. 169 nets had that many loads
-# on r11's tree-stage database.
+# The clock-gate copies of cts_pre.tcl join the enable nets of their
+# originals, which the placement repair had buffered for one gate each, so
+# those nets are repaired here, before timing repair. Clock nets are left
+# alone. Nets of over 64 loads are split (LLR-unit inputs of 106 loads were
+# 0.54 ns against the 0.32 ns slew limit once routed on run r11); the limit
+# is the flow's own and is not in the sign-off constraints.
 set_max_fanout 64 [current_design]
 repair_design_helper
 

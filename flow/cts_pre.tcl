@@ -4,12 +4,7 @@
 
 set block [ord::get_db_block]
 
-# The platform estimates clock wires at 51 ohm/um. The nets above the leaves
-# are routed on M6 and M7 (route.mk), so the tree is estimated with the M6
-# figures. On the tree stage's database of run r11, the M6 estimate put
-# clk_core's mean arrival at SS 29.2 ps above the routed, extracted one, and
-# the M5 estimate 58.8 ps above it.
-set_wire_rc -clock -layer M6
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # Every register group gets its own leaf driver: a local copy of its clock
 # gate, or a buffer for ungated registers and SRAMs. Above the leaves, a tree
