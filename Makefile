@@ -52,13 +52,16 @@ $(STAMPS)/gplace.sha: $(BUILD)/floorplan.odb flow/scan_stitch.tcl FORCE
 	$(stamp)
 $(STAMPS)/place.sha: $(BUILD)/gplaced.odb FORCE
 	$(stamp)
-$(STAMPS)/cts.sha: $(BUILD)/placed.odb flow/cts.mk $(wildcard flow/cts_*.tcl) FORCE
+$(STAMPS)/cts.sha: $(BUILD)/placed.odb flow/cts.mk $(wildcard flow/cts_*.tcl) flow/wire_rc.tcl \
+                   flow/scan_restitch.tcl flow/scan_enable_tree.tcl FORCE
 	$(stamp)
-$(STAMPS)/grt.sha: $(BUILD)/cts.odb flow/route.mk flow/grt_pre.tcl FORCE
+$(STAMPS)/grt.sha: $(BUILD)/cts.odb flow/route.mk flow/grt_pre.tcl flow/wire_rc.tcl FORCE
 	$(stamp)
 $(STAMPS)/route.sha: $(BUILD)/grt.odb flow/route.mk FORCE
 	$(stamp)
-$(STAMPS)/final.sha: $(BUILD)/routed.odb FORCE
+$(STAMPS)/eco.sha: $(BUILD)/routed.odb flow/eco.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(STAMPS)/final.sha: $(BUILD)/eco.odb FORCE
 	$(stamp)
 
 # ============================================================================
@@ -66,7 +69,7 @@ $(STAMPS)/final.sha: $(BUILD)/routed.odb FORCE
 # ============================================================================
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan gplace place cts grt route final
+.PHONY: all synth floorplan gplace place cts grt route eco final
 all: synth place
 
 synth:     $(BUILD)/synth.v
@@ -76,6 +79,7 @@ place:     $(BUILD)/placed.odb
 cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/routed.odb
+eco:       $(BUILD)/eco.odb
 final:     $(BUILD)/final.gds
 
 # Synthesis maps to LVT and RVT only. SLVT is left to timing repair, which
@@ -117,7 +121,27 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 	$(ORFS) $(STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
+# The ECO runs in three sessions: repair with the flow's own extraction,
+# routing of what the repair changed, and the figures after it. Routing has
+# no timing libraries loaded, so that it fits in memory beside other work.
+ECO = ECO_SDC=constraints/fuxin_sd_func.sdc ECO_REPORTS=$(BUILD)/eco \
+      openroad -no_init -no_splash -threads 14 -exit flow/eco.tcl
+
+define eco_step
+	ECO_STEP=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(ECO) > $(BUILD)/eco/$(1).log 2>&1 || \
+	    { tail -20 $(BUILD)/eco/$(1).log; exit 1; }
+endef
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	mkdir -p $(BUILD)/eco
+	$(call eco_step,repair,$(BUILD)/routed.odb,$(BUILD)/eco/repaired.odb)
+	$(call eco_step,route,$(BUILD)/eco/repaired.odb,$(BUILD)/eco/routed.odb)
+	$(call eco_step,check,$(BUILD)/eco/routed.odb,)
+	cat $(BUILD)/eco/figures.txt
+	cp $(BUILD)/eco/routed.odb $@
+
 $(BUILD)/final.gds: $(STAMPS)/final.sha
+	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) $(STAGE) do-finish
 	$(ORFS) $(STAGE) finish
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb

@@ -17,6 +17,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # nets' guides on M1 to M3, the root net's up to M7).
 export MIN_CLK_ROUTING_LAYER = M6
 
+# The router reached the CLK pin of some ICGx8DC clock-gate copies through a
+# V1 on the M1 hook at the pin's end, 18 to 21 nm from the pin's own V1 at
+# the corner, under the 23 nm of rule V1.S.2, which the router does not hold
+# (4 of 1,250 gates on run r12, one seen by sign-off). With via-in-pin on M1,
+# an access via must keep its M1 enclosure inside the pin, which the hooks
+# do not allow.
+export VIA_IN_PIN_MIN_LAYER = M1
+export VIA_IN_PIN_MAX_LAYER = M1
+
 # Detailed routing stops at 40 passes, and antenna repair after it reroutes
 # at most twice, so that the stage ends within the session.
 export DETAILED_ROUTE_END_ITERATION = 40

@@ -1,0 +1,354 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing and electrical ECO on the routed database
+# ----------------------------------------------------------------------------
+
+set step     $::env(ECO_STEP)
+set reports  $::env(ECO_REPORTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $reports
+
+# Margins over the flow's own extraction, which gave the same setup and
+# slew misses as sign-off on the routed database of run r12
+set setup_margin 5.0
+set hold_margin  3.0
+
+# ============================================================================
+# Libraries, design and parasitics
+# ============================================================================
+
+proc load_design {database corners} {
+    global platform
+    set library_dir $platform/lib/NLDM
+    define_corners {*}$corners
+    foreach corner $corners {
+        set tag [string toupper $corner]
+        set libraries [lsort [glob -nocomplain $library_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_${tag}_nldm_2{11120,20122,20123}.lib*]]
+        if {[llength $libraries] != 15} { error "expected 15 $tag cell libraries, found [llength $libraries]" }
+        foreach library $libraries { read_liberty -corner $corner $library }
+        foreach macro {fakeram_256x128 fakeram_256x64} { read_liberty -corner $corner $library_dir/$macro.lib }
+    }
+    read_db $database
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M6
+}
+
+# ECO_SPEF names an extraction of the same database to reuse, when a step
+# is repeated by hand.
+proc extract {spef} {
+    global platform
+    if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+        read_spef $::env(ECO_SPEF)
+        return
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Worst setup and hold for each corner, and the electrical misses. The
+# checker counts are valid only after report_check_types.
+proc figures {label} {
+    set out [open $::reports/figures.txt a]
+    foreach scene [sta::scenes] {
+        set line [format "%-14s %-3s" $label $scene]
+        foreach kind {max min} {
+            set worst [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 1 -sort_by_slack]
+            set worst [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "none"}]
+            set failing [llength [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 100000 \
+                                      -endpoint_path_count 1 -slack_max 0]]
+            append line [format "  %s %7s ps, %5d failing" [expr {$kind eq "max" ? "setup" : "hold"}] $worst $failing]
+        }
+        puts $line
+        puts $out $line
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/electrical_[string map {" " _} $label].txt
+    set line [format "%-14s all  slew %d, capacitance %d, fanout %d" $label [sta::max_slew_violation_count] \
+                  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    puts $line
+    puts $out $line
+    close $out
+}
+
+# Nets with a pin over its slew limit, from the checker's report, as pairs
+# of the database net and the timing net
+proc slew_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict set nets [[$iterm getNet] getName] [list [$iterm getNet] [get_nets -of_objects $pin]]
+    }
+    return [dict values $nets]
+}
+
+proc centre_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# The buffer or inverter of the same Vt some steps larger
+proc larger_master {name steps} {
+    if {![regexp {^(BUF|INV)x\S+_ASAP7_75t_(L|R|SL)$} $name -> family vt]} { return "" }
+    set sizes [dict get {
+        BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+        INV {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+    } $family]
+    set index [lsearch -exact $sizes [regsub {_ASAP7_75t_.*$} $name {}]]
+    if {$index < 0} { return "" }
+    set index [expr {min($index + $steps, [llength $sizes] - 1)}]
+    set larger [lindex $sizes $index]_ASAP7_75t_$vt
+    return [expr {$larger eq $name ? "" : $larger}]
+}
+
+proc geometry_of {master} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
+
+proc placement_of {block} {
+    set state {}
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc pins_of {block} {
+    set state {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $state
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+if {$step eq "repair"} {
+    load_design $::env(ECO_IN) {ss tt ff}
+    set block [ord::get_db_block]
+    file delete $reports/figures.txt
+    extract $reports/before.spef
+    figures "routed"
+
+    # Vt swaps keep each cell's footprint and pins, so they need no routing.
+    # The resizer's own Vt swap stops with a segmentation fault on extracted
+    # parasitics, so the swap is done here: every combinational cell on a
+    # path within the setup margin at SS is moved to SLVT, round by round.
+    # Registers keep their Vt, since a faster clock-to-output would take
+    # hold slack from the shift paths they launch.
+    set swapped 0
+    for {set round 0} {$round < 8} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $setup_margin] {
+            foreach point [get_property $path points] { lappend pins [get_property $point pin] }
+        }
+        set count 0
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match SDF* $name] || [string match DFF* $name] || [string match ICG* $name]} continue
+            if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} continue
+            set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            incr count
+        }
+        incr swapped $count
+        puts "ECO: Vt round $round, [llength $pins] path pins, $count cells to SLVT"
+        if {$count == 0} break
+    }
+    puts "ECO: $swapped cells swapped to SLVT"
+    figures "Vt swap"
+
+    # Fillers are taken out, so that resized and new cells find room.
+    set fillers [lsort -unique [lmap inst [$block getInsts] {
+        if {![string match FILLER_* [$inst getName]]} continue
+        [$inst getMaster] getName
+    }]]
+    set out [open $reports/fillers.txt w]
+    puts $out $fillers
+    close $out
+    remove_fillers
+
+    set placed_before [placement_of $block]
+    set pins_before   [pins_of $block]
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_routing_layers -clock M6-M7
+    set_routing_layers -signal M2-M7
+    global_route -start_incremental
+
+    # Slew: the driver of each net with a pin over its limit is sized up two
+    # steps within its buffer or inverter family. A driver already at the
+    # largest size keeps the nearer half of its loads, and the farther half
+    # gets a buffer of its own at their centre.
+    set split 0
+    for {set round 0} {$round < 4} {incr round} {
+        set nets [slew_nets]
+        set count 0
+        foreach pair $nets {
+            lassign $pair net sta_net
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq ""} continue
+            set bigger [larger_master [[$driver getMaster] getName] 2]
+            if {$bigger ne ""} {
+                $driver swapMaster [[ord::get_db] findMaster $bigger]
+                incr count
+                continue
+            }
+            lassign [centre_of [$driver getBBox]] driver_x driver_y
+            set loads {}
+            foreach pin [get_pins -of_objects $sta_net] {
+                if {[get_property $pin direction] ne "input"} continue
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL"} continue
+                lassign [centre_of [$iterm getBBox]] x y
+                lappend loads [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+            }
+            if {[llength $loads] < 2} continue
+            set far [lrange [lsort -real -index 3 $loads] [expr {[llength $loads] / 2}] end]
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]}]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $sta_net -load_pins [lmap load $far { lindex $load 0 }] \
+                -location [list $centre_x $centre_y] -buffer_name eco_split_$split
+            incr split
+            incr count
+        }
+        puts "ECO: slew round $round, [llength $nets] nets, $count drivers sized up or split"
+        if {$count == 0} break
+    }
+    puts "ECO: $split nets split"
+    figures "slew repair"
+
+    # Hold: delay buffers in front of each endpoint below the hold margin at
+    # any corner, as many as its setup slack at SS allows (25 ps a buffer,
+    # 10 ps left over).
+    set inserted 0
+    for {set round 0} {$round < 6} {incr round} {
+        set found {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $hold_margin] {
+            lappend found [list [get_property $path endpoint] [get_property $path slack]]
+        }
+        set wanted 0
+        foreach item $found {
+            lassign $item pin slack
+            set count [expr {min(4, max(1, int(ceil(($hold_margin - $slack) / 10.0))))}]
+            set setup [get_property $pin slack_max]
+            set count [expr {min($count, int(floor(($setup - 10.0) / 25.0)))}]
+            if {$count < 1} continue
+            set object [sta::sta_to_db_pin $pin]
+            if {$object eq "NULL"} continue
+            set box [$object getBBox]
+            set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+            for {set copy 0} {$copy < $count} {incr copy} {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                    -location $location -buffer_name eco_hold_$inserted
+                incr inserted
+            }
+            incr wanted
+        }
+        puts "ECO: hold round $round, [llength $found] endpoints below $hold_margin ps, $wanted buffered"
+        if {$wanted == 0} break
+    }
+    puts "ECO: $inserted hold buffers"
+    figures "hold repair"
+
+    # Only new and resized cells are moved by the legalizer. A Vt swap keeps
+    # the cell's geometry, so such a cell is held too.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
+        if {[geometry_of [lindex [dict get $placed_before $name] 0]] ne [geometry_of [[$inst getMaster] getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    # Every net with a new, moved or resized pin, or a new set of pins, loses
+    # its wires.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed_before $name]} {
+            lassign [dict get $placed_before $name] master x y orient
+            if {[geometry_of $master] eq [geometry_of [[$inst getMaster] getName]] &&
+                [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name $net }
+    }
+    set destroyed 0
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "ECO: [dict size $changed] nets changed, $destroyed of them lost their wires"
+    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+    write_db $::env(ECO_OUT)
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+if {$step eq "route"} {
+    read_db $::env(ECO_IN)
+    detailed_route -output_drc $reports/drc.rpt -or_seed 7 -droute_end_iter 40 -verbose 1 \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+    for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route -output_drc $reports/drc.rpt -or_seed 7 -droute_end_iter 40 -verbose 1 \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+    }
+    check_antennas -report_file $reports/antennas.log
+
+    set in [open $reports/fillers.txt]
+    set fillers [read -nonewline $in]
+    close $in
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+    write_db $::env(ECO_OUT)
+}
+
+# ============================================================================
+# Figures after the ECO
+# ============================================================================
+
+if {$step eq "check"} {
+    load_design $::env(ECO_IN) {ss tt ff}
+    extract $reports/after.spef
+    figures "after ECO"
+}
