@@ -136,9 +136,16 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	mkdir -p $(BUILD)/eco
 	$(call eco_step,repair,$(BUILD)/routed.odb,$(BUILD)/eco/repaired.odb)
 	$(call eco_step,route,$(BUILD)/eco/repaired.odb,$(BUILD)/eco/routed.odb)
-	$(call eco_step,check,$(BUILD)/eco/routed.odb,)
-	cat $(BUILD)/eco/figures.txt
 	cp $(BUILD)/eco/routed.odb $@
+
+# The figures after the ECO come from an extraction of its own, which can
+# run beside the final stage.
+.PHONY: eco-figures
+eco-figures: $(BUILD)/eco/figures.done
+$(BUILD)/eco/figures.done: $(BUILD)/eco.odb
+	$(call eco_step,check,$(BUILD)/eco.odb,)
+	cat $(BUILD)/eco/figures.txt
+	touch $@
 
 $(BUILD)/final.gds: $(STAMPS)/final.sha
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
@@ -183,7 +190,7 @@ include scripts/views.mk
 # CI
 # ============================================================================
 
-.PHONY: ci ci-flow ci-bench ci-early
+.PHONY: ci ci-flow ci-bench ci-early ci-bench-group ci-flow-group
 ci-flow: $(BUILD)/gplaced.odb check-flow
 
 ci-bench:
@@ -192,7 +199,16 @@ ci-bench:
 ci-early: ci-flow
 	signoff run signoff/fuxin_sd.toml --early $(BUILD)/gplaced.odb --out build/ci/early
 
-ci: ci-bench unit-cfg-regs unit-cfg-regs-fault ci-early check-floorplan
+# The bench group and the flow through global placement share nothing, so
+# they run side by side, each in its own order.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-bench-group ci-flow-group
+
+ci-bench-group:
+	$(MAKE) --no-print-directory ci-bench unit-cfg-regs unit-cfg-regs-fault
+
+ci-flow-group:
+	$(MAKE) --no-print-directory ci-early check-floorplan
 
 # ============================================================================
 # Later stages
@@ -208,7 +224,7 @@ FINAL_CHECKS = VT_DB=$(BUILD)/final.odb PINS_DB=$(BUILD)/final.odb CLOCKS_DB=$(B
 # SIGNOFF_FLAGS takes --record for a run whose figures become runs/signoff.csv.
 SIGNOFF_FLAGS ?= -j 12
 
-signoff: final views
+signoff: final views eco-figures
 	status=0; \
 	signoff run signoff/fuxin_sd.toml $(SIGNOFF_FLAGS) --out build/signoff/fuxin_sd || status=1; \
 	$(MAKE) --no-print-directory -k own-checks abutted-pair $(FINAL_CHECKS) || status=1; \

@@ -604,14 +604,13 @@ pin delay was then matched to the M5 estimate of clk_core, which lies 58.8 ps
 above the routed mean, so clk_cfg ended 48.9 ps late and missed both of its
 limits in that run.
 
-From run r12 on, the tree stage and the routing hook estimate clock wires
-with the M6 figures. On run r11's tree database that estimate put clk_core's
-mean arrival 29.2 ps and clk_cfg's 7.9 ps above their routed, extracted
-means, so clk_cfg is balanced to arrive 21.3 ps earlier than clk_core in the
-estimate, which should leave the routed means within half a delay buffer
-(12.5 ps) of each other. The routing hook had estimated clock wires at the
-platform's 51 ohm/um, which showed 843 hold misses (worst -87.2 ps) on r11's
-tree database where the tree stage's own estimate showed 165.
+From run r14 on, the tree stage and the routing hook estimate wires with
+figures calibrated against the routed, extracted database of run r12
+(section 8.5). With them clk_core's estimated mean arrival at SS lies within
+3 ps of the extraction, and clk_cfg is balanced to arrive 3.5 ps after
+clk_core in the estimate, the offset that r12's extraction shows for that
+estimate. Up to run r12 the tree was estimated with the M6 figures, which put
+clk_core's mean arrival 34 ps above the extraction.
 
 5.2 Clock gating
 ----------------
@@ -659,6 +658,26 @@ Shift mode                  Both clocks at 5.0 ns, scan_en held at 1
 In the RTL, scan_in is unused and scan_out is tied low until the chains are
 stitched. The chain's last register also drives its functional loads, so the
 stitch puts a port buffer (BUFx4f) between it and scan_out.
+
+The first stitch comes before the clock tree, so neighbours in a chain hang on
+different leaf drivers. On run r12, 13,474 of the 28,092 steps between
+registers crossed from one leaf driver to another, and the tree stage put
+24,599 hold buffers on the shift paths. Once the trees exist, the chains are
+stitched again along the leaves. The leaf groups of each clock are split
+into 80 compact regions of about equal register count by recursive
+bisection, one chain to a region, numbered from west to east. Inside a region
+the chain visits the leaf groups in an order that stays under one branch
+buffer where it can. On r12's tree this leaves 1,267 leaf changes, and
+between registers on one leaf driver the hold slack at FF is at least 11 ps
+before any buffer. The synchronizer rule and the port buffers are kept.
+
+scan_en reaches the SE pins of 28,172 scan registers and 1,250 clock gates.
+It is distributed by a buffer tree of its own, built in the tree stage: leaf
+buffers (BUFx4f) each drive at most 32 pins within 40 um, clock-gate copies
+and registers together, and BUFx12f buffers join at most 12 of them a level
+up to a root beside the pin. On the placement estimate the worst SE slew at
+SS is 135 ps against the 320 ps limit, so the routed wire can be more than
+twice the estimate before a pin fails.
 
 6 Memories
 ==========
@@ -810,6 +829,30 @@ grid takes the other 1%. The analysis uses 3 mW per 256x128 SRAM and 2 mW per
 256x64 SRAM (22 mW for the eight macros) and the standard-cell power of the
 sustained workload. Nothing is routed or placed above M7.
 
+A row's M1 and M2 rails reach the grid only where an M5 strap crosses them,
+through one M2-M5 via stack. Beside the SRAM halos and at the east edge a
+rail can run up to 5.1 um past its last stack. On run r12 a BUFx12f leaf
+buffer of the clock tree, which draws 47.6 uA, sat 4.4 um into such a rail
+end and set the block's peak at 0.98% on VDD and 1.00% on VSS, while the
+median pin saw 0.03%. Within the 2.7 um that the strap pitch allows, such a
+cell sees about 0.6%. Before global routing, every strong clock cell (BUFx12f,
+BUFx16f, BUFx24 and the ICGx8DC copies) farther than 3 um from the nearest
+VDD stack on its rail is therefore moved beside it and legalized, which moves
+4 cells of r12's tree. Halving the M5 pitch would bound every rail end at
+2.4 um, but it doubles the via stacks through M3 and M4, which carry over
+half of the signal wire, so the placement rule was chosen.
+
+7.6 Routing
+-----------
+
+Signal nets are routed on M2 to M7 and the clock nets above the leaves on M6
+and M7. The detailed router places access vias on M1 pins only where their
+M1 enclosure lies within the pin (via-in-pin on M1). Without that rule it
+reached the CLK pin of 16 of the 1,250 ICGx8DC clock gates through a V1 on
+the short M1 hook at the pin's end, and at 4 of them that V1 stood 18 to 21
+nm from the pin's own V1 at the corner, under the 23 nm of rule V1.S.2. The
+router does not hold that rule, and sign-off found one of the four on r12.
+
 8 Timing constraints
 ====================
 
@@ -871,27 +914,91 @@ planned. Each exception carries a written reason in the constraint file.
 8.4 Repair margins
 ------------------
 
-The flow repairs timing against placement parasitics, while sign-off reads
-extracted ones with the derates of section 8.1. The margins below cover the
-difference seen between the two on run r10, where the clock-tree stage
-reached 0 ps of setup slack and the routed database had -44.3 ps at SS.
+The flow repairs timing against the placement estimate (section 8.5), while
+sign-off reads extracted parasitics with the derates of section 8.1. The
+margins below are the error of the estimate against r12's extraction for the
+paths each repair acts on, at the corner that decides it.
 
-==================================== ========= ==================================
-Repair                               Margin    Stages
-==================================== ========= ==================================
-Setup                                20 ps     Floorplan, placement, clock tree
-Hold, every endpoint                 20 ps     Placement, clock tree
-Hold, endpoints fed from a port      25 ps     Before global routing
-Hold, other endpoints                0 ps      Before global routing, only as far
-                                               as setup slack allows (25 ps a
-                                               buffer, 10 ps left over)
-Fanout (flow only)                   64 loads  Clock tree, design repair
-==================================== ========= ==================================
+==================================== ========= ============================== ==================================
+Repair                               Margin    Error it covers                Stages
+==================================== ========= ============================== ==================================
+Setup                                40 ps     38.0 ps, SS, first percentile  Floorplan, placement, clock tree
+Hold, every endpoint                 10 ps     8.0 ps, FF, 0.1th percentile   Clock tree
+                                               (launch and capture on one
+                                               leaf driver)
+Hold, launch and capture on          20 ps     17.0 ps, FF, 0.1th percentile  Before global routing
+different leaf drivers
+Hold, endpoints fed from a port      35 ps     34.5 ps, FF, worst             Before global routing
+Capacitance                          30%       Routed nets up to 1.43 times   Clock tree, design repair
+                                               the estimate (99th percentile)
+Slew                                 25%                                      Clock tree, design repair
+Fanout (flow only)                   64 loads                                 Clock tree, design repair
+==================================== ========= ============================== ==================================
 
-The port-fed margin was 15 ps up to run r11, which still missed 14.9 ps at FF
-on ten scan inputs once extracted. The hook before global routing had no
-setup bound up to run r11; its 2,159 buffers took the estimated setup slack
-from +16.7 ps to -18.4 ps there.
+Before global routing an internal endpoint gets only as many hold buffers as
+its setup slack allows (25 ps a buffer, 10 ps left over). What the margins
+leave is repaired on the routed database by the ECO stage (section 8.6).
+Up to run r12 the setup and hold margins were a flat 20 ps. With them the
+tree stage found 25,105 endpoints below the hold target, and r12 still ended
+with 63 setup and 48 hold misses after extraction.
+
+8.5 Wire estimate
+-----------------
+
+The tree stage and the routing hook time the design with wires estimated from
+placement. The estimate was compared net by net with the extracted parasitics
+of r12's routed database, and the results are listed below.
+
+=============================== ==================== ==================== ===================
+Quantity                        Platform estimate    Extracted            Flow setting
+=============================== ==================== ==================== ===================
+Signal capacitance              0.173 fF/um          0.170 fF/um          0.170 fF/um
+Signal resistance               32.3 ohm/um          42.4 ohm/um (nets    42.4 ohm/um
+                                                     over 50 um, vias
+                                                     included)
+Routed over estimated length    —                    1.025                —
+Clock capacitance (M6 figure)   0.176 fF/um          0.160 fF/um          0.176 fF/um
+Clock resistance (M6 figure)    11.9 ohm/um          fitted               5.0 ohm/um
+=============================== ==================== ==================== ===================
+
+The resistance gap of the signal nets lies in the vias, 2.76 cuts a pin on
+average, which the platform figure leaves out. The clock tree has two kinds of
+net: the trunk and branches on M6 and M7 at about 0.12 fF/um, and the leaf
+nets on M2 and M3, which hold 81% of the clock wire. No one per-um figure fits
+both, so the clock resistance is the value that puts clk_core's mean arrival
+at SS within 3 ps of the extraction. It is a fitted figure, not a layer's.
+
+The error that remains is per net. Capacitance spreads from 0.57 to 1.43
+times the estimate and resistance from 0.35 to 2.2 times (first to 99th
+percentile by length), and the skew between two leaf drivers is off by up to
+about 18 ps. The repair margins of section 8.4 are taken from the endpoint
+slack error that this leaves.
+
+8.6 ECO stage
+-------------
+
+After detailed routing the flow runs an ECO stage on the routed database
+(flow/eco.tcl, make eco). It extracts the parasitics with the platform's
+rules, which on r12 gave the same setup and slew misses as sign-off, and
+repairs in this order:
+
+1. Setup at SS: every combinational cell on a path within 5 ps of failing is
+   swapped to SLVT, round by round. The SLVT cells keep the footprint and
+   pins of their LVT and RVT twins, so no wire changes.
+2. Slew: the driver of each net with a pin over its limit is sized up two
+   steps in its buffer or inverter family. A driver at the largest size
+   keeps the nearer half of its loads and the farther half get a buffer.
+3. Hold: each endpoint below 3 ps at any corner gets delay buffers in front
+   of its pin, as far as its setup slack at SS allows.
+
+Only new and resized cells are legalized, with the others held in place.
+Every net with a new, moved or resized pin loses its wires, the global
+router routes those nets again incrementally, and the detailed router
+completes them. Fill and the supply connections follow, and the figures are
+taken again from a new extraction. The final stage, the views and sign-off
+take the ECO's database. The resizer's own repair commands are not used
+here, because its Vt swap stopped with a segmentation fault on extracted
+parasitics.
 
 9 Module interfaces
 ===================
