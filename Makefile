@@ -216,18 +216,21 @@ ci-flow-group:
 
 .PHONY: signoff clean
 
-# The own checks run on the final database even when the sign-off fails, so
-# that every miss is known. The target fails if either does.
+# Sign-off reads only the netlists and the final database, so the views,
+# the ECO figures and the own checks run beside it. The own checks run even
+# when the sign-off fails, so that every miss is known, and the target fails
+# if either does.
 FINAL_CHECKS = VT_DB=$(BUILD)/final.odb PINS_DB=$(BUILD)/final.odb CLOCKS_DB=$(BUILD)/final.odb \
                CLOCKS_SPEF=build/views/fuxin_sd_ss.spef SCAN_DB=$(BUILD)/final.odb RESET_NETLIST=$(BUILD)/synth.v
 
 # SIGNOFF_FLAGS takes --record for a run whose figures become runs/signoff.csv.
 SIGNOFF_FLAGS ?= -j 12
 
-signoff: final views eco-figures
+signoff: final
 	status=0; \
-	signoff run signoff/fuxin_sd.toml $(SIGNOFF_FLAGS) --out build/signoff/fuxin_sd || status=1; \
-	$(MAKE) --no-print-directory -k own-checks abutted-pair $(FINAL_CHECKS) || status=1; \
+	signoff run signoff/fuxin_sd.toml $(SIGNOFF_FLAGS) --out build/signoff/fuxin_sd & signoff=$$!; \
+	$(MAKE) --no-print-directory -k views eco-figures own-checks abutted-pair $(FINAL_CHECKS) || status=1; \
+	wait $$signoff || status=1; \
 	exit $$status
 
 clean:

@@ -177,6 +177,20 @@ if {$step eq "repair"} {
     puts "ECO: $swapped cells swapped to SLVT"
     figures "Vt swap"
 
+    # With nothing left for slew or hold, the swaps alone make the ECO, and
+    # the routing step has nothing to do.
+    set slew_left [llength [slew_nets]]
+    set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                                -slack_max $hold_margin]]
+    set out [open $reports/changes.txt w]
+    puts $out [expr {$slew_left + $hold_left ? "routing" : "none"}]
+    close $out
+    if {$slew_left + $hold_left == 0} {
+        puts "ECO: no slew or hold repair needed, so no routing change"
+        write_db $::env(ECO_OUT)
+        exit 0
+    }
+
     # Fillers are taken out, so that resized and new cells find room.
     set fillers [lsort -unique [lmap inst [$block getInsts] {
         if {![string match FILLER_* [$inst getName]]} continue
@@ -325,6 +339,13 @@ if {$step eq "repair"} {
 
 if {$step eq "route"} {
     read_db $::env(ECO_IN)
+    set in [open $reports/changes.txt]
+    set changes [string trim [read $in]]
+    close $in
+    if {$changes eq "none"} {
+        write_db $::env(ECO_OUT)
+        exit 0
+    }
     detailed_route -output_drc $reports/drc.rpt -or_seed 7 -droute_end_iter 40 -verbose 1 \
         -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
     for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
