@@ -15,7 +15,9 @@ and the corners, the clock and power plans, and the hazards of the design
 itself. Findings R1 to R14 come from that review and are fixed in the
 specification. Findings R15 to R24 were found later by working cases through
 the specification, and R25 to R28 by a second reading of the plan against the
-requirements. Each finding is listed in the following table with its
+requirements. Findings R29 to R36 come from reading the layout, reports and
+sign-off of the first whole run from a clean checkout (r12) and of the
+abutted pair. Each finding is listed in the following table with its
 failing case, severity, fix and the testbench run or flow step that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -288,3 +290,85 @@ Bench runs are named by their plusargs (``test=NAME``).
        waiting, then measures the stream while at least 32 REs remain
        queued, and fails below 98% of 1000/K.
      - ``test=workload`` (250.00 RE/us at K = 4).
+   * - R29
+     - The flow repairs against the placement estimate and has no repair
+       after routing. On r12 setup at SS fell from +19.5 ps at global route
+       to -35.7 ps at sign-off (63 endpoints, matrix engine 1 into
+       factor_b and LLR-unit paths). The estimate left out the via
+       resistance of signal nets and put clk_core's mean arrival 34 ps late,
+       and the flat 20 ps setup margin covered 15 of the near-critical
+       endpoints' errors, whose first percentile is 45.7 ps.
+     - high
+     - Wire figures calibrated against r12's extraction (plan 8.5), margins
+       from the measured error (plan 8.4), and an ECO stage on the routed
+       database (plan 8.6).
+     - Runs r13 (calibration), r15 (ECO on r12: setup -35.7 to +5.1 ps by
+       480 Vt swaps), r14.
+   * - R30
+     - Scan chains are stitched before the tree copies the clock gates, so
+       13,474 of the 28,092 shift steps of r12 cross between leaf drivers.
+       With the flat 20 ps hold margin the tree stage put 24,599 hold
+       buffers on shift paths, and 48 of them still missed hold at FF by up
+       to 15.7 ps once extracted.
+     - high
+     - Chains are stitched again along the clock leaves in the tree stage
+       (plan 5.4), and the hold margins follow the measured error for each
+       kind of path (plan 8.4).
+     - Run r14 (1,443 hold buffers in the tree stage and 779 before global
+       routing).
+   * - R31
+     - The clock-gate copies share their originals' test-enable nets, which
+       the repair sizes to the placement estimate. On r12 1,987 SE pins were
+       over the 320 ps slew limit once routed (worst 540 ps).
+     - moderate
+     - scan_en gets a buffer tree by region in the tree stage (plan 5.4),
+       and the ECO stage sizes up or splits the drivers of any slew miss.
+     - Runs r14 (worst SE slew 135 ps on the estimate), r15.
+   * - R32
+     - The router reaches the CLK pin of some ICGx8DC clock-gate copies
+       through a V1 on the M1 hook at the pin's end, 18 to 21 nm from the
+       pin's own V1 at the corner, under the 23 nm of rule V1.S.2, which the
+       router does not check. Four such sites on r12, three of them seen in
+       three drc draws.
+     - moderate
+     - Via-in-pin on M1 for pin access and detailed routing (plan 7.6).
+     - Run r13 (census), r14.
+   * - R33
+     - One BUFx12f leaf buffer drawing 47.6 uA sat 4.4 um into a rail end
+       beside an SRAM halo, which put r12's static drop at 1.00% on VSS
+       against the 1% limit.
+     - moderate
+     - Strong clock cells farther than 3 um from a grid stack are moved
+       beside it before global routing (plan 7.5).
+     - Run r13 (study); the drop with the rule is measured by sign-off's ir
+       check on the next whole run.
+   * - R34
+     - The specification's estimate of 50,000 cells is exceeded at every
+       accepted K (R24), so the size limit failed on every netlist.
+     - low
+     - The estimate is corrected to 220,000 cells from the per-unit counts
+       (plan 4.5), and the limit is twice that.
+     - signoff size check on the r12 netlist (200,753 of 440,000).
+   * - R35
+     - The outline was derived from each synthesis, so any new synthesis
+       after the RTL freeze would move the die, the macros and the pins.
+     - low
+     - The die and core boxes of the frozen netlist are written into the
+       floorplan as numbers (plan 7.1).
+     - check_floorplan (die area against 71,300 to 71,700 um2).
+   * - R36
+     - Each arc of the hand-off timing models comes from the late analysis.
+       Two abutted instances timed from them show 15 to 26 ps more hold
+       slack than the flat pair (r12, all 141 bus bits), so a top level
+       timed with them would under-fix hold.
+     - high
+     - An early and a late model at each corner, written from the derated
+       SDF of the corner's own session and read as the min and max
+       libraries; the early clock-to-output arcs take the shortest path.
+       The scan_out buffers stand at their pins, because with them beside
+       the chains' last registers the model missed the port wire (up to
+       10.3 ps on scan_out).
+     - scripts/abutted_pair.sh on r12's final database: every port path but
+       scan_out within 3.4 ps setup and 4.4 ps hold at SS, TT and FF (link
+       hold was 25.8 ps). The scan_out buffer move is first built in the
+       next whole run.

@@ -19,9 +19,12 @@ File                     View                              Made by
 ======================== ================================= ==========================================
 fuxin_sd.gds             Layout                            Copy of the flow's final GDS
 fuxin_sd.lef             Abstract, pins and obstructions   write_abstract_lef -bloat_occupied_layers
-fuxin_sd_ss.lib          Timing model, SS                  write_timing_model
-fuxin_sd_tt.lib          Timing model, TT                  write_timing_model
-fuxin_sd_ff.lib          Timing model, FF                  write_timing_model
+fuxin_sd_ss_early.lib    Timing model, SS, early paths     write_timing_model on early delays
+fuxin_sd_ss_late.lib     Timing model, SS, late paths      write_timing_model on late delays
+fuxin_sd_tt_early.lib    Timing model, TT, early paths     write_timing_model on early delays
+fuxin_sd_tt_late.lib     Timing model, TT, late paths      write_timing_model on late delays
+fuxin_sd_ff_early.lib    Timing model, FF, early paths     write_timing_model on early delays
+fuxin_sd_ff_late.lib     Timing model, FF, late paths      write_timing_model on late delays
 fuxin_sd.v               Netlist, scan stitched            write_verilog
 fuxin_sd_ss.spef         Parasitics, SS                    extract_parasitics
 fuxin_sd_tt.spef         Parasitics, TT                    extract_parasitics
@@ -37,10 +40,10 @@ port budgets. They are read from the folder that holds ``constraints/``, with
 2 Corners
 =========
 
-Each timing model is written in an openroad session of its own, which loads
-only the libraries of its corner. With several corners loaded in one session,
-the models take the slowest corner's clock-to-output. The corners are listed
-in the following table.
+The two timing models of a corner are written in an openroad session of
+their own, which loads only the libraries of that corner. With several
+corners loaded in one session, the models take the slowest corner's
+clock-to-output. The corners are listed in the following table.
 
 ======= ================= ============ =============================================
 Corner  Voltage           Temperature  Libraries
@@ -69,13 +72,62 @@ the clock pins from its own tree.
 
 The bus is characterised for abutment. Each bus_out pin is loaded with the
 capacitance of the bus_in net of the same bit, and each bus_in pin is driven
-with the slew that the matching bus_out pin then has. The slews are written
-to ``fuxin_sd_CORNER.bus_slew.txt``. Other ports keep the SDC's 4 fF load and
-an ideal input slew.
+with the slew that the matching bus_out pin then has. The slews and loads are
+written to ``fuxin_sd_CORNER.bus_slew.txt``. Other ports keep an ideal input
+slew, and their output arcs are tables over the load.
 
-Note that the models hold nominal delays. write_timing_model leaves the SDC's
-derates out, so the modem applies its own on-chip variation to the model's
-arcs.
+write_timing_model leaves the SDC's derates out, and it takes every
+clock-to-output arc from the longest path of the late analysis. The session
+therefore writes the delays of every cell and net as SDF, scales them by the
+derates of ``constraints/fuxin_sd_common.sdc`` and annotates them back before
+each model is written. The output loads are removed before the SDF is
+written, because write_timing_model removes them too and adds the load through
+the driver's table. Two details of read_sdf are worked around in the scaled
+files: an escaped divider in a flat instance name is removed, and the spaces
+in each COND expression are removed so that it matches the Liberty's
+sdf_cond. Without the second, the unconditional delay of a cell such as
+OA211x2 lands on all of its conditional arcs. The derates are listed in the
+following table.
+
+================================= ========= =========
+Arcs                              Early     Late
+================================= ========= =========
+Standard cells and nets           0.95      1.05
+fakeram cells                     0.90      1.10
+fakeram setup checks              1.00      1.10
+================================= ========= =========
+
+The two models of a corner are listed in the following table.
+
+============================ ============== ============================================
+Model                        Library role   Arcs
+============================ ============== ============================================
+fuxin_sd_CORNER_late.lib     max            Clock-to-output from late delays, setup and
+                                            hold checks, clock insertion (min and max)
+fuxin_sd_CORNER_early.lib    min            Clock-to-output from early delays, checks and
+                                            insertion copied from the late model
+============================ ============== ============================================
+
+The late model is written with early delays in the min analysis and late
+delays in the max analysis. Its setup arcs therefore pair late data with the
+early clock, and its hold arcs pair early data with the late clock. The early
+model is written with early delays in both analyses, which makes its
+clock-to-output arcs early, but still taken from the longest path. Each of
+its clock-to-output tables is therefore moved by the difference between the
+shortest and the longest early arrival at that output from that clock,
+measured in the same session at the load that the model was written with. Its
+check and insertion arcs are replaced by those of the late model. Both models
+have exactly the same arcs, as OpenSTA needs for a min and max library pair.
+The output slews of both models are those of the late analysis.
+
+The modem reads the two models of a corner as its min and max libraries::
+
+    read_liberty -min fuxin_sd_ss_early.lib
+    read_liberty -max fuxin_sd_ss_late.lib
+
+The models carry the block's own on-chip variation, so the modem must not
+derate their arcs again. After its own set_timing_derate commands, it sets
+the cell derate of every fuxin_sd instance back to 1.0.
 
 The views are made as listed below. ``VIEWS_PARASITICS=placement`` estimates
 the parasitics from placement on a database that is not routed, and a SPEF
@@ -87,44 +139,99 @@ Command                                       Result
 ``make views``                                Every view, from build/flow/final.odb
 ``make views-timing VIEWS_DB=DB``             Every view but the GDS, from another database
 ``make abutted-pair``                         Pair check at SS, TT and FF
-``make abutted-pair-fault``                   Pair check on a model with one shifted arc
+``make abutted-pair-fault``                   Pair check on models with one shifted arc
 ============================================= ===============================================
 
 4 Abutted pair check
 ====================
 
 Two instances are joined in a pair netlist, with the bus_out pins of the
-upstream instance on the bus_in pins of the downstream instance, bit for bit
-and with no wire. clk_core and clk_cfg come from top ports to both instances
-with no wire, so both see the same latency. The 141 bus paths are timed from
-the upstream output register to the downstream input register, for setup and
-hold, in two forms:
+upstream (west) instance on the bus_in pins of the downstream (east) instance,
+bit for bit and with no wire. clk_core and clk_cfg come from top ports to both
+instances with no wire, so both see the same latency. Every other port of both
+instances is a top port of the pair. The pair is timed for setup and hold in
+two forms:
 
-1. Both instances as the Liberty model of the corner.
+1. Both instances as the early and late models of the corner, read as the min
+   and max libraries.
 2. Both instances flat, from the netlist and the corner's SPEF, read once for
    each instance with ``read_spef -path``.
 
 read_spef -path keeps only the driver's part of a net that crosses an
-instance boundary, and none of the clock port nets. The flat form therefore
-also reads a SPEF of the top nets, written by the check, in which the bus_out
-net of one instance and the bus_in net of the other meet at the shared pin.
-The clock nets of both instances meet at the top port in the same way.
+instance boundary, and none of a net driven from a top port. The flat form
+therefore also reads a SPEF of the top nets, written by the check. In it the
+bus_out net of one instance and the bus_in net of the other meet at the shared
+pin, and the clock nets and every other port net meet at their top port.
 
-Neither form is derated, since the models are nominal. Both use the
-clock uncertainty of the functional SDC (30 ps setup, 10 ps hold).
+Both forms take the derates of ``constraints/fuxin_sd_common.sdc``, except
+that the model instances are not derated again. Both use the clock
+uncertainty (30 ps setup, 10 ps hold) and the port budgets of the functional
+SDC, counted from the clocks at the top ports. The resets keep their false
+hold path but are timed against the clock period, because a model's reset arc
+counts from the clock pin and the block's ``-ignore_clock_latency`` bound would
+drop the insertion delay from it. The west bus inputs take the slews of
+``fuxin_sd_CORNER.bus_slew.txt``, the east bus outputs its loads, and every
+other output 4 fF. The loads are set before the flat form reads its
+parasitics.
 
-Note that a timing model holds one delay for each arc, while the flat timing
-gives early and late paths different loads from the cells' rise and fall
-capacitance ranges. The early and late arrivals of one clock tree therefore
-differ in the flat form and not in the model form, and the hold slack of the
-model form comes out higher by about that spread at each end of the path.
+Each bus bit of the link is compared through the downstream bus_in pin, for
+each capture clock. Each other port is compared by its own slack, which is
+that of its worst path in any clock. An input that reaches no endpoint (such
+as cfg_wdata[31:16]) has no path in either form. The ports fall into the
+groups listed below.
 
-For every bus bit, check and corner, the slack of the model form must lie
-within 5 ps of the slack of the flat form. The check fails on a larger
-difference, on a bit that has a path in one form only, on a missing file and
-on a value that it cannot read. Its tables and reports are written to
+================ ===========================================================
+Group            Paths
+================ ===========================================================
+Bus link         Upstream bus_out register to downstream bus_in register
+Bus in, west     bus_in ports of the upstream instance
+Bus out, east    bus_out ports of the downstream instance
+LLR stream       llr_* ports of both instances
+AXI4-Lite        cfg_* ports of both instances
+Scan             scan_en, scan_in and scan_out of both instances
+Resets           rst_core_n and rst_cfg_n of both instances (setup only)
+================ ===========================================================
+
+For every path, check and corner, the slack of the model form must lie within
+5 ps of the slack of the flat form. The check fails on a larger difference, on
+a path that exists in one form only, on a group without a path, on a missing
+file and on a value that it cannot read. Its tables and reports are written to
 ``build/views/pair/CORNER/``.
 
-The fault run adds 10 ps to the SS clock-to-output arcs of bus_out_data[37]
-and compares the shifted model with the flat timing of the last pair run.
-It must fail at that bit.
+The fault run adds 10 ps to the SS clock-to-output arcs of bus_out_data[37] in
+both models and compares them with the flat timing of the last pair run. It
+must fail setup and hold at that bit.
+
+5 Results of run r12
+====================
+
+The check was run on the final database of run r12. The worst difference of
+model slack less flat slack in each group is listed in the following table,
+in ps. The scan group is split into its inputs (scan_en, scan_in) and its
+outputs.
+
+=============== =============== =============== ===============
+Group           SS setup, hold  TT setup, hold  FF setup, hold
+=============== =============== =============== ===============
+Bus link        +2.68, -1.58    +3.09, -2.01    +3.34, -2.25
+Bus in, west    0.00, +0.90     0.00, +1.67     0.00, +0.51
+Bus out, east   +2.89, -2.26    +3.08, -2.73    +3.29, -2.95
+LLR stream      +2.71, -1.34    +2.23, -1.30    +2.09, -1.44
+Resets          0.00, none      0.00, none      0.00, none
+AXI4-Lite       +1.11, +3.66    +0.89, +4.38    +0.73, +2.23
+Scan inputs     +0.00, +1.06    +0.00, +1.22    +0.00, +0.52
+Scan outputs    +8.96, -8.20    +9.84, -8.87    +10.33, -9.25
+=============== =============== =============== ===============
+
+Every group agrees within 5 ps except the scan outputs, which fail at SS 20,
+TT 22 and FF 32 of the 320 scan_out paths at each corner. There the model
+arrival is early for setup and hold alike, by up to 10.33 ps. The scan
+outputs are driven by a buffer beside the last register of each chain, and
+the largest differences are on the longest port wires (scan_out[79] has
+15.9 fF). A model adds the external load through the driver's table only,
+while in the flat form that load also sits behind the wire's resistance,
+which is the likely cause. The check does not pass.
+
+The r12 views, written before these changes, differed by up to 25.80 ps in
+hold on the bus link, because they held one delay per arc, taken from the
+late analysis.

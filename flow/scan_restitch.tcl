@@ -534,11 +534,16 @@ foreach chain $chains {
         }
     }
 
-    # The port buffer goes beside the new last flop
+    # The port buffer stands at its pin, so that the port net is short. With
+    # the buffer beside the chain's last register (r12), the hand-off model
+    # missed the port wire, and the Liberty pair was up to 10.3 ps off the
+    # flat pair on scan_out.
     set port_buffer [lindex $port_buffers $index]
     [$port_buffer findITerm A] connect $previous
-    set last_box [[lindex $chain end] getBBox]
-    $port_buffer setLocation [$last_box xMax] [$last_box yMin]
+    set pin_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+    set core [$block getCoreArea]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$port_buffer getMaster] getWidth] / 2}]
+    $port_buffer setLocation [expr {max([$core xMin], $pin_x)}] [$core yMin]
     $port_buffer setPlacementStatus PLACED
     incr index
 }

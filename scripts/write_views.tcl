@@ -118,12 +118,190 @@ foreach bit $bus_bits {
     set fall [get_property $output slew_max_fall]
     set_input_transition -rise $rise [get_ports bus_in_$bit]
     set_input_transition -fall $fall [get_ports bus_in_$bit]
-    puts $slews [format "%-12s %8.2f %8.2f" $bit $rise $fall]
+    puts $slews [format "%-12s %8.2f %8.2f %8.4f" $bit $rise $fall [net_capacitance bus_in_$bit]]
 }
 close $slews
 
 # ============================================================================
-# Timing model
+# Early and late delays
 # ============================================================================
 
-write_timing_model -library_name fuxin_sd_$step -cell_name fuxin_sd $out_dir/fuxin_sd_$step.lib
+# write_timing_model drops the SDC's derates, and takes every delay arc from
+# the late analysis. The derated early and late delays of every cell and net
+# are therefore annotated as SDF, and each model is written from its own set.
+# Output loads are removed first, as write_timing_model removes them too and
+# adds the load from the driver's table.
+set_load 0 [all_outputs]
+annotate
+
+set sdf $out_dir/fuxin_sd_$step.sdf
+write_sdf -digits 5 $sdf
+
+# The derates of fuxin_sd_common.sdc. The fakeram views are typical-only and
+# take twice the derate, and a late derate on their setup checks.
+#
+# read_sdf finds no instance whose flat name holds an escaped divider, and
+# matches a COND to the Liberty's sdf_cond only without spaces; otherwise the
+# unconditional delay lands on every conditional arc. Both are rewritten.
+proc derate_sdf {input output form} {
+    set program {
+        { gsub(/\\\//, "/") }
+        /^ *\(COND / && !/IOPATH/ {
+            match($0, /^ *\(COND /)
+            head = substr($0, 1, RLENGTH)
+            rest = substr($0, RLENGTH + 1)
+            gsub(/ /, "", rest)
+            $0 = head rest
+        }
+        /^ *\(CELLTYPE / { sram = /fakeram_/ }
+        /\((IOPATH|INTERCONNECT|SETUP) / {
+            factor_early = sram && /IOPATH/ ? 0.90 : 0.95
+            factor_late  = sram && /IOPATH/ ? 1.10 : 1.05
+            if (/SETUP /) { factor_early = 1.0; factor_late = sram ? 1.10 : 1.0 }
+            rest = $0
+            line = ""
+            while (match(rest, /\(-?[0-9.]+::-?[0-9.]+\)/)) {
+                split(substr(rest, RSTART + 1, RLENGTH - 2), value, "::")
+                early = value[1] * factor_early
+                late  = form == "late" ? value[2] * factor_late : early
+                line = line substr(rest, 1, RSTART - 1) sprintf("(%.5f::%.5f)", early, late)
+                rest = substr(rest, RSTART + RLENGTH)
+            }
+            $0 = line rest
+        }
+        { print }
+    }
+    exec awk -v form=$form $program $input > $output
+}
+
+derate_sdf $sdf $out_dir/fuxin_sd_${step}_late.sdf late
+derate_sdf $sdf $out_dir/fuxin_sd_${step}_early.sdf early
+
+# The annotated delays carry the derates, so the SDC's are removed. They
+# would otherwise apply twice to the arrivals measured below.
+unset_timing_derate
+
+# ============================================================================
+# Timing models
+# ============================================================================
+
+# Arrival at every output from each clock, in one analysis. The other
+# clocks are cut so that an output driven from both is measured per clock,
+# and only paths captured by the same clock count, which launch at time 0.
+proc output_arrivals {analysis} {
+    set clocks {}
+    foreach clock [all_clocks] { lappend clocks [get_name $clock] }
+    set arrivals {}
+    foreach clock $clocks {
+        set others [lsearch -all -inline -not -exact $clocks $clock]
+        if {$others ne {}} { set_false_path -from [get_clocks $others] }
+        set_output_delay -clock $clock 0 [all_outputs]
+        foreach port [all_outputs] {
+            foreach transition {rise fall} {
+                foreach end [find_timing_paths -${transition}_to $port -path_delay $analysis -group_path_count 1] {
+                    if {[get_name [$end target_clk]] ne $clock} continue
+                    set arrival [sta::time_sta_ui [$end data_arrival_time]]
+                    dict set arrivals [list [get_name $port] $clock $transition] $arrival
+                }
+            }
+        }
+        if {$others ne {}} { unset_path_exceptions -from [get_clocks $others] }
+    }
+    return $arrivals
+}
+
+# In the early model the late analysis runs on early delays, which gives its
+# clock-to-output arcs. Its setup and hold arcs pair early with late paths,
+# so both models take those from the late model.
+foreach form {late early} {
+    read_sdf $out_dir/fuxin_sd_${step}_$form.sdf
+    report_annotated_delay -cell -net -report_unannotated -max_lines 20
+    write_timing_model -library_name fuxin_sd_${step}_$form -cell_name fuxin_sd \
+        $out_dir/fuxin_sd_${step}_$form.model
+    if {$form eq "late"} {
+        set shortest [output_arrivals min]
+    } else {
+        set longest [output_arrivals max]
+    }
+}
+
+# Each item of a model is a line, or a timing group with its pin, related
+# pin and type.
+proc read_model {path} {
+    set items {}
+    set file [open $path]
+    set pin ""
+    set group {}
+    while {[gets $file line] >= 0} {
+        regexp {^    pin\("(.*)"\) \{} $line -> pin
+        if {$line eq "      timing() \{"} { set group [list $line]; continue }
+        if {$group eq {}} { lappend items {} $line; continue }
+        lappend group $line
+        if {$line ne "      \}"} continue
+        set text [join $group \n]
+        set related ""
+        regexp {related_pin : "([^"]*)"} $text -> related
+        regexp {timing_type : ([a-z_]+);} $text -> type
+        lappend items [list $pin $related $type] $text
+        set group {}
+    }
+    close $file
+    return $items
+}
+
+proc constraint {key} { return [regexp {^(setup|hold|recovery|removal|min_clock|max_clock)} [lindex $key 2]] }
+
+set late  [read_model $out_dir/fuxin_sd_${step}_late.model]
+set early [read_model $out_dir/fuxin_sd_${step}_early.model]
+set late_keys  [lsort [lsearch -all -inline -not -exact [dict keys $late] {}]]
+set early_keys [lsort [lsearch -all -inline -not -exact [dict keys $early] {}]]
+if {$late_keys ne $early_keys} { error "the early and late models of $step have different arcs" }
+
+set constraints {}
+foreach {key text} $late {
+    if {$key ne {} && [constraint $key]} { dict lappend constraints $key $text }
+}
+
+# write_timing_model takes a clock-to-output arc from the longest path, while
+# hold is set by the shortest. Each early arc is therefore moved by the
+# difference between the two early arrivals, measured at the load that the
+# model was written with.
+proc shift_delays {text key} {
+    global shortest longest
+    lassign $key pin clock
+    set lines {}
+    set table ""
+    foreach line [split $text \n] {
+        regexp {^ *(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+        if {$table in {cell_rise cell_fall} && [regexp {^( *values\(")([^"]*)("\);)$} $line -> head values tail]} {
+            set transition [string range $table 5 end]
+            set arrival [list $pin $clock $transition]
+            if {![dict exists $shortest $arrival] || ![dict exists $longest $arrival]} {
+                error "no early arrival at $pin from $clock ($transition)"
+            }
+            set offset [expr {[dict get $shortest $arrival] - [dict get $longest $arrival]}]
+            puts [format "early arc %-24s %-8s %-4s %8.2f" $pin $clock $transition $offset]
+            set shifted {}
+            foreach value [split $values ,] { lappend shifted [format %.5f [expr {$value + $offset}]] }
+            set line "$head[join $shifted ,]$tail"
+        }
+        lappend lines $line
+    }
+    return [join $lines \n]
+}
+
+set output [open $out_dir/fuxin_sd_${step}_early.lib w]
+foreach {key text} $early {
+    if {$key ne {} && [constraint $key]} {
+        set texts [dict get $constraints $key]
+        set text [lindex $texts 0]
+        dict set constraints $key [lrange $texts 1 end]
+    } elseif {$key ne {} && [lindex $key 2] in {rising_edge falling_edge}} {
+        set text [shift_delays $text $key]
+    }
+    puts $output $text
+}
+close $output
+
+file rename -force $out_dir/fuxin_sd_${step}_late.model $out_dir/fuxin_sd_${step}_late.lib
+file delete $out_dir/fuxin_sd_${step}_early.model $sdf $out_dir/fuxin_sd_${step}_late.sdf $out_dir/fuxin_sd_${step}_early.sdf
