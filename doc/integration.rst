@@ -46,26 +46,28 @@ assumes. The crossing therefore holds only if the clock reaches the registers
 of adjacent instances at the same time, and any difference between the clock
 arrivals at adjacent instances comes out of the slack in the table below.
 
-The checks on the abutted pair are listed in the following table, with the
-results of run r12.
+The checks on the abutted pair are listed in the following table. The pair
+is timed from the early and late models of section 9 and flat from the two
+instances' netlists and SPEF, with the same derates, on every port path of
+both instances. The figures are from the final database of run r12.
 
 =================================== =============== ==========================================
 Check                               Bar             Result (run r12)
 =================================== =============== ==========================================
 West and east pin offsets, layers   Equal           Equal, 141 of 141
-Pair, Liberty vs extracted, SS      Within 5 ps     Setup 3.93 ps apart, hold 25.80 ps apart
-Pair, Liberty vs extracted, TT      Within 5 ps     Setup 2.66 ps apart, hold 18.83 ps apart
-Pair, Liberty vs extracted, FF      Within 5 ps     Setup 1.96 ps apart, hold 15.23 ps apart
+Bus link, model vs flat             Within 5 ps     Setup 3.34 ps, hold 2.25 ps apart (worst
+                                                    of SS, TT, FF)
+Other ports but scan_out            Within 5 ps     Setup 3.29 ps, hold 4.38 ps apart
+scan_out                            Within 5 ps     Up to 10.33 ps apart (32 of 320 checks at
+                                                    FF); fails
 Hold slack across the abutment      At least 0      At least 134.8 ps, flat
-Setup slack across the abutment, SS At least 0      Not recorded
 =================================== =============== ==========================================
 
-The pair check fails on hold (423 bus checks differ by more than 5 ps),
-because a timing model holds one delay for each arc while the flat form gives
-the early and late clock paths different loads. The Liberty hold slack is 15 to
-26 ps more optimistic than the flat one. Hold across the abutment should
-therefore be taken from the netlists and SPEF of the views until the check
-passes.
+On r12 the scan_out buffers stood beside each chain's last register, so the
+port net carried up to 15.9 fF of wire, which the model's output arc does
+not hold. The flow now places them at their pins. Until the pair passes on
+scan_out, scan-out timing at the top should be taken from the netlist and
+SPEF.
 
 3 Port budgets
 ==============
@@ -269,8 +271,11 @@ View                Corners                      Note
 GDS                                              Final layout
 LEF                                              Abstract, pins and obstructions
                                                  on M1 to M7, supply pins on M7
-Liberty             SS, TT, FF                   One corner per run, clocks
-                                                 without the port's driving cell
+Liberty             SS, TT, FF                   An early and a late model a
+                                                 corner, read as the min and max
+                                                 libraries; one corner per run,
+                                                 clocks without the port's
+                                                 driving cell
 Verilog netlist                                  Final, with scan stitched
 SPEF                SS, TT, FF                   Extracted from the routed database
 SDC                 func, shift                  The block's own constraints
