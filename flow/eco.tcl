@@ -110,6 +110,14 @@ proc larger_master {name steps} {
     return [expr {$larger eq $name ? "" : $larger}]
 }
 
+# The same cell one Vt slower, or nothing for RVT and for registers whose
+# slower twin is missing
+proc slower_master {name} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base vt]} { return "" }
+    set slower ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]
+    return [expr {[[ord::get_db] findMaster $slower] eq "NULL" ? "" : $slower}]
+}
+
 proc geometry_of {master} {
     return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
 }
@@ -177,16 +185,70 @@ if {$step eq "repair"} {
     puts "ECO: $swapped cells swapped to SLVT"
     figures "Vt swap"
 
+    # Hold by Vt: the cells of a path below the hold margin at any corner,
+    # its launching register first, move one step to a slower Vt (SLVT to
+    # LVT, LVT to RVT), as long as each keeps 30 ps of setup slack at SS.
+    # This too needs no routing.
+    set slowed 0
+    for {set round 0} {$round < 6} {incr round} {
+        set paths {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $hold_margin] {
+            lappend paths [lmap point [get_property $path points] { get_property $point pin }]
+        }
+        set count 0
+        set done {}
+        foreach pins $paths {
+            foreach pin [lrange $pins 0 end-1] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[dict exists $done [$inst getName]]} continue
+                set slower [slower_master [[$inst getMaster] getName]]
+                if {$slower eq "" || [get_property $pin slack_max] < 30.0} continue
+                $inst swapMaster [[ord::get_db] findMaster $slower]
+                dict set done [$inst getName] 1
+                incr count
+                break
+            }
+        }
+        incr slowed $count
+        puts "ECO: hold Vt round $round, [llength $paths] paths, $count cells slowed"
+        if {$count == 0} break
+    }
+    puts "ECO: $slowed cells moved to a slower Vt"
+    figures "hold Vt"
+
+    # Slew by Vt: the driver of a net with a pin over its limit moves to SLVT.
+    set faster 0
+    foreach pair [slew_nets] {
+        lassign $pair net sta_net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set name [[[$iterm getInst] getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} continue
+            set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$twin eq "NULL"} continue
+            [$iterm getInst] swapMaster $twin
+            incr faster
+        }
+    }
+    puts "ECO: $faster slew drivers swapped to SLVT"
+    figures "slew Vt"
+
     # With nothing left for slew or hold, the swaps alone make the ECO, and
     # the routing step has nothing to do.
     set slew_left [llength [slew_nets]]
     set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                                 -slack_max $hold_margin]]
+    # ECO_ROUTING=0 stops here whatever is left, for a trial of the swaps
+    # alone.
+    set routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : 1}]
     set out [open $reports/changes.txt w]
-    puts $out [expr {$slew_left + $hold_left ? "routing" : "none"}]
+    puts $out [expr {$slew_left + $hold_left && $routing ? "routing" : "none"}]
     close $out
-    if {$slew_left + $hold_left == 0} {
-        puts "ECO: no slew or hold repair needed, so no routing change"
+    if {$slew_left + $hold_left == 0 || !$routing} {
+        puts "ECO: no routing change ($slew_left slew nets and $hold_left hold endpoints left)"
         write_db $::env(ECO_OUT)
         exit 0
     }
@@ -346,6 +408,19 @@ if {$step eq "route"} {
         write_db $::env(ECO_OUT)
         exit 0
     }
+
+    # The router does not keep the wires of a routed database when it routes
+    # again: on run r14, with the old wires kept, its first pass saw 5.6
+    # million violations with every guide, and 2.5 million with the guides
+    # of the changed nets only. Every signal net therefore loses its wires
+    # and is routed again from its guides.
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "ECO: $cleared nets routed again"
     detailed_route -output_drc $reports/drc.rpt -or_seed 7 -droute_end_iter 40 -verbose 1 \
         -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
     for {set round 0} {$round < 2 && [check_antennas]} {incr round} {

@@ -35,6 +35,10 @@ r12   placed setup repair          4        +1.3      n/a         n/a       n/a 
 r12   clock tree and repair        4        +19.5     n/a         -28.7     n/a       n/a    n/a       r12_release_k4.rst
 r12   global route                 4        +19.5     n/a         +0.3      0         n/a    n/a       r12_release_k4.rst
 r12   detailed route, GDS          4        -35.7     -0.72       -15.7     0         0      n/a       r12_release_k4.rst
+r13   estimate against extraction  4        n/a       n/a         n/a       n/a       n/a    n/a       r13_r12_studies.rst
+r14   clock tree and repair        4        +7.9      n/a         +9.9      n/a       n/a    214,369   r14_calibrated_k4.rst
+r14   global route                 4        +8.2      n/a         +6.3      0         n/a    215,148   r14_calibrated_k4.rst
+r15   ECO repair on r12            4        +5.1      0           +3.0      n/a       n/a    n/a       r15_eco_on_r12.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -44,8 +48,12 @@ violation left (the DRC column counts the router's own violations). The
 routed rows' WNS, TNS and hold figures are sign-off's, at SS with extracted
 parasitics (for runs r11 and r12 the worst hold of every corner and mode).
 Runs r11 and r12 rebuilt every stage from synthesis; r12 is ``make signoff``
-from a clean checkout. The r12 figures at global route are the hook's, with
-placement parasitics.
+from a clean checkout. The r12 and r14 figures at global route are the hook's,
+with placement parasitics (for r14 with the calibrated wire figures). Run r14
+restarts from r12's placed database. The r15 figures are the ECO stage's own
+extraction of r12's routed database after its repair step, at SS for setup
+and the worst corner (FF) for hold. The cell counts of r14 are the
+legalizer's, after the tree stage and after the hook.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

@@ -13,18 +13,21 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 
 ![Routed fuxin_sd, run r12](runs/r12_routed_k4.png)
 
-**Status: not signed off.** Run r12 is `make signoff` from a clean checkout
-with an empty `build/`. It rebuilt every stage from synthesis and reached GDS
-in four hours, with no routing violation, wrote the views and ran the whole
-sign-off in 2 h 47 min. The verdict is `SIGNOFF FAIL fuxin_sd (not signed
-off): 22 passed; failed: rtl, drc, clocks, record; open: size, slack,
-electrical`. rtl, clocks and record failed only on pending rows that their
-passing checks left empty, and those rows are removed; `runs/signoff.csv`
-holds the run's figures. Size (as planned), slack, electrical and DRC (one
-marker) remain. On the final database of r12 the own checks pass (clocks,
-SLVT share, pin offsets, scan shift, and the reset X-check on the
-synthesized netlist), except the abutted pair. `signoff/pending` gives each
-miss with its figure, and the open items are listed below.
+**Status: not signed off.** The last whole sign-off is run r12, `make
+signoff` from a clean checkout: `SIGNOFF FAIL fuxin_sd (not signed off)`, with
+slack, electrical and DRC open (`runs/signoff.csv` holds its figures). Size
+now passes at the corrected limit. The flow has since changed at each cause
+found on r12 (runs r13 to r15): wire figures calibrated against the
+extraction, margins from the measured error, scan chains stitched again along
+the clock leaves, a scan_en buffer tree, via-in-pin on M1, a rail-end rule for
+strong clock cells, and an ECO stage on the routed database. Run r14 rebuilt
+the tree stage to GDS from r12's placement with these changes. Its own
+extraction after the ECO reads +5.3 ps of setup at SS, hold met at SS and
+TT and one endpoint 2.2 ps short at FF, and no slew miss (r12 on the same
+extraction: -35.7 ps, 42 hold misses at FF, 1,987 slew misses). Sign-off has
+not yet run on r14, and no whole run of the present flow from a clean
+checkout exists. `signoff/pending` gives each miss with its figure, and the
+open items are listed below.
 
 ## Targets and results
 
@@ -34,17 +37,18 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | sign-off, func mode: setup -35.7 ps on 63 endpoints (TNS -0.72 ns); hold met at SS, -2.3 ps at TT and -15.7 ps at FF on scan shift paths; placed WNS +1.3 ps (flow) | r12 |
+| clk_core, calibrated flow | as above | the ECO stage's own extraction after its Vt swaps: setup +5.3 ps at SS, hold met at SS and TT, -2.2 ps at FF on one endpoint (before the ECO: setup -13.8 ps on 28 endpoints, hold -4.3 ps at FF on 24) | r14 |
 | clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +205.0 ps | r11 |
 | Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
-| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,136 synthesized standard cells and 8 SRAMs (200,753 without buffers and ties); K=4 is the smallest accepted K | r12 |
-| Outline | aspect 1.5 at 54% starting utilization | core 214.596 x 321.840 um, 54.00%, aspect 1.4997 | r06 |
+| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,136 synthesized standard cells and 8 SRAMs (200,753 without buffers and ties; sign-off's size check passes); K=4 is the smallest accepted K | r12 |
+| Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, 54.01%, aspect 1.5000, frozen as numbers | r12 |
 | SLVT share | at most 32% of cells | 1.02% (2,416 cells) on the final database | r12 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r12 |
 | Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,172 scan flops, every scan output buffered; a pattern shifted through every chain of the final netlist | r12 |
 | Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 339.5 ps with 50.4 ps skew; clk_cfg 322.7 ps with 7.4 ps; means 7.7 ps apart | r12 |
 | Static IR drop | at most 1% per rail (block share of 2%) | 0.98% on VDD, 1.00% on VSS (sign-off ir passes) | r12 |
-| Abutted pair | Liberty and extracted timing within 5 ps | setup within 3.93 ps at every corner, hold up to 25.80 ps apart (fails on 423 checks); flat hold slack at least 134.8 ps | r12 |
+| Abutted pair | Liberty and extracted timing within 5 ps | early and late models: every port path within 5 ps at SS, TT and FF except scan_out, up to 10.33 ps apart (fails on 74 of 960 scan_out checks); bus link hold was 25.80 ps apart with one model a corner | r12 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
 | Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs on both netlists from every start (20 of 20) | r12 |
@@ -72,9 +76,10 @@ test. The outline at the freeze is listed below.
 |---|---|
 | `make` | Synthesis and the placed database (`build/flow/placed.odb`) |
 | `make ci` | The test command: bench, coverage and mutants through `signoff`, the register-file unit run and its fault, the flow through global placement, `signoff run --early` and the floorplan check |
-| `make cts`, `make grt`, `make route final` | Clock tree, global route, detailed route and GDS |
-| `make views` | GDS, LEF, netlist, SDC, pin order, and Liberty and SPEF at SS, TT and FF, from the final database |
-| `make signoff` | Rebuilds to GDS, writes the views and runs the whole sign-off, then the own checks and the abutted pair on the final database; `SIGNOFF_FLAGS="-j 12 --record"` also writes `runs/signoff.csv` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, the ECO stage on the routed database, and GDS |
+| `make eco-figures` | Timing and electrical figures after the ECO, from an extraction of its own |
+| `make views` | GDS, LEF, netlist, SDC, pin order, an early and a late Liberty model and SPEF at SS, TT and FF, from the final database |
+| `make signoff` | Rebuilds to GDS and runs the whole sign-off, and beside it the views, the ECO figures, the own checks and the abutted pair on the final database; `SIGNOFF_FLAGS="-j 12 --record"` also writes `runs/signoff.csv` |
 | `make own-checks`, `make own-faults` | The project's own checks and their fault demonstrations |
 | `make -f model/cases.mk cases K=4` | Regenerates the bench vectors from the reference model |
 
@@ -103,54 +108,62 @@ does not measure, and each is shown failing once on a faulty input
 | Four-state reset | `scripts/reset_xcheck.sh` | no control output unknown after either reset (Icarus) |
 | Scan shift | `scripts/scan_shift.sh` | a pattern shifted through every chain |
 | Register clears | `scripts/unit_cfg_regs.sh` | a STATUS event in either core cycle of a clear is kept, a counted event during COUNTER_CLEAR is lost (unit testbench) |
-| Abutted pair | Liberty and extracted timing within 5 ps | setup within 3.93 ps at every corner, hold up to 25.80 ps apart (fails on 423 checks); flat hold slack at least 134.8 ps | r12 |
+| Abutted pair | `scripts/abutted_pair.sh` | two abutted instances timed from the early and late models and flat from their netlists and SPEF agree within 5 ps on every port path at SS, TT and FF |
 
 The block has one level, so flat timing across a hierarchy does not apply.
-The abutted-pair script fails on hold on the final database (runs r10, r11
-and r12), as it did on a stand-in (run r08). A timing model holds one delay for each arc, while flat
-timing gives the early and late clock paths different pin loads.
+On r12's final database the abutted pair passes every port path but
+scan_out, whose buffers stood beside the chains' last registers, so that
+the model misses up to 15.9 fF of port wire. The flow now places those
+buffers at their pins.
 
 ## Open items
 
-- **Size.** The netlist is about four times the planned 50,000 cells at
-  every accepted K (review row R24). The matrix path needs about 1,000
-  bit-products per cycle at the 104-cycle bundle interval, and each search
-  level holds two sorted lists, two key tables and K child lanes. Run r12
-  failed the former size bar of 150,000 cells. The limit is now 440,000,
-  twice the corrected estimate of 220,000 (plan, section 4.5).
-- **Timing.** After routing (run r12), sign-off reads -35.7 ps of setup at
-  SS in the func mode on 63 endpoints (matrix engine 1 and the LLR unit), and
-  hold misses of up to -15.7 ps at FF on 48 scan shift paths whose capture
-  clock arrives up to 56 ps after the launch clock (-2.3 ps at TT on two).
-  Hold at SS passes. Setup is met at TT and FF and in the shift mode. No ECO
-  round on the routed database has been made. A trial of the ECO script on
-  the platform's small gcd design stopped in the timing repair (RSZ-0074, no
-  global routes in a database read from disk) and, with a new global route,
-  in detailed routing (DRT-0206), so no ECO stage is part of the flow yet.
-- **Clock tree.** The project's own trees (clock gates copied next to their
-  register groups, a four-way tree of equal depth, a repeated trunk whose
-  nets, like the branches, are routed on M6 and M7) meet every clock limit
-  after routing in run r12: clk_core 339.5 ps of insertion and 50.4 ps of
-  skew, clk_cfg 322.7 ps, 7.7 ps after clk_core. In run r11 clk_cfg had
-  been balanced to an M5 estimate and ended 48.9 ps late; the tree stage now
-  estimates clock wires as M6 and balances clk_cfg with the offset measured
-  on r11. Hold repair after the tree adds about 24,600 buffers (4.4% of the
-  area), nearly all on scan inputs.
-- **Electrical.** 1,987 pins exceed the slew limit at SS (run r12; r11:
-  116), nearly all test enables of clock-gate copies. The tree stage now
-  splits nets of more than 64 loads, but the repair sizes the new drivers
-  (a BUFx4 for 64 test enables spread over a matrix engine) to the placement
-  estimate, which the routed nets exceed. Every port now has a port buffer.
-- **DRC.** One V1 corner-spacing marker (V1.S.2) beside a clock-gate copy
-  in the sampled windows of run r12, which the detailed router does not
-  check.
+- **Timing.** Sign-off on r12 read -35.7 ps of setup at SS (63 endpoints)
+  and hold misses of up to -15.7 ps at FF on 48 scan shift paths. On r14 the
+  ECO stage's own extraction, which gave the same setup and slew misses as
+  sign-off on r12, reads +5.3 ps of setup at SS after 541 Vt swaps and one
+  hold miss of -2.2 ps at FF after 58 cells moved to a slower Vt. The ECO's
+  routing step, which would put a delay buffer there, is open (next item),
+  so r14 was finished with the swaps alone. Sign-off has not read r14.
+- **ECO routing.** The detailed router does not keep a routed database's
+  wires when it routes the ECO's changed nets: on r14 its first pass saw 5.6
+  million violations with every guide kept, and 2.5 million with the guides
+  of the changed nets only. The routing step therefore routes every net
+  again from its guides, which takes as long as the first detailed route
+  (1 h 44 min on r14). The ECO now tries Vt swaps first, for setup, hold
+  and slew, and routes only when they leave a miss.
+- **Whole run time.** r14's detailed routing took 1 h 44 min (r12: 1 h 24
+  min, without via-in-pin). A whole `make signoff` from a clean checkout is
+  then about 5 h of flow and 2 h 47 min of sign-off (r12), close to the
+  length of one working session; sign-off now runs beside the views and the
+  own checks.
+- **Clock tree.** The project's own trees meet every clock limit after
+  routing in run r12: clk_core 339.5 ps of insertion and 50.4 ps of skew,
+  clk_cfg 322.7 ps, 7.7 ps after clk_core. From r14 the tree stage uses the
+  calibrated estimate, which puts clk_core's mean arrival within 3 ps of the
+  extraction. The chains now follow the leaves, and the hold buffers of the
+  tree stage fell from 24,599 to 1,443.
+- **Electrical.** r12 had 1,987 slew misses on the clock-gate copies'
+  test enables. From r14 scan_en has its own buffer tree, and r14's own
+  extraction shows 6 slew misses before the ECO and none after it.
+- **DRC.** r12 had one V1.S.2 marker beside a clock-gate copy, one of four
+  such sites on the die, all a router V1 on the M1 hook of an ICGx8DC CLK
+  pin. From r14 the router uses via-in-pin on M1; sign-off's drc check has
+  not read r14 yet.
+- **IR drop.** r12 read 0.98% on VDD and 1.00% on VSS, set by one strong
+  clock buffer at a rail end. From r14 such cells are moved beside a grid
+  stack; the drop has not been solved again.
+- **Abutted pair.** Fails only on scan_out on r12 (up to 10.33 ps); the
+  scan_out buffers now stand at their pins, first built in the next whole
+  run.
 - **RTL match.** Passes on run r12 (`flow/synth_names.tcl` maps array
   memories to flops before synthesis could widen them; r11 failed on 5,782
   wrongly paired registers). 30 of 87,961 compare points rest on 20,000
   random cycles, not on a proof.
 - **Whole sign-off run.** Run r12 made the first whole run from a clean
   checkout; `runs/signoff.csv` holds its 17 figures (setup -35.7 ps, hold
-  -15.7 ps, 79.2 mW, 218,136 synthesized cells, 1,181,170 um of wire).
+  -15.7 ps, 79.2 mW, 218,136 synthesized cells, 1,181,170 um of wire). The
+  present flow has not made one yet.
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 - **Matrix budgets.** The matrix unit's interval (99.5 cycles per two-layer
