@@ -147,10 +147,13 @@ $(BUILD)/eco/figures.done: $(BUILD)/eco.odb
 	cat $(BUILD)/eco/figures.txt
 	touch $@
 
+# The GDS is streamed by its own step: the flow's finish target follows the
+# dates of every earlier result and can start the flow again from the
+# floorplan.
 $(BUILD)/final.gds: $(STAMPS)/final.sha
 	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) $(STAGE) do-finish
-	$(ORFS) $(STAGE) finish
+	$(ORFS) $(STAGE) do-gds
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $@
 

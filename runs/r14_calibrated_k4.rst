@@ -135,3 +135,14 @@ left at FF has no cell that can be slowed within its setup bound, and would
 need a delay buffer, which needs the routing step. That step was switched
 off for this try (ECO_ROUTING=0), because it now routes every net again, and
 the ECO's database is r14's routed database with the swaps.
+
+5 Final stage
+=============
+
+The final stage's second step (the flow's finish target) follows the dates
+of every earlier result of the flow. The tree stage onwards had been built
+on results of r12, while synthesis had been run again that morning, so it
+started the flow again from the floorplan. It was stopped after global
+placement had begun. The final stage now streams the GDS by its own step
+(do-gds). The ECO's database went through fill, the final report and the
+GDS stream.
