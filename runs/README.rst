@@ -38,6 +38,8 @@ r12   detailed route, GDS          4        -35.7     -0.72       -15.7     0   
 r13   estimate against extraction  4        n/a       n/a         n/a       n/a       n/a    n/a       r13_r12_studies.rst
 r14   clock tree and repair        4        +7.9      n/a         +9.9      n/a       n/a    214,369   r14_calibrated_k4.rst
 r14   global route                 4        +8.2      n/a         +6.3      0         n/a    215,148   r14_calibrated_k4.rst
+r14   detailed route               4        -13.8     n/a         -4.3      0         0      n/a       r14_calibrated_k4.rst
+r14   ECO (Vt swaps), GDS          4        +5.3      n/a         -2.2      0         0      n/a       r14_calibrated_k4.rst
 r15   ECO repair on r12            4        +5.1      0           +3.0      n/a       n/a    n/a       r15_eco_on_r12.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
@@ -52,8 +54,9 @@ from a clean checkout. The r12 and r14 figures at global route are the hook's,
 with placement parasitics (for r14 with the calibrated wire figures). Run r14
 restarts from r12's placed database. The r15 figures are the ECO stage's own
 extraction of r12's routed database after its repair step, at SS for setup
-and the worst corner (FF) for hold. The cell counts of r14 are the
-legalizer's, after the tree stage and after the hook.
+and the worst corner (FF) for hold, and so are r14's routed and ECO figures.
+The cell counts of r14 are the legalizer's, after the tree stage and after
+the hook.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

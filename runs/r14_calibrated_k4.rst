@@ -146,3 +146,7 @@ started the flow again from the floorplan. It was stopped after global
 placement had begun. The final stage now streams the GDS by its own step
 (do-gds). The ECO's database went through fill, the final report and the
 GDS stream.
+
+.. image:: r14_routed_k4.png
+
+The layout picture is the final database after the ECO.

@@ -11,7 +11,7 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed fuxin_sd, run r12](runs/r12_routed_k4.png)
+![Routed fuxin_sd, run r14](runs/r14_routed_k4.png)
 
 **Status: not signed off.** The last whole sign-off is run r12, `make
 signoff` from a clean checkout: `SIGNOFF FAIL fuxin_sd (not signed off)`, with
