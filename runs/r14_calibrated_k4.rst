@@ -147,6 +147,31 @@ placement had begun. The final stage now streams the GDS by its own step
 (do-gds). The ECO's database went through fill, the final report and the
 GDS stream.
 
+6 Own checks and sign-off checks
+================================
+
+The own checks ran on r14's final database and views. Their lines::
+
+    slvt share           ok   2.35% (limit 32%)
+    check_pins: PASS
+    clk_core insertion       ok   max 340.2 ps, min 289.9, mean 312.8 (28073 sinks, 8 SRAMs, limit 350)
+    clk_core skew            ok   50.3 ps between late arrivals (limit 80), 90.0 from the earliest early arrival
+    clk_cfg insertion        ok   max 308.6 ps, min 302.2, mean 305.2 (107 sinks, 0 SRAMs, limit 350)
+    clk_cfg to clk_core      ok   mean insertion differs by -7.6 ps (limit 30)
+    reset_xcheck: PASS
+    scan_shift: PASS (80 chains, 28172 flops, longest 374)
+    unit_cfg_regs: PASS
+
+clk_cfg now arrives 7.6 ps before clk_core against the 3.5 ps after that the
+balance aimed at (r12: 7.7 ps after). Sign-off's checks were run on r14's
+final database with ``signoff run --only`` (slack, electrical, clocks, drc,
+ir, power, antenna). drc passed its rule deck on the default draw of 146
+windows, the draw that held r12's V1.S.2 marker; it failed only on its
+pending row, which is removed::
+
+    FAIL  drc          3 of 4 items passed, 2064 s
+            fail pending/*: nothing fails under the pending row fuxin_sd:drc: remove the row
+
 .. image:: r14_routed_k4.png
 
 The layout picture is the final database after the ECO.
