@@ -185,10 +185,11 @@ if {$step eq "repair"} {
     puts "ECO: $swapped cells swapped to SLVT"
     figures "Vt swap"
 
-    # Hold by Vt: the cells of a path below the hold margin at any corner,
-    # its launching register first, move one step to a slower Vt (SLVT to
-    # LVT, LVT to RVT), as long as each keeps 30 ps of setup slack at SS.
-    # This too needs no routing.
+    # Hold by Vt: the first cell of a path below the hold margin at any
+    # corner, its launching register first, that can move one step to a
+    # slower Vt (SLVT to LVT, LVT to RVT) and keep the setup margin through
+    # its output does so. A swap that breaks the margin is undone. This too
+    # needs no routing.
     set slowed 0
     for {set round 0} {$round < 6} {incr round} {
         set paths {}
@@ -204,9 +205,14 @@ if {$step eq "repair"} {
                 if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
                 if {[dict exists $done [$inst getName]]} continue
-                set slower [slower_master [[$inst getMaster] getName]]
-                if {$slower eq "" || [get_property $pin slack_max] < 30.0} continue
+                set master [$inst getMaster]
+                set slower [slower_master [$master getName]]
+                if {$slower eq "" || [get_property $pin slack_max] < $setup_margin} continue
                 $inst swapMaster [[ord::get_db] findMaster $slower]
+                if {[get_property $pin slack_max] < $setup_margin} {
+                    $inst swapMaster $master
+                    continue
+                }
                 dict set done [$inst getName] 1
                 incr count
                 break

@@ -172,6 +172,29 @@ pending row, which is removed::
     FAIL  drc          3 of 4 items passed, 2064 s
             fail pending/*: nothing fails under the pending row fuxin_sd:drc: remove the row
 
+Sign-off's timing reports on r14 (its own extraction, every mode and corner
+but shift at SS and TT, read before the check's verdict) are listed below
+(worst slack in ps).
+
+============ =========== =========== ============================
+Mode, corner Setup       Hold        Slew, capacitance, fanout
+============ =========== =========== ============================
+func SS      +5.3        +22.5       none
+func TT      +93.2       +8.2        none
+func FF      +134.8      -1.8 (1)    none
+shift FF     +3,650.8    -1.8 (1)    none
+============ =========== =========== ============================
+
+The hold miss is the shift step from u_whiten/product_sum[27] into
+u_whiten/factor_y[4][1]/SI, launched by clock-gate copy
+u_whiten/u_sequence_gate/u_icg_clone26 and captured behind
+u_whiten/u_operand_gate/u_icg_clone7. The ECO's own extraction read the same
+endpoint 0.4 ps lower. Its launching register drives functional loads whose
+setup slack does not allow a slower Vt, so it needs a delay buffer in front
+of the SI pin, and with it the ECO's routing step. A try of the ECO with a
+swap that is undone when it breaks the setup margin (instead of a fixed 30 ps
+bound) left the same endpoint.
+
 .. image:: r14_routed_k4.png
 
 The layout picture is the final database after the ECO.

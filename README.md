@@ -21,13 +21,14 @@ found on r12 (runs r13 to r15): wire figures calibrated against the
 extraction, margins from the measured error, scan chains stitched again along
 the clock leaves, a scan_en buffer tree, via-in-pin on M1, a rail-end rule for
 strong clock cells, and an ECO stage on the routed database. Run r14 rebuilt
-the tree stage to GDS from r12's placement with these changes. Its own
-extraction after the ECO reads +5.3 ps of setup at SS, hold met at SS and
-TT and one endpoint 2.2 ps short at FF, and no slew miss (r12 on the same
-extraction: -35.7 ps, 42 hold misses at FF, 1,987 slew misses). Sign-off has
-not yet run on r14, and no whole run of the present flow from a clean
-checkout exists. `signoff/pending` gives each miss with its figure, and the
-open items are listed below.
+the tree stage to GDS from r12's placement with these changes. Sign-off's
+checks on r14's final database read setup met in both modes at every corner
+(+5.3 ps at SS), hold met at SS and TT with one shift endpoint 1.8 ps short
+at FF, no slew, capacitance or fanout miss, and no DRC marker in the drawn
+windows (r12: -35.7 ps, 48 hold misses, 1,987 slew misses, one marker). The
+own checks pass on r14. No whole run of the present flow from a clean
+checkout exists yet. `signoff/pending` gives each open item with its figure,
+and the open items are listed below.
 
 ## Targets and results
 
@@ -37,16 +38,16 @@ so far, with the run that measured it (records in [runs/](runs/)).
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | sign-off, func mode: setup -35.7 ps on 63 endpoints (TNS -0.72 ns); hold met at SS, -2.3 ps at TT and -15.7 ps at FF on scan shift paths; placed WNS +1.3 ps (flow) | r12 |
-| clk_core, calibrated flow | as above | the ECO stage's own extraction after its Vt swaps: setup +5.3 ps at SS, hold met at SS and TT, -2.2 ps at FF on one endpoint (before the ECO: setup -13.8 ps on 28 endpoints, hold -4.3 ps at FF on 24) | r14 |
+| clk_core, calibrated flow | as above | sign-off's timing reports after the ECO's Vt swaps: setup met in both modes at every corner (+5.3 ps at SS), hold met at SS and TT, -1.8 ps at FF on one shift endpoint (the ECO's own extraction before its swaps: setup -13.8 ps on 28 endpoints, hold -4.3 ps at FF on 24) | r14 |
 | clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +205.0 ps | r11 |
 | Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
 | Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,136 synthesized standard cells and 8 SRAMs (200,753 without buffers and ties; sign-off's size check passes); K=4 is the smallest accepted K | r12 |
 | Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, 54.01%, aspect 1.5000, frozen as numbers | r12 |
-| SLVT share | at most 32% of cells | 1.02% (2,416 cells) on the final database | r12 |
+| SLVT share | at most 32% of cells | 2.35% on the final database after the ECO's swaps (r12: 1.02%) | r14 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r12 |
-| Scan | chains of at most 400 flops, clock gating throughout | 80 chains, longest 356 flops, 28,172 scan flops, every scan output buffered; a pattern shifted through every chain of the final netlist | r12 |
-| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 339.5 ps with 50.4 ps skew; clk_cfg 322.7 ps with 7.4 ps; means 7.7 ps apart | r12 |
+| Scan | chains of at most 400 flops, clock gating throughout | 80 chains stitched along the clock leaves, longest 374 flops, 28,172 scan flops, every scan output buffered; a pattern shifted through every chain of the final netlist | r14 |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 340.2 ps with 50.3 ps skew; clk_cfg 308.6 ps with 6.4 ps; means 7.6 ps apart (r12: 339.5, 50.4, 322.7, 7.7) | r14 |
 | Static IR drop | at most 1% per rail (block share of 2%) | 0.98% on VDD, 1.00% on VSS (sign-off ir passes) | r12 |
 | Abutted pair | Liberty and extracted timing within 5 ps | early and late models: every port path within 5 ps at SS, TT and FF except scan_out, up to 10.33 ps apart (fails on 74 of 960 scan_out checks); bus link hold was 25.80 ps apart with one model a corner | r12 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
@@ -119,12 +120,13 @@ buffers at their pins.
 ## Open items
 
 - **Timing.** Sign-off on r12 read -35.7 ps of setup at SS (63 endpoints)
-  and hold misses of up to -15.7 ps at FF on 48 scan shift paths. On r14 the
-  ECO stage's own extraction, which gave the same setup and slew misses as
-  sign-off on r12, reads +5.3 ps of setup at SS after 541 Vt swaps and one
-  hold miss of -2.2 ps at FF after 58 cells moved to a slower Vt. The ECO's
-  routing step, which would put a delay buffer there, is open (next item),
-  so r14 was finished with the swaps alone. Sign-off has not read r14.
+  and hold misses of up to -15.7 ps at FF on 48 scan shift paths. On r14
+  sign-off's timing reports read setup met everywhere (+5.3 ps at SS, after
+  541 Vt swaps) and one hold miss of -1.8 ps at FF, a shift step between
+  two leaf drivers (u_whiten/product_sum[27] into u_whiten/factor_y[4][1])
+  whose launching register cannot be slowed within the setup margin. It
+  needs a delay buffer, and the ECO's routing step that would place it is
+  open (next item).
 - **ECO routing.** The detailed router does not keep a routed database's
   wires when it routes the ECO's changed nets: on r14 its first pass saw 5.6
   million violations with every guide kept, and 2.5 million with the guides
@@ -144,12 +146,14 @@ buffers at their pins.
   extraction. The chains now follow the leaves, and the hold buffers of the
   tree stage fell from 24,599 to 1,443.
 - **Electrical.** r12 had 1,987 slew misses on the clock-gate copies'
-  test enables. From r14 scan_en has its own buffer tree, and r14's own
-  extraction shows 6 slew misses before the ECO and none after it.
+  test enables. From r14 scan_en has its own buffer tree. r14's own
+  extraction shows 6 slew misses before the ECO and none after it, and
+  sign-off's reports on r14 show no slew, capacitance or fanout miss.
 - **DRC.** r12 had one V1.S.2 marker beside a clock-gate copy, one of four
   such sites on the die, all a router V1 on the M1 hook of an ICGx8DC CLK
-  pin. From r14 the router uses via-in-pin on M1; sign-off's drc check has
-  not read r14 yet.
+  pin. From r14 the router uses via-in-pin on M1, and sign-off's drc check
+  passes r14 on its default draw of 146 windows, the draw that held r12's
+  marker.
 - **IR drop.** r12 read 0.98% on VDD and 1.00% on VSS, set by one strong
   clock buffer at a rail end. From r14 such cells are moved beside a grid
   stack; the drop has not been solved again.
