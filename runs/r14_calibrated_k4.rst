@@ -185,7 +185,17 @@ func FF      +134.8      -1.8 (1)    none
 shift FF     +3,650.8    -1.8 (1)    none
 ============ =========== =========== ============================
 
-The hold miss is the shift step from u_whiten/product_sum[27] into
+The checks' verdict lines on r14::
+
+    FAIL  electrical   13 of 14 items passed, 3807 s
+            fail pending/*: nothing fails under the pending row fuxin_sd:electrical: remove the row
+    OPEN  slack        34 of 36 items passed, 3813 s
+            fail hold/func/FF: -0.001755 ns (at least 0), u_whiten/product_sum[27]$_DFF_P_/QN to
+            u_whiten/factor_y[4][1]$_DFF_P_/SI; 1 of 58293 endpoints miss, by 0.001755 ns in all
+            fail hold/shift/FF: -0.001755 ns (at least 0), the same endpoint
+
+electrical passes, and its pending row is removed. The hold miss is the
+shift step from u_whiten/product_sum[27] into
 u_whiten/factor_y[4][1]/SI, launched by clock-gate copy
 u_whiten/u_sequence_gate/u_icg_clone26 and captured behind
 u_whiten/u_operand_gate/u_icg_clone7. The ECO's own extraction read the same

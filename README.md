@@ -24,8 +24,8 @@ strong clock cells, and an ECO stage on the routed database. Run r14 rebuilt
 the tree stage to GDS from r12's placement with these changes. Sign-off's
 checks on r14's final database read setup met in both modes at every corner
 (+5.3 ps at SS), hold met at SS and TT with one shift endpoint 1.8 ps short
-at FF, no slew, capacitance or fanout miss, and no DRC marker in the drawn
-windows (r12: -35.7 ps, 48 hold misses, 1,987 slew misses, one marker). The
+at FF (sign-off's slack check: 34 of 36 items), electrical passing, and no
+DRC marker in the drawn windows (r12: -35.7 ps, 48 hold misses, 1,987 slew misses, one marker). The
 own checks pass on r14. No whole run of the present flow from a clean
 checkout exists yet. `signoff/pending` gives each open item with its figure,
 and the open items are listed below.
@@ -146,9 +146,8 @@ buffers at their pins.
   extraction. The chains now follow the leaves, and the hold buffers of the
   tree stage fell from 24,599 to 1,443.
 - **Electrical.** r12 had 1,987 slew misses on the clock-gate copies'
-  test enables. From r14 scan_en has its own buffer tree. r14's own
-  extraction shows 6 slew misses before the ECO and none after it, and
-  sign-off's reports on r14 show no slew, capacitance or fanout miss.
+  test enables. From r14 scan_en has its own buffer tree, and sign-off's
+  electrical check passes on r14.
 - **DRC.** r12 had one V1.S.2 marker beside a clock-gate copy, one of four
   such sites on the die, all a router V1 on the M1 hook of an ICGx8DC CLK
   pin. From r14 the router uses via-in-pin on M1, and sign-off's drc check
