@@ -303,7 +303,8 @@ Bench runs are named by their plusargs (``test=NAME``).
        from the measured error (plan 8.4), and an ECO stage on the routed
        database (plan 8.6).
      - Runs r13 (calibration), r15 (ECO on r12: setup -35.7 to +5.1 ps by
-       480 Vt swaps), r14.
+       480 Vt swaps), r14 (sign-off: setup met in both modes at every
+       corner, +5.3 ps at SS).
    * - R30
      - Scan chains are stitched before the tree copies the clock gates, so
        13,474 of the 28,092 shift steps of r12 cross between leaf drivers.
@@ -315,7 +316,8 @@ Bench runs are named by their plusargs (``test=NAME``).
        (plan 5.4), and the hold margins follow the measured error for each
        kind of path (plan 8.4).
      - Run r14 (1,443 hold buffers in the tree stage and 779 before global
-       routing).
+       routing; sign-off: one hold miss of -1.8 ps at FF, which needs the
+       ECO's routing step).
    * - R31
      - The clock-gate copies share their originals' test-enable nets, which
        the repair sizes to the placement estimate. On r12 1,987 SE pins were
@@ -323,7 +325,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - moderate
      - scan_en gets a buffer tree by region in the tree stage (plan 5.4),
        and the ECO stage sizes up or splits the drivers of any slew miss.
-     - Runs r14 (worst SE slew 135 ps on the estimate), r15.
+     - Run r14 (sign-off's electrical check passes), r15.
    * - R32
      - The router reaches the CLK pin of some ICGx8DC clock-gate copies
        through a V1 on the M1 hook at the pin's end, 18 to 21 nm from the
@@ -332,7 +334,8 @@ Bench runs are named by their plusargs (``test=NAME``).
        three drc draws.
      - moderate
      - Via-in-pin on M1 for pin access and detailed routing (plan 7.6).
-     - Run r13 (census), r14.
+     - Run r13 (census), r14 (sign-off's drc passes the default draw, which
+       held r12's marker).
    * - R33
      - One BUFx12f leaf buffer drawing 47.6 uA sat 4.4 um into a rail end
        beside an SRAM halo, which put r12's static drop at 1.00% on VSS
