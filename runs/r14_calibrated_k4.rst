@@ -205,6 +205,26 @@ of the SI pin, and with it the ECO's routing step. A try of the ECO with a
 swap that is undone when it breaks the setup margin (instead of a fixed 30 ps
 bound) left the same endpoint.
 
+The abutted pair on r14's views (scripts/abutted_pair.sh) agrees within 5 ps
+on every port path but scan_out at SS, TT and FF. The worst differences, in
+ps, are listed below.
+
+================ ============= =============
+Group            Setup         Hold
+================ ============= =============
+Bus link         3.01          -2.00
+Bus out, east    3.00          -2.62
+LLR stream       2.70          -1.40
+AXI4-Lite        1.18          2.63
+scan_out         25.12         -22.66
+================ ============= =============
+
+The restitched chains end in their regions, and r14's scan_out buffers stood
+beside the last registers, up to 300 um from the south pins, so the port
+nets are long and the model misses their wire (710 checks fail, all on
+scan_out). The restitch now puts the buffers at their pins, which r14 was
+built before.
+
 .. image:: r14_routed_k4.png
 
 The layout picture is the final database after the ECO.

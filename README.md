@@ -156,7 +156,8 @@ buffers at their pins.
 - **IR drop.** r12 read 0.98% on VDD and 1.00% on VSS, set by one strong
   clock buffer at a rail end. From r14 such cells are moved beside a grid
   stack; the drop has not been solved again.
-- **Abutted pair.** Fails only on scan_out on r12 (up to 10.33 ps); the
+- **Abutted pair.** Fails only on scan_out, up to 10.33 ps on r12 and
+  25.12 ps on r14, whose restitched chains end far from the pins. The
   scan_out buffers now stand at their pins, first built in the next whole
   run.
 - **RTL match.** Passes on run r12 (`flow/synth_names.tcl` maps array
