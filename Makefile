@@ -13,7 +13,10 @@ STAMPS     := $(BUILD)/stamps
 # DFFHQx4 has no scan twin, so it is barred on the command line, where the
 # platform's own list cannot overwrite it.
 DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own targets are named in order on one command line, and its
+# do- targets do not depend on each other, so they run one at a time (-j 1)
+# even under a parallel make (CI runs its two groups with -j 2).
+ORFS        = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK) \
               DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 OPENROAD    = openroad -no_init -no_splash -exit

@@ -926,8 +926,9 @@ Setup                                40 ps     38.0 ps, SS, first percentile  Fl
 Hold, every endpoint                 10 ps     8.0 ps, FF, 0.1th percentile   Clock tree
                                                (launch and capture on one
                                                leaf driver)
-Hold, launch and capture on          20 ps     17.0 ps, FF, 0.1th percentile  Before global routing
-different leaf drivers
+Hold, launch and capture on          26 ps     24.3 ps, FF, worst on r14      Before global routing
+different leaf drivers                         (17.0 ps, 0.1th percentile,
+                                               on r12)
 Hold, endpoints fed from a port      35 ps     34.5 ps, FF, worst             Before global routing
 Capacitance                          30%       Routed nets up to 1.43 times   Clock tree, design repair
                                                the estimate (99th percentile)
@@ -940,7 +941,11 @@ its setup slack allows (25 ps a buffer, 10 ps left over). What the margins
 leave is repaired on the routed database by the ECO stage (section 8.6).
 Up to run r12 the setup and hold margins were a flat 20 ps. With them the
 tree stage found 25,105 endpoints below the hold target, and r12 still ended
-with 63 setup and 48 hold misses after extraction.
+with 63 setup and 48 hold misses after extraction. Run r14 set the
+other-leaf target at 20 ps; 24 endpoints then missed hold at FF by up to
+4.3 ps after extraction, and one of them, a shift step between two leaf
+drivers whose launching register had no setup slack for a slower Vt, was
+left for a delay buffer. The target is now that worst error, rounded up.
 
 8.5 Wire estimate
 -----------------

@@ -11,8 +11,14 @@
 # noted):
 #
 #   launch and capture on one leaf driver    8.0 ps    tree stage margin, 10 ps
-#   launch and capture on different leaves  17.0 ps    target here, 20 ps
+#   launch and capture on different leaves  17.0 ps    target here, 26 ps
 #   fed by an input port                    34.5 ps    target here, 35 ps (worst)
+#
+# The other-leaf target was 20 ps up to run r14. On r14's routed database,
+# extracted, 24 endpoints missed hold at FF by up to 4.3 ps (an error of
+# 24.3 ps on an endpoint left at 20), and one of them, a shift step between
+# two leaf drivers, could not be mended by a Vt swap. The target is now the
+# worst error seen there, 24.3 ps, rounded up to 26.
 #
 # A round puts one buffer for each 10 ps missing, up to four. An internal
 # endpoint gets only as many buffers as its setup slack allows, at 25 ps each
@@ -76,7 +82,7 @@ if {$moved} {
 
 set delay_cell   BUFx2_ASAP7_75t_R
 set port_target  35.0
-set leaf_target  20.0
+set leaf_target  26.0
 set buffer_delay 25.0
 set setup_spare  10.0
 set inserted     0
