@@ -983,27 +983,43 @@ slack error that this leaves.
 -------------
 
 After detailed routing the flow runs an ECO stage on the routed database
-(flow/eco.tcl, make eco). It extracts the parasitics with the platform's
-rules, which on r12 gave the same setup and slew misses as sign-off, and
-repairs in this order:
+(flow/eco.tcl, make eco), in three sessions: repair, routing and figures. The
+repair session extracts the parasitics with the platform's rules, which on
+r12 gave the same setup and slew misses as sign-off, and repairs in this
+order:
 
 1. Setup at SS: every combinational cell on a path within 5 ps of failing is
    swapped to SLVT, round by round. The SLVT cells keep the footprint and
-   pins of their LVT and RVT twins, so no wire changes.
-2. Slew: the driver of each net with a pin over its limit is sized up two
-   steps in its buffer or inverter family. A driver at the largest size
-   keeps the nearer half of its loads and the farther half get a buffer.
-3. Hold: each endpoint below 3 ps at any corner gets delay buffers in front
-   of its pin, as far as its setup slack at SS allows.
+   pins of their LVT and RVT twins, so no wire changes. Registers keep their
+   Vt.
+2. Hold by Vt: on each path below 3 ps of hold slack at any corner, the first
+   cell (the launching register first) that can move one step to a slower Vt
+   and keep 5 ps of setup slack through its output does so; a swap that
+   breaks that margin is undone. No wire changes.
+3. Slew by Vt: the driver of each net with a pin over its limit moves to SLVT.
+4. Only if slew or hold misses remain: the driver of each net with a pin over
+   its slew limit is sized up two steps in its buffer or inverter family (a
+   driver at the largest size keeps the nearer half of its loads, and the
+   farther half get a buffer), and each endpoint still below 3 ps of hold
+   slack gets delay buffers in front of its pin, as far as its setup slack at
+   SS allows. Only new and resized cells are legalized, with the others held
+   in place; every net with a new, moved or resized pin loses its wires, and
+   the global router routes those nets again incrementally.
 
-Only new and resized cells are legalized, with the others held in place.
-Every net with a new, moved or resized pin loses its wires, the global
-router routes those nets again incrementally, and the detailed router
-completes them. Fill and the supply connections follow, and the figures are
-taken again from a new extraction. The final stage, the views and sign-off
-take the ECO's database. The resizer's own repair commands are not used
-here, because its Vt swap stopped with a segmentation fault on extracted
-parasitics.
+When step 4 is not needed, the ECO's database is the repaired one and its
+wires are the routed database's. When it is, the routing session routes
+every signal net again from its guides, with the detailed router's settings
+of the flow, then repairs antennas, puts the fillers back and connects the
+supplies. It does not re-route only the changed nets: on run r14 the router,
+started with the unchanged nets' wires kept, saw 5.6 million violations in
+its first pass with every net's guides, and 2.5 million with the guides of
+the changed nets only, so the incremental route was left out. A full route
+costs about 1 h 45 min at 14 threads, which is why the repair tries the Vt
+swaps first. The figures session takes the ECO's database, extracts it again
+and writes the setup, hold and electrical figures at SS, TT and FF (make
+eco-figures). The final stage, the views and sign-off take the ECO's
+database. The resizer's own repair commands are not used here, because its
+Vt swap stopped with a segmentation fault on extracted parasitics.
 
 9 Module interfaces
 ===================
