@@ -51,7 +51,7 @@ $(STAMPS)/synth.sha: $(RTL_FILES) flow/config.mk flow/synth_names.tcl FORCE
 $(STAMPS)/floorplan.sha: $(BUILD)/synth.v flow/config.mk $(SDC_FILES) flow/outline.tcl flow/floorplan.tcl \
                          flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg FORCE
 	$(stamp)
-$(STAMPS)/gplace.sha: $(BUILD)/floorplan.odb flow/scan_stitch.tcl FORCE
+$(STAMPS)/gplace.sha: $(BUILD)/floorplan.odb flow/scan_stitch.tcl flow/channel_flops.tcl FORCE
 	$(stamp)
 $(STAMPS)/place.sha: $(BUILD)/gplaced.odb FORCE
 	$(stamp)
@@ -226,7 +226,7 @@ ci-flow-group:
 # the ECO figures and the own checks run beside it. The own checks run even
 # when the sign-off fails, so that every miss is known, and the target fails
 # if either does.
-FINAL_CHECKS = VT_DB=$(BUILD)/final.odb PINS_DB=$(BUILD)/final.odb CLOCKS_DB=$(BUILD)/final.odb \
+FINAL_CHECKS = CHECK_DB=$(BUILD)/final.odb VT_DB=$(BUILD)/final.odb PINS_DB=$(BUILD)/final.odb CLOCKS_DB=$(BUILD)/final.odb \
                CLOCKS_SPEF=build/views/fuxin_sd_ss.spef SCAN_DB=$(BUILD)/final.odb RESET_NETLIST=$(BUILD)/synth.v
 
 # SIGNOFF_FLAGS takes --record for a run whose figures become runs/signoff.csv.

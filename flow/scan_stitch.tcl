@@ -2,6 +2,9 @@
 # scan_stitch.tcl  Stitch scan chains by placed location
 # ----------------------------------------------------------------------------
 
+# Flops leave the SRAM channels first, since the chains follow placement.
+source [file join [file dirname [info script]] channel_flops.tcl]
+
 set block [ord::get_db_block]
 
 # One chain for each scan_in port bit

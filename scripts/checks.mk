@@ -21,8 +21,8 @@ RESET_NETLIST ?= $(BUILD)/synth.v
 .PHONY: check-vt-fault check-pins-fault check-clocks-fault reset-xcheck-fault reset-xcheck-gate-fault scan-shift-fault
 .PHONY: unit-cfg-regs-fault
 
-own-checks: check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift unit-cfg-regs
-own-faults: check-vt-fault check-pins-fault check-clocks-fault reset-xcheck-fault reset-xcheck-gate-fault \
+own-checks: check-floorplan check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift unit-cfg-regs
+own-faults: check-floorplan-fault check-vt-fault check-pins-fault check-clocks-fault reset-xcheck-fault reset-xcheck-gate-fault \
             scan-shift-fault unit-cfg-regs-fault
 
 $(CHECKS):
