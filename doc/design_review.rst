@@ -375,3 +375,19 @@ Bench runs are named by their plusargs (``test=NAME``).
        scan_out within 3.4 ps setup and 4.4 ps hold at SS, TT and FF (link
        hold was 25.8 ps). The scan_out buffer move is first built in the
        next whole run.
+   * - R37
+     - On the frozen outline the global placer put one read register,
+       u_matrix_store/read_word[274], inside slice 2's SRAM channel, against
+       the rule that no flop stands in a channel (plan 7.2). The soft
+       blockages over the channels only lower the placer's density there,
+       and detailed placement left the flop where it was.
+     - low
+     - After global placement, and before the chains are stitched, each
+       flop whose centre lies under a channel's soft blockage is moved south
+       of the channel, and detailed placement legalizes it
+       (flow/channel_flops.tcl).
+     - check_floorplan on r16's global and detailed placement (1 flop inside
+       the channels; CI failed on it). With the fix, a trial on r16's
+       global placement moved that flop, and check_floorplan passed after
+       detailed placement of the trial; CI passes. r16 itself was built
+       before the fix and keeps the flop.

@@ -769,8 +769,11 @@ each was moved onto the M4 track grid on its own, and the router left an M4
 spacing error on their shared edge (run r10). The gap lies inside the macro
 halo, so no row is placed in it.
 
-Halos keep cells away from the macro edges, and soft blockages keep flops out of
-the pair channels.
+Halos keep cells away from the macro edges, and soft blockages lower the
+global placer's density in the pair channels. Any flop that global placement
+still puts under one is moved south of its channel before the chains are
+stitched (flow/channel_flops.tcl); run r16, built before that step, has one
+read register in slice 2's channel.
 
 7.3 Logic regions and the bus band
 ----------------------------------
