@@ -304,7 +304,8 @@ Bench runs are named by their plusargs (``test=NAME``).
        database (plan 8.6).
      - Runs r13 (calibration), r15 (ECO on r12: setup -35.7 to +5.1 ps by
        480 Vt swaps), r14 (sign-off: setup met in both modes at every
-       corner, +5.3 ps at SS).
+       corner, +5.3 ps at SS), r16 (whole run: setup met in both modes at
+       every corner, +6.2 ps at SS).
    * - R30
      - Scan chains are stitched before the tree copies the clock gates, so
        13,474 of the 28,092 shift steps of r12 cross between leaf drivers.
@@ -317,7 +318,10 @@ Bench runs are named by their plusargs (``test=NAME``).
        kind of path (plan 8.4).
      - Run r14 (1,443 hold buffers in the tree stage and 779 before global
        routing; sign-off: one hold miss of -1.8 ps at FF, which needs the
-       ECO's routing step).
+       ECO's routing step). Run r16, the whole run (1,379 and 904 buffers,
+       14 more in the ECO with its routing step; sign-off: one hold miss of
+       -2.5 ps at FF on the port path scan_in[18], which the ECO's own
+       extraction read above its 3 ps margin; open).
    * - R31
      - The clock-gate copies share their originals' test-enable nets, which
        the repair sizes to the placement estimate. On r12 1,987 SE pins were
@@ -325,7 +329,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - moderate
      - scan_en gets a buffer tree by region in the tree stage (plan 5.4),
        and the ECO stage sizes up or splits the drivers of any slew miss.
-     - Run r14 (sign-off's electrical check passes), r15.
+     - Runs r14 and r16 (sign-off's electrical check passes), r15.
    * - R32
      - The router reaches the CLK pin of some ICGx8DC clock-gate copies
        through a V1 on the M1 hook at the pin's end, 18 to 21 nm from the
@@ -334,8 +338,8 @@ Bench runs are named by their plusargs (``test=NAME``).
        three drc draws.
      - moderate
      - Via-in-pin on M1 for pin access and detailed routing (plan 7.6).
-     - Run r13 (census), r14 (sign-off's drc passes the default draw, which
-       held r12's marker).
+     - Run r13 (census), r14 and r16 (sign-off's drc passes the default
+       draw, which held r12's marker).
    * - R33
      - One BUFx12f leaf buffer drawing 47.6 uA sat 4.4 um into a rail end
        beside an SRAM halo, which put r12's static drop at 1.00% on VSS
@@ -343,8 +347,8 @@ Bench runs are named by their plusargs (``test=NAME``).
      - moderate
      - Strong clock cells farther than 3 um from a grid stack are moved
        beside it before global routing (plan 7.5).
-     - Run r13 (study); the drop with the rule is measured by sign-off's ir
-       check on the next whole run.
+     - Run r13 (study); run r16 with the rule (sign-off's ir: 0.44% on VDD,
+       0.40% on VSS).
    * - R34
      - The specification's estimate of 50,000 cells is exceeded at every
        accepted K (R24), so the size limit failed on every netlist.
@@ -373,8 +377,9 @@ Bench runs are named by their plusargs (``test=NAME``).
        10.3 ps on scan_out).
      - scripts/abutted_pair.sh on r12's final database: every port path but
        scan_out within 3.4 ps setup and 4.4 ps hold at SS, TT and FF (link
-       hold was 25.8 ps). The scan_out buffer move is first built in the
-       next whole run.
+       hold was 25.8 ps). On r16, with the scan_out buffers at their pins,
+       scan_out agrees within 0.7 ps, and the check fails only on the hold
+       of cfg_araddr at TT (5.19 ps apart; open).
    * - R37
      - On the frozen outline the global placer put one read register,
        u_matrix_store/read_word[274], inside slice 2's SRAM channel, against

@@ -49,25 +49,24 @@ arrivals at adjacent instances comes out of the slack in the table below.
 The checks on the abutted pair are listed in the following table. The pair
 is timed from the early and late models of section 9 and flat from the two
 instances' netlists and SPEF, with the same derates, on every port path of
-both instances. The figures are from the final database of run r12.
+both instances. The figures are from the final database of run r16.
 
 =================================== =============== ==========================================
-Check                               Bar             Result (run r12)
+Check                               Bar             Result (run r16)
 =================================== =============== ==========================================
 West and east pin offsets, layers   Equal           Equal, 141 of 141
-Bus link, model vs flat             Within 5 ps     Setup 3.34 ps, hold 2.25 ps apart (worst
+Bus link, model vs flat             Within 5 ps     Setup 1.86 ps, hold 1.28 ps apart (worst
                                                     of SS, TT, FF)
-Other ports but scan_out            Within 5 ps     Setup 3.29 ps, hold 4.38 ps apart
-scan_out                            Within 5 ps     Up to 10.33 ps apart (32 of 320 checks at
-                                                    FF); fails
-Hold slack across the abutment      At least 0      At least 134.8 ps, flat
+Bus in, bus out, LLR stream, scan   Within 5 ps     Setup 2.32 ps, hold 2.61 ps apart
+AXI4-Lite but cfg_araddr            Within 5 ps     Setup 1.20 ps, hold 2.70 ps apart
+cfg_araddr[0] to [11], hold         Within 5 ps     5.19 ps apart at TT on both instances
+                                                    (2.64 ps at SS); fails
 =================================== =============== ==========================================
 
-On r12 the scan_out buffers stood beside each chain's last register, so the
-port net carried up to 15.9 fF of wire, which the model's output arc does
-not hold. The flow now places them at their pins. Until the pair passes on
-scan_out, scan-out timing at the top should be taken from the netlist and
-SPEF.
+The model shows 5.19 ps more hold slack than the flat pair on the read
+address inputs at TT, and the cause is not found. Until the pair passes,
+AXI4-Lite input hold at the top should be taken from the netlist and SPEF.
+scan_out, whose buffers now stand at their pins, agrees within 0.7 ps.
 
 3 Port budgets
 ==============
@@ -104,26 +103,26 @@ synchronizer between them.
 The modem's trunk balances the array by the insertion delay of each instance.
 The limits are 350 ps of insertion and 80 ps of skew on each clock at SS with
 the 5% late derate, and clk_cfg within 30 ps of clk_core. The figures measured
-on the routed, extracted block of run r12 are listed below.
+on the routed, extracted block of run r16 are listed below.
 
 =========== =========== =========== =========== ===========
 Clock       Maximum     Minimum     Mean        Skew
 =========== =========== =========== =========== ===========
-clk_core    339.5 ps    289.1 ps    310.8 ps    50.4 ps
-clk_cfg     322.7 ps    315.3 ps    318.5 ps    7.4 ps
+clk_core    339.6 ps    286.2 ps    309.6 ps    53.5 ps
+clk_cfg     309.3 ps    301.2 ps    305.0 ps    8.1 ps
 =========== =========== =========== =========== ===========
 
-The mean insertion of clk_cfg is 7.7 ps after that of clk_core. The Liberty
+The mean insertion of clk_cfg is 4.7 ps before that of clk_core. The Liberty
 views carry the insertion of each clock pin at each corner as its minimum and
-maximum clock tree path. Those of run r12 (rising edge, no derate) are listed
+maximum clock tree path. Those of run r16 (rising edge, no derate) are listed
 below.
 
 =========== ======================= =======================
 Corner      clk_core                clk_cfg
 =========== ======================= =======================
-SS          248.4 to 309.0 ps       277.7 to 297.4 ps
-TT          202.3 to 251.2 ps       210.9 to 226.3 ps
-FF          178.0 to 221.9 ps       175.7 to 188.5 ps
+SS          233.3 to 324.6 ps       250.4 to 297.8 ps
+TT          189.7 to 263.8 ps       190.1 to 227.4 ps
+FF          167.3 to 232.8 ps       158.4 to 190.2 ps
 =========== ======================= =======================
 
 The latencies seen from outside are listed in the following table.
@@ -170,19 +169,22 @@ transaction, so the master must be reset with it or abandon the transaction.
 Full scan uses 80 chains from scan_in[i] to scan_out[i], shifted while scan_en
 is 1. In functional operation scan_en must be held at 0. In the shift mode both
 clocks run at 5.0 ns (200 MHz) with coincident rising edges, and every clock
-gate is open. The chains of run r12 are listed below.
+gate is open. The chains of run r16 are listed below.
 
 =================================== ==========================================
-Item                                Run r12
+Item                                Run r16
 =================================== ==========================================
 Chains                              80, one of them for the 107 clk_cfg flops
 Scan flops                          28,172
-Longest chain                       356 flops (limit 400)
+Longest chain                       379 flops (limit 400)
 Scan outputs                        Each driven by its own BUFx4f port buffer
 =================================== ==========================================
 
 The order of the flops on each chain is that of the final netlist in the views.
-At run r12, 48 shift paths still miss hold at FF by up to 15.7 ps.
+At run r16, one input port path misses hold at FF by 2.5 ps in both modes
+(scan_in[18] into u_matrix_unit/g_engine[0].u_engine/off_im[2][11]), so
+scan_in[18] needs 2.5 ps more hold at FF than its budget of 0 until the
+block's next ECO round.
 
 7 Power and IR drop
 ===================
@@ -199,15 +201,15 @@ Block       M7 pins to the cells and macros         1%      7 mV per rail
 Modem grid  Bumps to the M7 pins of all instances   1%      7 mV per rail
 =========== ======================================= ======= ==============
 
-The static drop of run r12, with ideal supplies at the M7 pins, is listed
-below. Both worst points lie beside a clock leaf driver at about (106.2, 239.9)
-um, just below the SRAM row. VSS has no margin left within the block's share.
+The static drop of run r16, with ideal supplies at the M7 pins, is listed
+below (r12: 0.98% and 1.00%, set by one strong clock buffer at a rail end,
+which the flow now moves beside a grid stack).
 
 =========== =============== ===============
 Rail        Drop            Share of 0.7 V
 =========== =============== ===============
-VDD         6.83 mV         0.98%
-VSS         6.98 mV         1.00%
+VDD         3.11 mV         0.44%
+VSS         2.80 mV         0.40%
 =========== =============== ===============
 
 The power of one instance under the sustained workload (two slots at 256-QAM

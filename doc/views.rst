@@ -33,6 +33,13 @@ constraints/             Functional and shift SDC          Copies of the block's
 pin_order.cfg            Pin order, layers and pitch       Copy of flow/pin_order.cfg
 ======================== ================================= ==========================================
 
+On the release run r16, ``make views`` built every view above from the final
+database after the ECO stage, in a fresh clone with an empty ``build/``. Of
+what was run on them there: the abutted pair compared the models with flat
+timing of the netlist and SPEF at each corner (section 5), and the scan shift
+check read the final database. The LEF was not compared with the database in that run (the pin
+check read the database only).
+
 The SDC files are in ps and fF and source ``/opt/signoff/sdc.tcl`` for the
 port budgets. They are read from the folder that holds ``constraints/``, with
 ``::clock_tree_built`` set to 1.
@@ -202,36 +209,34 @@ The fault run adds 10 ps to the SS clock-to-output arcs of bus_out_data[37] in
 both models and compares them with the flat timing of the last pair run. It
 must fail setup and hold at that bit.
 
-5 Results of run r12
+5 Results of run r16
 ====================
 
-The check was run on the final database of run r12. The worst difference of
-model slack less flat slack in each group is listed in the following table,
-in ps. The scan group is split into its inputs (scan_en, scan_in) and its
-outputs.
+The check was run on the views of the release run r16. The worst difference
+of model slack less flat slack in each group is listed in the following
+table, in ps (the check's own group table; the scan group holds scan_en,
+scan_in and scan_out).
 
 =============== =============== =============== ===============
 Group           SS setup, hold  TT setup, hold  FF setup, hold
 =============== =============== =============== ===============
-Bus link        +2.68, -1.58    +3.09, -2.01    +3.34, -2.25
-Bus in, west    0.00, +0.90     0.00, +1.67     0.00, +0.51
-Bus out, east   +2.89, -2.26    +3.08, -2.73    +3.29, -2.95
-LLR stream      +2.71, -1.34    +2.23, -1.30    +2.09, -1.44
+Bus link        +1.40, +0.95    +1.55, +1.28    +1.86, -1.02
+Bus in, west    0.00, +0.84     0.00, +1.54     0.00, +0.49
+Bus out, east   +1.40, -1.25    +1.55, -1.44    +1.86, -1.53
+LLR stream      +2.32, -1.05    +1.92, +2.61    +1.67, +1.15
 Resets          0.00, none      0.00, none      0.00, none
-AXI4-Lite       +1.11, +3.66    +0.89, +4.38    +0.73, +2.23
-Scan inputs     +0.00, +1.06    +0.00, +1.22    +0.00, +0.52
-Scan outputs    +8.96, -8.20    +9.84, -8.87    +10.33, -9.25
+AXI4-Lite       +1.20, +2.64    +0.97, +5.19    +0.78, -2.70
+Scan            +0.69, +1.53    +0.56, +0.83    +0.51, +0.69
 =============== =============== =============== ===============
 
-Every group agrees within 5 ps except the scan outputs, which fail at SS 20,
-TT 22 and FF 32 of the 320 scan_out paths at each corner. There the model
-arrival is early for setup and hold alike, by up to 10.33 ps. The scan
-outputs are driven by a buffer beside the last register of each chain, and
-the largest differences are on the longest port wires (scan_out[79] has
-15.9 fF). A model adds the external load through the driver's table only,
-while in the flat form that load also sits behind the wire's resistance,
-which is the likely cause. The check does not pass.
+Every group agrees within 5 ps at SS and FF. At TT the hold checks of the
+AXI4-Lite read address inputs, cfg_araddr[0] to [11] of both instances,
+differ by 5.19 ps (24 of 166 AXI4-Lite paths), with the model the more
+optimistic; the cause is not found. The check does not pass.
 
-The r12 views, written before these changes, differed by up to 25.80 ps in
-hold on the bus link, because they held one delay per arc, taken from the
-late analysis.
+Earlier runs failed elsewhere. The r12 views held one delay per arc, taken
+from the late analysis, and differed by up to 25.80 ps in hold on the bus
+link; with the early and late models, r12's final database still differed
+by up to 10.33 ps on scan_out, and r14's by 25.12 ps, because the scan_out
+buffers stood beside the chains' last registers, far from the pins. The
+flow now puts them at their pins, and on r16 scan_out agrees within 0.7 ps.

@@ -41,6 +41,10 @@ r14   global route                 4        +8.2      n/a         +6.3      0   
 r14   detailed route               4        -13.8     n/a         -4.3      0         0      n/a       r14_calibrated_k4.rst
 r14   ECO (Vt swaps), GDS          4        +5.3      n/a         -2.2      0         0      n/a       r14_calibrated_k4.rst
 r15   ECO repair on r12            4        +5.1      0           +3.0      n/a       n/a    n/a       r15_eco_on_r12.rst
+r16   clock tree and repair        4        +23.0     n/a         +10.0     n/a       n/a    214,930   r16_release_k4.rst
+r16   global route                 4        +23.0     n/a         +7.5      0         n/a    215,834   r16_release_k4.rst
+r16   detailed route               4        -17.6     n/a         -7.7      0         0      n/a       r16_release_k4.rst
+r16   ECO (routed), GDS, sign-off  4        +6.2      0           -2.5      0         0      n/a       r16_release_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -55,8 +59,11 @@ with placement parasitics (for r14 with the calibrated wire figures). Run r14
 restarts from r12's placed database. The r15 figures are the ECO stage's own
 extraction of r12's routed database after its repair step, at SS for setup
 and the worst corner (FF) for hold, and so are r14's routed and ECO figures.
-The cell counts of r14 are the legalizer's, after the tree stage and after
-the hook.
+The cell counts of r14 and r16 are the legalizer's, after the tree stage and
+after the hook. Run r16 is the release run: every stage from an empty build
+of commit e0713e3, then the whole sign-off in the same build. Its routed row
+is the ECO's own extraction before repair, and its last row is sign-off's
+(setup at SS, hold at FF, the worst corner).
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

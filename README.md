@@ -11,50 +11,50 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed fuxin_sd, run r14](runs/r14_routed_k4.png)
+![Routed fuxin_sd, run r16](runs/r16_routed_k4.png)
 
-**Status: not signed off.** The last whole sign-off is run r12, `make
-signoff` from a clean checkout: `SIGNOFF FAIL fuxin_sd (not signed off)`, with
-slack, electrical and DRC open (`runs/signoff.csv` holds its figures). Size
-now passes at the corrected limit. The flow has since changed at each cause
-found on r12 (runs r13 to r15): wire figures calibrated against the
-extraction, margins from the measured error, scan chains stitched again along
-the clock leaves, a scan_en buffer tree, via-in-pin on M1, a rail-end rule for
-strong clock cells, and an ECO stage on the routed database. Run r14 rebuilt
-the tree stage to GDS from r12's placement with these changes. Sign-off's
-checks on r14's final database read setup met in both modes at every corner
-(+5.3 ps at SS), hold met at SS and TT with one shift endpoint 1.8 ps short
-at FF (sign-off's slack check: 34 of 36 items), electrical passing, and no
-DRC marker in the drawn windows (r12: -35.7 ps, 48 hold misses, 1,987 slew misses, one marker). The
-own checks pass on r14. No whole run of the present flow from a clean
-checkout exists yet. `signoff/pending` gives each open item with its figure,
-and the open items are listed below.
+**Status: not signed off.** Run r16 is the release run of commit e0713e3:
+every stage built from an empty `build/` in a fresh clone, then `make signoff
+SIGNOFF_FLAGS="-j 12 --record"` in the same build (record
+[runs/r16_release_k4.rst](runs/r16_release_k4.rst)). Every sign-off check
+that had reported when this was written passes but slack: setup is met in
+both modes at every corner (+6.2 ps at SS), and one input port path misses
+hold by 2.5 ps at FF (scan_in[18] into a matrix engine's scan input). DRC,
+electrical, IR drop (0.44% on VDD, 0.40% on VSS), LVS, equivalence, the
+bench, coverage, mutants and the gate-level runs pass. The own checks pass
+but two: the abutted pair misses its 5 ps bar by 0.19 ps on the AXI4-Lite
+read address hold at TT, and the floorplan check finds one read register in
+an SRAM channel, which the flow now moves out (commit c54e304, after r16).
+`signoff/pending` gives each open item with its figure, and the open items
+are listed below.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-so far, with the run that measured it (records in [runs/](runs/)).
+on the release run r16 (commit e0713e3) unless another run is named (records
+in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off, >= -50 ps when placed | sign-off, func mode: setup -35.7 ps on 63 endpoints (TNS -0.72 ns); hold met at SS, -2.3 ps at TT and -15.7 ps at FF on scan shift paths; placed WNS +1.3 ps (flow) | r12 |
-| clk_core, calibrated flow | as above | sign-off's timing reports after the ECO's Vt swaps: setup met in both modes at every corner (+5.3 ps at SS), hold met at SS and TT, -1.8 ps at FF on one shift endpoint (the ECO's own extraction before its swaps: setup -13.8 ps on 28 endpoints, hold -4.3 ps at FF on 24) | r14 |
-| clk_cfg | 2.0 ns, synchronous 2:1 | placed WNS +205.0 ps | r11 |
-| Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (bench workload) | r02 |
+| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off | sign-off: setup +6.2 ps at SS in func mode, met at every corner in both modes; hold met at SS (+15.2 ps) and TT (+5.1 ps), -2.5 ps at FF on one endpoint in both modes (scan_in[18] into u_matrix_unit/g_engine[0].u_engine/off_im[2][11] SI) | r16 |
+| clk_cfg | 2.0 ns, synchronous 2:1 | within sign-off's slack check above (no clk_cfg endpoint misses) | r16 |
+| Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (sign-off's bench) | r16 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
-| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,136 synthesized standard cells and 8 SRAMs (200,753 without buffers and ties; sign-off's size check passes); K=4 is the smallest accepted K | r12 |
-| Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, 54.01%, aspect 1.5000, frozen as numbers | r12 |
-| SLVT share | at most 32% of cells | 2.35% on the final database after the ECO's swaps (r12: 1.02%) | r14 |
-| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r12 |
-| Scan | chains of at most 400 flops, clock gating throughout | 80 chains stitched along the clock leaves, longest 374 flops, 28,172 scan flops, every scan output buffered; a pattern shifted through every chain of the final netlist | r14 |
-| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 340.2 ps with 50.3 ps skew; clk_cfg 308.6 ps with 6.4 ps; means 7.6 ps apart (r12: 339.5, 50.4, 322.7, 7.7) | r14 |
-| Static IR drop | at most 1% per rail (block share of 2%) | 0.98% on VDD, 1.00% on VSS (sign-off ir passes) | r12 |
-| Abutted pair | Liberty and extracted timing within 5 ps | early and late models: every port path within 5 ps at SS, TT and FF except scan_out, up to 10.33 ps apart (fails on 74 of 960 scan_out checks); bus link hold was 25.80 ps apart with one model a corner | r12 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | r02 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r02 |
-| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | all ten runs on both netlists from every start (20 of 20) | r12 |
-| Reset | no control output unknown after either reset | none unknown on the synthesized netlist (Icarus, r12) and on the RTL (r04) | r12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL from a clean checkout: size, slack, electrical and DRC miss; rtl, clocks and record failed only on stale pending rows (removed); 22 checks pass | r12 |
+| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,144 synthesized standard cells and 8 SRAMs; sign-off's size check passes; K=4 is the smallest accepted K | r16 |
+| Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, 54.01%, aspect 1.5000, frozen as numbers | r16 |
+| SLVT share | at most 32% of cells | 2.31% on the final database | r16 |
+| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r16 |
+| SRAM channels | no flops in the channels (plan) | one read register in slice 2's channel; the flow now moves such flops out after global placement (commit c54e304) | r16 |
+| Scan | chains of at most 400 flops, clock gating throughout | 80 chains along the clock leaves, longest 379 flops, 28,172 scan flops; a pattern shifted through every chain of the final netlist | r16 |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 339.6 ps with 53.5 ps skew; clk_cfg 309.3 ps with 8.1 ps; means 4.7 ps apart | r16 |
+| Static IR drop | at most 1% per rail (block share of 2%) | 0.44% on VDD, 0.40% on VSS (sign-off ir passes; r12: 0.98%, 1.00%) | r16 |
+| DRC, electrical | none | sign-off's drc passes on its default draw of 146 windows; no slew, capacitance or fanout miss | r16 |
+| Abutted pair | Liberty and extracted timing within 5 ps | early and late models: every port path within 5 ps at SS and FF; at TT the hold of the 24 AXI4-Lite read address inputs differs by 5.19 ps, every other path within 2.7 ps (scan_out 0.7 ps, was 25.12 ps on r14) | r16 |
+| Coverage | 90% of lines and branches | sign-off's coverage passes (99.5% of lines, 98.8% of branches on r02) | r16 |
+| Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants pass (29 of 30, 18 of 20 on r02) | r16 |
+| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | 20 of 20 | r16 |
+| Reset | no control output unknown after either reset | none unknown on the RTL and on the synthesized netlist (Icarus) | r16 |
+| Sign-off | SIGNOFF PASS | not reached: slack open on one hold endpoint at FF (-2.5 ps); see the release section | r16 |
 
 ## RTL freeze
 
@@ -112,62 +112,48 @@ does not measure, and each is shown failing once on a faulty input
 | Abutted pair | `scripts/abutted_pair.sh` | two abutted instances timed from the early and late models and flat from their netlists and SPEF agree within 5 ps on every port path at SS, TT and FF |
 
 The block has one level, so flat timing across a hierarchy does not apply.
-On r12's final database the abutted pair passes every port path but
-scan_out, whose buffers stood beside the chains' last registers, so that
-the model misses up to 15.9 fF of port wire. The flow now places those
-buffers at their pins.
+The floorplan check joins the own checks on the final database from commit
+c54e304; on r16 it was run by hand and failed on one flop in an SRAM channel.
+
+## CI
+
+`.ci/run` installs its Debian packages and runs `make ci`, whose bench group
+(lock, design, bench, coverage and mutants through `signoff`, the register
+unit run and its fault) and flow group (synthesis to global placement,
+`signoff run --early`, the floorplan check) run side by side. On a clean
+clone of commit c54e304 with an empty HOME it passed in 2,327 s (38.8 min),
+beside a 14-thread detailed route on the same machine; the run on commit
+e0713e3 failed after 1,823 s at the floorplan check's channel item, which
+c54e304 fixes. The flow group sets the time (synthesis 12 min, global
+placement 14 min on this machine), so CI stays about twice the 20-minute aim.
 
 ## Open items
 
-- **Timing.** Sign-off on r12 read -35.7 ps of setup at SS (63 endpoints)
-  and hold misses of up to -15.7 ps at FF on 48 scan shift paths. On r14
-  sign-off's timing reports read setup met everywhere (+5.3 ps at SS, after
-  541 Vt swaps) and one hold miss of -1.8 ps at FF, a shift step between
-  two leaf drivers (u_whiten/product_sum[27] into u_whiten/factor_y[4][1])
-  whose launching register cannot be slowed within the setup margin. It
-  needs a delay buffer, and the ECO's routing step that would place it is
-  open (next item).
-- **ECO routing.** The detailed router does not keep a routed database's
-  wires when it routes the ECO's changed nets: on r14 its first pass saw 5.6
-  million violations with every guide kept, and 2.5 million with the guides
-  of the changed nets only. The routing step therefore routes every net
-  again from its guides, which takes as long as the first detailed route
-  (1 h 44 min on r14). The ECO now tries Vt swaps first, for setup, hold
-  and slew, and routes only when they leave a miss.
-- **Whole run time.** r14's detailed routing took 1 h 44 min (r12: 1 h 24
-  min, without via-in-pin). A whole `make signoff` from a clean checkout is
-  then about 5 h of flow and 2 h 47 min of sign-off (r12), close to the
-  length of one working session; sign-off now runs beside the views and the
-  own checks.
-- **Clock tree.** The project's own trees meet every clock limit after
-  routing in run r12: clk_core 339.5 ps of insertion and 50.4 ps of skew,
-  clk_cfg 322.7 ps, 7.7 ps after clk_core. From r14 the tree stage uses the
-  calibrated estimate, which puts clk_core's mean arrival within 3 ps of the
-  extraction. The chains now follow the leaves, and the hold buffers of the
-  tree stage fell from 24,599 to 1,443.
-- **Electrical.** r12 had 1,987 slew misses on the clock-gate copies'
-  test enables. From r14 scan_en has its own buffer tree, and sign-off's
-  electrical check passes on r14.
-- **DRC.** r12 had one V1.S.2 marker beside a clock-gate copy, one of four
-  such sites on the die, all a router V1 on the M1 hook of an ICGx8DC CLK
-  pin. From r14 the router uses via-in-pin on M1, and sign-off's drc check
-  passes r14 on its default draw of 146 windows, the draw that held r12's
-  marker.
-- **IR drop.** r12 read 0.98% on VDD and 1.00% on VSS, set by one strong
-  clock buffer at a rail end. From r14 such cells are moved beside a grid
-  stack; the drop has not been solved again.
-- **Abutted pair.** Fails only on scan_out, up to 10.33 ps on r12 and
-  25.12 ps on r14, whose restitched chains end far from the pins. The
-  scan_out buffers now stand at their pins, first built in the next whole
-  run.
-- **RTL match.** Passes on run r12 (`flow/synth_names.tcl` maps array
-  memories to flops before synthesis could widen them; r11 failed on 5,782
-  wrongly paired registers). 30 of 87,961 compare points rest on 20,000
-  random cycles, not on a proof.
-- **Whole sign-off run.** Run r12 made the first whole run from a clean
-  checkout; `runs/signoff.csv` holds its 17 figures (setup -35.7 ps, hold
-  -15.7 ps, 79.2 mW, 218,136 synthesized cells, 1,181,170 um of wire). The
-  present flow has not made one yet.
+- **Hold at FF.** One input port path misses hold by 2.5 ps at FF on r16
+  (scan_in[18] into u_matrix_unit/g_engine[0].u_engine/off_im[2][11] SI,
+  whose capture clock arrives 42 ps after the register the input delay
+  refers to). The ECO stage's own extraction read it above its 3 ps hold
+  margin, so the margin is under the ECO-to-sign-off error on this path
+  (about 4 ps). It needs a delay buffer and another ECO round with routing.
+- **ECO routing.** The ECO's routing step routes every signal net again
+  (1 h 0 min on r16 for 14 hold buffers), because the detailed router did
+  not keep the unchanged nets' wires on r14's tries (5.6 million violations
+  in its first pass with every guide, 2.5 million with the changed nets'
+  guides only). Routing only the changed nets is not done.
+- **Abutted pair.** Passes at SS and FF; at TT the hold of the AXI4-Lite
+  read address inputs (cfg_araddr[0] to [11] of both instances) differs by
+  5.19 ps between the models and the flat pair, against 5 ps. Three attempts
+  (r12, r14, r16) left this gap; its cause is not found. Until it closes,
+  AXI4-Lite hold at the top should be taken from the netlist and SPEF.
+- **SRAM channels.** r16 has one read register in slice 2's channel. The
+  flow moves such flops out after global placement from commit c54e304,
+  which has passed CI and a placement trial but no whole run.
+- **Release run in two commands.** r16 ran `make final` and then `make
+  signoff` in the same build, so that the flow's figures could be read
+  first; the second command rebuilt nothing. The whole flow took 3 h 49 min
+  at 14 threads.
+- **RTL match.** Passes. 30 of 87,961 compare points rest on 20,000 random
+  cycles, not on a proof (r12).
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 - **Matrix budgets.** The matrix unit's interval (99.5 cycles per two-layer
