@@ -172,12 +172,30 @@ mode, ns)::
 
 The input delay counts from the mean clock arrival, taken at a reference
 register, and the capturing register's clock comes 42 ps later, so the 55 ps
-of port wire and buffers fall just short. The ECO's own extraction read the
-worst FF hold of the whole block at +1.6 ps after its routing; its 3 ps hold
-margin is therefore under its error on this path (about 4 ps here, 0.4 ps on
-r14's shift step). A delay buffer in front of the SI pin needs another ECO
-round with its routing step, which did not fit in this run. The next closest
-hold endpoints at FF read +0.9 and +1.6 ps.
+of port wire and buffers fall just short. The next closest hold endpoints at
+FF read +0.9 and +1.6 ps.
+
+The same path in a session with the FF libraries only, the ECO's SDC and the
+ECO's extraction of its routed database (after.spef)::
+
+       190.8115 v input external delay     (reference u_level4/g_search.b_3[10] CLK)
+       205.2755 v scan_in[18] (in)
+       228.4856 ^ off_im[2][11] CLK
+         1.7774   slack (MET)
+
+The capture clock agrees within 0.1 ps, but the reference register that the
+port budgets pick near the mean clock arrival is another one, and its clock
+arrives 4.3 ps later (190.8 against 186.5 ps) with the flow's extraction, so
+the path reads +1.8 ps there. A trial of the ECO's repair step on r16's
+routed database with a margin of 8 ps for endpoints fed from an input port
+(3 ps and that error, rounded up) buffered the same 13 endpoints as the run
+and not this one, so the ECO's session, which loads SS, TT and FF together,
+reads the port path above 8 ps at FF. That session's view of port-fed hold
+at FF, with the corners' clock latencies loaded together, is the likely gap;
+it was not measured further, and the change was not kept. The next step is to judge hold in the ECO with the FF
+libraries alone, as sign-off does. A delay buffer in front of the SI pin
+needs another ECO round with its routing step, which did not fit in this
+run.
 
 4 Own checks
 ============

@@ -132,9 +132,11 @@ placement 14 min on this machine), so CI stays about twice the 20-minute aim.
 - **Hold at FF.** One input port path misses hold by 2.5 ps at FF on r16
   (scan_in[18] into u_matrix_unit/g_engine[0].u_engine/off_im[2][11] SI,
   whose capture clock arrives 42 ps after the register the input delay
-  refers to). The ECO stage's own extraction read it above its 3 ps hold
-  margin, so the margin is under the ECO-to-sign-off error on this path
-  (about 4 ps). It needs a delay buffer and another ECO round with routing.
+  refers to). The ECO stage, which judges hold with SS, TT and FF loaded
+  together, did not see it within its 3 ps margin; with the FF libraries
+  alone the flow's extraction reads it at +1.8 ps. It needs a delay buffer
+  and another ECO round with routing, and the ECO should judge hold one
+  corner at a time.
 - **ECO routing.** The ECO's routing step routes every signal net again
   (1 h 0 min on r16 for 14 hold buffers), because the detailed router did
   not keep the unchanged nets' wires on r14's tries (5.6 million violations
