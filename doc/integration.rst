@@ -213,17 +213,18 @@ VSS         2.80 mV         0.40%
 =========== =============== ===============
 
 The power of one instance under the sustained workload (two slots at 256-QAM
-with two layers, TT corner) is listed below, as the sign-off of run r12
-reported it.
+with two layers, TT corner) is 78.7 mW, as the sign-off of the release run
+r16 reported it. Its split by group was read on run r12 (79.2 mW in all) and
+is listed below; r16's split was not read.
 
 =================================== ==================================
-Item                                Power
+Item                                Power (run r12)
 =================================== ==================================
 Clock network                       14.6 mW
 Registers                           9.5 mW
 Other logic                         10.4 mW
 Eight SRAMs                         44.6 mW
-Total                               79.2 mW
+Total                               79.2 mW (r16: 78.7 mW)
 =================================== ==================================
 
 The SRAM figure rests on the typical-only fakeram models, so it and the total

@@ -31,7 +31,7 @@ up to global routing) are listed below.
 ============================= =========== =============================================
 Stage                         Time        Figures
 ============================= =========== =============================================
-Synthesis                     12 min      218,144 cells (r12: 218,136)
+Synthesis                     12 min      218,136 standard cells and 8 SRAMs
 Floorplan                     2 min       54.01% utilization, die 71,625.7 um2
 Global placement              14 min      80 chains stitched
 Detailed placement, repair    10 min      116 setup endpoints repaired, 70 hold buffers
@@ -136,6 +136,19 @@ checks' verdict lines as they came in (fakeram and deck notes left out)::
             fail hold/shift/FF: -0.002494 ns (at least 0), the same endpoint
     PASS  corners      11 of 11 items passed, 3092 s
     PASS  lvs          7 of 7 items passed, 3269 s
+    PASS  macros       11 of 11 items passed, 4138 s
+    PASS  clocks       16 of 16 items passed, 5062 s
+    PASS  sdc          21 of 21 items passed, 5063 s
+    PASS  routing      6 of 6 items passed, 6296 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN fuxin_sd (not signed off): 27 passed; open: slack; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+
+The sign-off ended at 19:23:41, 1 h 45 min after it started (r12: 2 h 47
+min on a slower machine). ``runs/signoff.csv`` is the file it wrote: setup
++6.154 ps, hold -2.494 ps, 78.70 mW at TT, 218,136 synthesized cells,
+1,199,150 um of wire, 250 RE/us. The make ended with exit status 2, since the
+sign-off is not a pass and the abutted pair fails.
 
 The slack check matched its open row to the pending row of r14, whose
 figures it does not compare; the row now gives r16's. Setup is met in both

@@ -16,10 +16,10 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 **Status: not signed off.** Run r16 is the release run of commit e0713e3:
 every stage built from an empty `build/` in a fresh clone, then `make signoff
 SIGNOFF_FLAGS="-j 12 --record"` in the same build (record
-[runs/r16_release_k4.rst](runs/r16_release_k4.rst)). Every sign-off check
-that had reported when this was written passes but slack: setup is met in
-both modes at every corner (+6.2 ps at SS), and one input port path misses
-hold by 2.5 ps at FF (scan_in[18] into a matrix engine's scan input). DRC,
+[runs/r16_release_k4.rst](runs/r16_release_k4.rst)). Its verdict is `SIGNOFF
+OPEN fuxin_sd (not signed off)`: 27 checks pass and slack is open. Setup is
+met in both modes at every corner (+6.2 ps at SS), and one input port path
+misses hold by 2.5 ps at FF (scan_in[18] into a matrix engine's scan input). DRC,
 electrical, IR drop (0.44% on VDD, 0.40% on VSS), LVS, equivalence, the
 bench, coverage, mutants and the gate-level runs pass. The own checks pass
 but two: the abutted pair misses its 5 ps bar by 0.19 ps on the AXI4-Lite
@@ -40,7 +40,7 @@ in [runs/](runs/)).
 | clk_cfg | 2.0 ns, synchronous 2:1 | within sign-off's slack check above (no clk_cfg endpoint misses) | r16 |
 | Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (sign-off's bench) | r16 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
-| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,144 synthesized standard cells and 8 SRAMs; sign-off's size check passes; K=4 is the smallest accepted K | r16 |
+| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,136 synthesized standard cells and 8 SRAMs; sign-off's size check passes; K=4 is the smallest accepted K | r16 |
 | Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, 54.01%, aspect 1.5000, frozen as numbers | r16 |
 | SLVT share | at most 32% of cells | 2.31% on the final database | r16 |
 | West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r16 |
@@ -54,7 +54,8 @@ in [runs/](runs/)).
 | Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants pass (29 of 30, 18 of 20 on r02) | r16 |
 | Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | 20 of 20 | r16 |
 | Reset | no control output unknown after either reset | none unknown on the RTL and on the synthesized netlist (Icarus) | r16 |
-| Sign-off | SIGNOFF PASS | not reached: slack open on one hold endpoint at FF (-2.5 ps); see the release section | r16 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 27 checks pass, slack open on one hold endpoint at FF (-2.5 ps); see the release section | r16 |
+| Power at the sustained workload | (reported) | 78.7 mW at TT (sign-off's power; the SRAM share rests on the typical-only fakeram views) | r16 |
 
 ## RTL freeze
 
@@ -162,3 +163,24 @@ placement 14 min on this machine), so CI stays about twice the 20-minute aim.
   bundle, at most 104) and latency (at most 198 cycles, budget 1,000) were
   measured in a unit simulation of the matrix path that is not part of the
   repository; the bench's dense run shows no bundle lost at the densest rate.
+
+## Release 1.0
+
+Release 1.0 is commit e0713e3, tagged `v1.0`, as built and checked by the
+release run r16: every stage from an empty `build/` in a fresh clone, then
+`make signoff SIGNOFF_FLAGS="-j 12 --record"` in the same build
+([runs/r16_release_k4.rst](runs/r16_release_k4.rst); `runs/signoff.csv` is
+that run's file). Its verdict:
+
+    SIGNOFF OPEN fuxin_sd (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- **Passed at sign-off:** every sign-off check but slack, among them setup in both
+  modes at every corner, DRC on the default draw, electrical, IR drop, LVS,
+  equivalence, clocks, constraints, the bench, coverage, mutants and the
+  gate-level runs. The own checks pass for SLVT share, pin offsets, clock
+  insertion and skew, four-state reset, scan shift and the register unit.
+- **Open:** hold at FF on one input port path (-2.5 ps, scan_in[18]); the
+  abutted pair's hold on cfg_araddr at TT (5.19 ps apart against 5 ps); one
+  flop in an SRAM channel (the floorplan check). The block is not signed
+  off. Commits after v1.0 change the flow for the channel flop (c54e304)
+  and have not been through a whole run.
