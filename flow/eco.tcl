@@ -28,26 +28,35 @@ proc load_design {database corners} {
         foreach macro {fakeram_256x128 fakeram_256x64} { read_liberty -corner $corner $library_dir/$macro.lib }
     }
     read_db $database
-    set ::clock_tree_built 1
-    read_sdc $::env(ECO_SDC)
-    set_propagated_clock [all_clocks]
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M6
 }
 
+# The extraction is read once for each corner: read once without a corner,
+# it reached the slow corner only, and on run r16's final database the
+# clock's mean arrival then read 4.7 ps early at TT and 9.7 ps early at FF.
+# The constraints are read after it, since their port budgets take as
+# reference the register nearest the mean clock arrival, and chosen before
+# the parasitics that register stood 4.3 ps later at FF than sign-off's
+# (r16: the input hold path scan_in[18] to off_im[2][11] stayed above the
+# 3 ps hold margin here and read -2.5 ps at sign-off; read this way, the
+# same session reads -2.49 ps, as sign-off does).
 # ECO_SPEF names an extraction of the same database to reuse, when a step
 # is repeated by hand.
-proc extract {spef} {
+proc extract {spef corners} {
     global platform
     if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-        read_spef $::env(ECO_SPEF)
-        return
+        set spef $::env(ECO_SPEF)
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
     }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    foreach corner $corners { read_spef -corner $corner $spef }
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 # Worst setup and hold for each corner, and the electrical misses. The
@@ -149,7 +158,7 @@ if {$step eq "repair"} {
     load_design $::env(ECO_IN) {ss tt ff}
     set block [ord::get_db_block]
     file delete $reports/figures.txt
-    extract $reports/before.spef
+    extract $reports/before.spef {ss tt ff}
     figures "routed"
 
     # Vt swaps keep each cell's footprint and pins, so they need no routing.
@@ -451,6 +460,6 @@ if {$step eq "route"} {
 
 if {$step eq "check"} {
     load_design $::env(ECO_IN) {ss tt ff}
-    extract $reports/after.spef
+    extract $reports/after.spef {ss tt ff}
     figures "after ECO"
 }
