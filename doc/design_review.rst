@@ -396,3 +396,18 @@ Bench runs are named by their plusargs (``test=NAME``).
        global placement moved that flop, and check_floorplan passed after
        detailed placement of the trial; CI passes. r16 itself was built
        before the fix and keeps the flop.
+   * - R38
+     - The ECO stage read the extraction once with no corner named, which
+       reached SS only (clock mean arrival 4.7 ps early at TT and 9.7 ps
+       at FF on r16), and read the constraints before the extraction, so
+       the port budgets' reference register was chosen on arrivals without
+       wires (4.3 ps late at FF). On r16 it left the input hold path
+       scan_in[18] to off_im[2][11] at -2.5 ps at FF, which the stage had
+       not seen below its 3 ps margin.
+     - high
+     - The stage reads the extraction once for each corner and reads the
+       constraints after it (plan 8.6).
+     - r17: on r16's final database, the three-corner session reads the
+       path at -2.49 ps, as sign-off and an FF-only session do; the
+       repair trial on r16's routed database brings it to +5.32 ps at FF
+       by Vt alone. The release run after the change is r18.

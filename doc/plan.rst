@@ -988,8 +988,12 @@ slack error that this leaves.
 After detailed routing the flow runs an ECO stage on the routed database
 (flow/eco.tcl, make eco), in three sessions: repair, routing and figures. The
 repair session extracts the parasitics with the platform's rules, which on
-r12 gave the same setup and slew misses as sign-off, and repairs in this
-order:
+r12 gave the same setup and slew misses as sign-off, reads them once for
+each of SS, TT and FF, and only then reads the constraints, so that the port
+budgets' reference register is chosen on extracted arrivals. Read once with
+no corner named, the extraction reached SS only, and with the constraints
+read first the reference register stood 4.3 ps late at FF; on r16 that hid
+a port hold miss of -2.5 ps (run r17). It repairs in this order:
 
 1. Setup at SS: every combinational cell on a path within 5 ps of failing is
    swapped to SLVT, round by round. The SLVT cells keep the footprint and

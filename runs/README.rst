@@ -45,6 +45,7 @@ r16   clock tree and repair        4        +23.0     n/a         +10.0     n/a 
 r16   global route                 4        +23.0     n/a         +7.5      0         n/a    215,834   r16_release_k4.rst
 r16   detailed route               4        -17.6     n/a         -7.7      0         0      n/a       r16_release_k4.rst
 r16   ECO (routed), GDS, sign-off  4        +6.2      0           -2.5      0         0      n/a       r16_release_k4.rst
+r17   ECO repair trial on r16      4        +8.6      0           +3.0      n/a       n/a    n/a       r17_eco_parasitics.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -63,7 +64,10 @@ The cell counts of r14 and r16 are the legalizer's, after the tree stage and
 after the hook. Run r16 is the release run: every stage from an empty build
 of commit e0713e3, then the whole sign-off in the same build. Its routed row
 is the ECO's own extraction before repair, and its last row is sign-off's
-(setup at SS, hold at FF, the worst corner).
+(setup at SS, hold at FF, the worst corner). Run r17 reads r16's databases
+again with the ECO stage's corrected reading of parasitics and constraints;
+its row is the stage's own figures after a repair trial on r16's routed
+database (no routing step).
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL
