@@ -143,9 +143,16 @@ write_sdf -digits 5 $sdf
 # read_sdf finds no instance whose flat name holds an escaped divider, and
 # matches a COND to the Liberty's sdf_cond only without spaces; otherwise the
 # unconditional delay lands on every conditional arc. Both are rewritten.
+#
+# Hold checks are left out, so that the model's session computes them from
+# the Liberty tables at its own slews, as the flat pair's does. Read from the
+# SDF, a hold check takes its value at the late slews: on r16 at TT,
+# cfg_rdata[2] D held 2.77 ps where the flat pair has 7.96 ps, and every
+# cfg_araddr hold arc of the model was 5.19 ps short (run r17).
 proc derate_sdf {input output form} {
     set program {
         { gsub(/\\\//, "/") }
+        /^ *\(HOLD / { next }
         /^ *\(COND / && !/IOPATH/ {
             match($0, /^ *\(COND /)
             head = substr($0, 1, RLENGTH)
