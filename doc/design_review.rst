@@ -379,7 +379,11 @@ Bench runs are named by their plusargs (``test=NAME``).
        scan_out within 3.4 ps setup and 4.4 ps hold at SS, TT and FF (link
        hold was 25.8 ps). On r16, with the scan_out buffers at their pins,
        scan_out agrees within 0.7 ps, and the check fails only on the hold
-       of cfg_araddr at TT (5.19 ps apart; open).
+       of cfg_araddr at TT (5.19 ps apart). Cause (r17): the hold checks
+       were read back from the SDF at their late-slew values; with them
+       left out of the SDF, the TT pair on r16 agrees within 1.92 ps on
+       every port path (AXI4-Lite hold 0.28 ps). SS and FF were not run
+       again on r16; the release run r18 runs all three.
    * - R37
      - On the frozen outline the global placer put one read register,
        u_matrix_store/read_word[274], inside slice 2's SRAM channel, against

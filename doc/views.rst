@@ -93,8 +93,13 @@ the driver's table. Two details of read_sdf are worked around in the scaled
 files: an escaped divider in a flat instance name is removed, and the spaces
 in each COND expression are removed so that it matches the Liberty's
 sdf_cond. Without the second, the unconditional delay of a cell such as
-OA211x2 lands on all of its conditional arcs. The derates are listed in the
-following table.
+OA211x2 lands on all of its conditional arcs. The hold checks are left out
+of the scaled files, so that the session computes them from the Liberty
+tables at its own slews, as flat timing does: read from the SDF, a hold check
+takes its value at the late slews, and on r16's TT model every cfg_araddr
+hold arc was 5.19 ps short for that reason (the D pin of cfg_rdata[2] held
+2.77 ps against 7.96 ps; run r17). The derates are listed in the following
+table.
 
 ================================= ========= =========
 Arcs                              Early     Late

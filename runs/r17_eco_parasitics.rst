@@ -2,9 +2,9 @@
 .. r17_eco_parasitics.rst  How the ECO stage read parasitics and port budgets
 .. ----------------------------------------------------------------------------
 
-==============================================================
-r17: the ECO stage's reading of r16, and a repair trial on it
-==============================================================
+==================================================================
+r17: the ECO stage's reading of r16, a repair trial, and the TT pair
+==================================================================
 
 Run r16 ended with one sign-off miss: hold at FF in both modes, -2.5 ps, on
 the input path from scan_in[18] through wire35715 and wire35714 (BUFx6f) to
@@ -89,3 +89,35 @@ An FF-only session (as C) on the trial's repaired database with r16's routed
 extraction reads the path from scan_in[18] at +5.32 ps: the hold Vt step
 moved wire35715 and wire35714 from LVT to RVT. The trial's routing step was
 not run; the release run after this change runs every step.
+
+4 The abutted pair at TT on r16
+===============================
+
+On r16 the abutted pair failed only at TT, on the hold of cfg_araddr[0] to
+[11] of both instances: the model's hold arc was 5.19 ps below the flat
+pair's on all 24 paths. The flat path of cfg_araddr[0] (to the D pin of
+u_cfg_regs/cfg_rdata[2], data falling) is the same in the flat pair and in
+the block's own TT session: data 92.41 ps, capture clock 226.28 ps, library
+hold time 7.957 ps. In the views session, after the derated SDF is read
+back, the same path shows a library hold time of 2.769 ps, and the model's
+arc (136.645 ps) is short by exactly the difference. The SDF line is::
+
+    (HOLD (negedge D) (posedge CLK) (7.95723::2.76903))
+
+and the check is read at its second value, which write_sdf takes at the
+late slews. scripts/write_views.tcl (commit 0ad3544) now leaves the hold
+checks out of the scaled SDF files, so that the session computes them from
+the Liberty tables, as flat timing does. The TT views of r16's final
+database written again with that change (TT extraction of r16 reused), and
+scripts/abutted_pair.sh at TT on them::
+
+    tt     bus link       hold      141     -0.92  bus_tag[4]
+    tt     bus out, east  hold      141     -1.44  downstream_bus_out_tag[4]
+    tt     LLR stream     setup     228      1.92  downstream_llr_tdata[74]
+    tt     AXI4-Lite      hold      166      0.28  downstream_cfg_wready
+    tt     scan           hold      322     -0.11  downstream_scan_out[0]
+    abutted pair ok: every port path agrees within 5.0 ps
+
+The model's hold arc of cfg_araddr[0] is now 141.833 ps, the flat figure.
+SS and FF were not written again on r16; the release run r18 writes and
+compares all three corners.
