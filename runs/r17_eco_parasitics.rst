@@ -2,9 +2,9 @@
 .. r17_eco_parasitics.rst  How the ECO stage read parasitics and port budgets
 .. ----------------------------------------------------------------------------
 
-==================================================================
+====================================================================
 r17: the ECO stage's reading of r16, a repair trial, and the TT pair
-==================================================================
+====================================================================
 
 Run r16 ended with one sign-off miss: hold at FF in both modes, -2.5 ps, on
 the input path from scan_in[18] through wire35715 and wire35714 (BUFx6f) to
