@@ -127,7 +127,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 # The ECO runs in three sessions: repair with the flow's own extraction,
 # routing of what the repair changed, and the figures after it. Routing has
 # no timing libraries loaded, so that it fits in memory beside other work.
-ECO = ECO_SDC=constraints/fuxin_sd_func.sdc ECO_REPORTS=$(BUILD)/eco \
+ECO = ECO_SDC=constraints/fuxin_sd_func.sdc ECO_REPORTS=$(BUILD)/eco ECO_BASE=$(BUILD)/routed.odb \
       openroad -no_init -no_splash -threads 14 -exit flow/eco.tcl
 
 define eco_step

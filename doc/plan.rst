@@ -1013,8 +1013,13 @@ a port hold miss of -2.5 ps (run r17). It repairs in this order:
    in place; every net with a new, moved or resized pin loses its wires, and
    the global router routes those nets again incrementally.
 
-When step 4 is not needed, the ECO's database is the repaired one and its
-wires are the routed database's. When it is, the routing session routes
+When step 4 is not needed, the repair session lists its Vt swaps and does
+not write its database: after the extraction, that session's wires are no
+longer the router's (run r18: on a sample of 4,338 nets, 37,997 wire codes
+against 200,584 in the routed database, and sign-off's drc then found
+34,568 V1.M2.EN.2 markers and 33 database shapes missing from the GDS). The
+routing session reads the routed database afresh and applies the listed
+swaps, so that the ECO's wires are the router's. When it is, the routing session routes
 every signal net again from its guides, with the detailed router's settings
 of the flow, then repairs antennas, puts the fillers back and connects the
 supplies. It does not re-route only the changed nets: on run r14 the router,

@@ -157,6 +157,8 @@ proc pins_of {block} {
 if {$step eq "repair"} {
     load_design $::env(ECO_IN) {ss tt ff}
     set block [ord::get_db_block]
+    set masters_before [dict create]
+    foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
     file delete $reports/figures.txt
     extract $reports/before.spef {ss tt ff}
     figures "routed"
@@ -260,11 +262,28 @@ if {$step eq "repair"} {
     # alone.
     set routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : 1}]
     set out [open $reports/changes.txt w]
-    puts $out [expr {$slew_left + $hold_left && $routing ? "routing" : "none"}]
+    puts $out [expr {$slew_left + $hold_left && $routing ? "routing" : "swaps"}]
     close $out
+
+    # Without a routing change, the database is not written from this
+    # session: after the extraction its wires are no longer the router's
+    # (on run r18, a sample of 4,338 nets held 200,584 wire codes in the
+    # routed database and 37,997 in the one written here, and sign-off's
+    # drc found 34,568 V1.M2.EN.2 markers on it). The Vt swaps are listed
+    # instead, and the routing step applies them to the routed database.
+    set out [open $reports/swaps.txt w]
+    set listed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] eq $master} continue
+        puts $out [list $name [dict get $masters_before $name] $master]
+        incr listed
+    }
+    close $out
+    puts "ECO: $listed cells with a new Vt listed in swaps.txt"
     if {$slew_left + $hold_left == 0 || !$routing} {
         puts "ECO: no routing change ($slew_left slew nets and $hold_left hold endpoints left)"
-        write_db $::env(ECO_OUT)
         exit 0
     }
 
@@ -415,14 +434,34 @@ if {$step eq "repair"} {
 # ============================================================================
 
 if {$step eq "route"} {
-    read_db $::env(ECO_IN)
     set in [open $reports/changes.txt]
     set changes [string trim [read $in]]
     close $in
-    if {$changes eq "none"} {
+
+    # Vt swaps alone: the routed database (ECO_BASE), read afresh, takes the
+    # listed masters, and its wires stay the router's.
+    if {$changes eq "swaps"} {
+        read_db $::env(ECO_BASE)
+        set block [ord::get_db_block]
+        set in [open $reports/swaps.txt]
+        set applied 0
+        while {[gets $in line] >= 0} {
+            lassign $line name before after
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "swaps.txt: no instance $name in $::env(ECO_BASE)" }
+            if {[[$inst getMaster] getName] ne $before} { error "swaps.txt: $name is [[$inst getMaster] getName], not $before" }
+            set master [[ord::get_db] findMaster $after]
+            if {$master eq "NULL"} { error "swaps.txt: no master $after" }
+            $inst swapMaster $master
+            incr applied
+        }
+        close $in
+        puts "ECO: $applied Vt swaps applied to $::env(ECO_BASE)"
         write_db $::env(ECO_OUT)
         exit 0
     }
+    if {$changes ne "routing"} { error "changes.txt: unknown change '$changes'" }
+    read_db $::env(ECO_IN)
 
     # The router does not keep the wires of a routed database when it routes
     # again: on run r14, with the old wires kept, its first pass saw 5.6
