@@ -49,24 +49,22 @@ arrivals at adjacent instances comes out of the slack in the table below.
 The checks on the abutted pair are listed in the following table. The pair
 is timed from the early and late models of section 9 and flat from the two
 instances' netlists and SPEF, with the same derates, on every port path of
-both instances. The figures are from the final database of run r16.
+both instances. The figures are from the final database of run r18.
 
 =================================== =============== ==========================================
-Check                               Bar             Result (run r16)
+Check                               Bar             Result (run r18)
 =================================== =============== ==========================================
 West and east pin offsets, layers   Equal           Equal, 141 of 141
-Bus link, model vs flat             Within 5 ps     Setup 1.86 ps, hold 1.28 ps apart (worst
+Bus link, model vs flat             Within 5 ps     Setup 1.84 ps, hold 1.18 ps apart (worst
                                                     of SS, TT, FF)
-Bus in, bus out, LLR stream, scan   Within 5 ps     Setup 2.32 ps, hold 2.61 ps apart
-AXI4-Lite but cfg_araddr            Within 5 ps     Setup 1.20 ps, hold 2.70 ps apart
-cfg_araddr[0] to [11], hold         Within 5 ps     5.19 ps apart at TT on both instances
-                                                    (2.64 ps at SS); fails
+Bus in, bus out, LLR stream, scan   Within 5 ps     Setup 2.14 ps, hold 1.56 ps apart
+AXI4-Lite                           Within 5 ps     Setup 1.29 ps, hold 0.61 ps apart
 =================================== =============== ==========================================
 
-The model shows 5.19 ps more hold slack than the flat pair on the read
-address inputs at TT, and the cause is not found. Until the pair passes,
-AXI4-Lite input hold at the top should be taken from the netlist and SPEF.
-scan_out, whose buffers now stand at their pins, agrees within 0.7 ps.
+Every port path of the pair agrees within 5 ps at SS, TT and FF. On run r16
+the hold of cfg_araddr differed by 5.19 ps at TT, because the models' hold
+checks were read back from the derated SDF at their late-slew values; the
+views now leave the hold checks to the Liberty tables (run r17).
 
 3 Port budgets
 ==============
@@ -103,26 +101,26 @@ synchronizer between them.
 The modem's trunk balances the array by the insertion delay of each instance.
 The limits are 350 ps of insertion and 80 ps of skew on each clock at SS with
 the 5% late derate, and clk_cfg within 30 ps of clk_core. The figures measured
-on the routed, extracted block of run r16 are listed below.
+on the routed, extracted block of run r18 are listed below.
 
 =========== =========== =========== =========== ===========
 Clock       Maximum     Minimum     Mean        Skew
 =========== =========== =========== =========== ===========
-clk_core    339.6 ps    286.2 ps    309.6 ps    53.5 ps
-clk_cfg     309.3 ps    301.2 ps    305.0 ps    8.1 ps
+clk_core    338.5 ps    288.6 ps    311.3 ps    49.9 ps
+clk_cfg     307.5 ps    302.0 ps    304.7 ps    5.5 ps
 =========== =========== =========== =========== ===========
 
-The mean insertion of clk_cfg is 4.7 ps before that of clk_core. The Liberty
+The mean insertion of clk_cfg is 6.7 ps before that of clk_core. The Liberty
 views carry the insertion of each clock pin at each corner as its minimum and
-maximum clock tree path. Those of run r16 (rising edge, no derate) are listed
+maximum clock tree path. Those of run r18 (rising edge, no derate) are listed
 below.
 
 =========== ======================= =======================
 Corner      clk_core                clk_cfg
 =========== ======================= =======================
-SS          233.3 to 324.6 ps       250.4 to 297.8 ps
-TT          189.7 to 263.8 ps       190.1 to 227.4 ps
-FF          167.3 to 232.8 ps       158.4 to 190.2 ps
+SS          235.4 to 323.5 ps       251.1 to 296.0 ps
+TT          191.6 to 261.9 ps       190.9 to 225.4 ps
+FF          169.3 to 232.6 ps       159.0 to 187.8 ps
 =========== ======================= =======================
 
 The latencies seen from outside are listed in the following table.
@@ -169,22 +167,20 @@ transaction, so the master must be reset with it or abandon the transaction.
 Full scan uses 80 chains from scan_in[i] to scan_out[i], shifted while scan_en
 is 1. In functional operation scan_en must be held at 0. In the shift mode both
 clocks run at 5.0 ns (200 MHz) with coincident rising edges, and every clock
-gate is open. The chains of run r16 are listed below.
+gate is open. The chains of run r18 are listed below.
 
 =================================== ==========================================
-Item                                Run r16
+Item                                Run r18
 =================================== ==========================================
 Chains                              80, one of them for the 107 clk_cfg flops
 Scan flops                          28,172
-Longest chain                       379 flops (limit 400)
+Longest chain                       373 flops (limit 400)
 Scan outputs                        Each driven by its own BUFx4f port buffer
 =================================== ==========================================
 
 The order of the flops on each chain is that of the final netlist in the views.
-At run r16, one input port path misses hold at FF by 2.5 ps in both modes
-(scan_in[18] into u_matrix_unit/g_engine[0].u_engine/off_im[2][11]), so
-scan_in[18] needs 2.5 ps more hold at FF than its budget of 0 until the
-block's next ECO round.
+On run r18 every path of the block, the scan ports' included, meets setup
+and hold at every corner in both modes (the worst hold is +3.0 ps at FF).
 
 7 Power and IR drop
 ===================

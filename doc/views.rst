@@ -33,8 +33,9 @@ constraints/             Functional and shift SDC          Copies of the block's
 pin_order.cfg            Pin order, layers and pitch       Copy of flow/pin_order.cfg
 ======================== ================================= ==========================================
 
-On the release run r16, ``make views`` built every view above from the final
-database after the ECO stage, in a fresh clone with an empty ``build/``. Of
+On the release run r18, ``make views`` built every view above from the final
+database after the ECO stage, in the release run's build (every stage from
+an empty ``build/`` in a fresh clone). Of
 what was run on them there: the abutted pair compared the models with flat
 timing of the netlist and SPEF at each corner (section 5), and the scan shift
 check read the final database. The LEF was not compared with the database in that run (the pin
@@ -214,10 +215,10 @@ The fault run adds 10 ps to the SS clock-to-output arcs of bus_out_data[37] in
 both models and compares them with the flat timing of the last pair run. It
 must fail setup and hold at that bit.
 
-5 Results of run r16
+5 Results of run r18
 ====================
 
-The check was run on the views of the release run r16. The worst difference
+The check was run on the views of the release run r18. The worst difference
 of model slack less flat slack in each group is listed in the following
 table, in ps (the check's own group table; the scan group holds scan_en,
 scan_in and scan_out).
@@ -225,23 +226,25 @@ scan_in and scan_out).
 =============== =============== =============== ===============
 Group           SS setup, hold  TT setup, hold  FF setup, hold
 =============== =============== =============== ===============
-Bus link        +1.40, +0.95    +1.55, +1.28    +1.86, -1.02
-Bus in, west    0.00, +0.84     0.00, +1.54     0.00, +0.49
-Bus out, east   +1.40, -1.25    +1.55, -1.44    +1.86, -1.53
-LLR stream      +2.32, -1.05    +1.92, +2.61    +1.67, +1.15
+Bus link        +1.48, -0.67    +1.62, -0.94    +1.84, -1.18
+Bus in, west    0.00, 0.00      0.00, 0.00      0.00, 0.00
+Bus out, east   +1.48, -1.28    +1.62, -1.44    +1.84, -1.56
+LLR stream      +2.14, -0.91    +1.84, -0.93    +1.63, -0.91
 Resets          0.00, none      0.00, none      0.00, none
-AXI4-Lite       +1.20, +2.64    +0.97, +5.19    +0.78, -2.70
-Scan            +0.69, +1.53    +0.56, +0.83    +0.51, +0.69
+AXI4-Lite       +1.29, +0.61    +1.06, +0.27    +0.89, -0.39
+Scan            +0.69, +0.04    +0.55, -0.11    +0.51, -0.18
 =============== =============== =============== ===============
 
-Every group agrees within 5 ps at SS and FF. At TT the hold checks of the
-AXI4-Lite read address inputs, cfg_araddr[0] to [11] of both instances,
-differ by 5.19 ps (24 of 166 AXI4-Lite paths), with the model the more
-optimistic; the cause is not found. The check does not pass.
+Every port path agrees within 5 ps at every corner, and the check passes::
+
+    abutted pair ok: every port path agrees within 5.0 ps
 
 Earlier runs failed elsewhere. The r12 views held one delay per arc, taken
 from the late analysis, and differed by up to 25.80 ps in hold on the bus
 link; with the early and late models, r12's final database still differed
 by up to 10.33 ps on scan_out, and r14's by 25.12 ps, because the scan_out
 buffers stood beside the chains' last registers, far from the pins. The
-flow now puts them at their pins, and on r16 scan_out agrees within 0.7 ps.
+flow now puts them at their pins, and on r16 scan_out agreed within 0.7 ps.
+On r16 the hold checks of cfg_araddr[0] to [11] still differed by 5.19 ps at
+TT, because the models' hold checks were read back from the SDF at their
+late-slew values (run r17); the views now leave hold checks out of the SDF.
