@@ -197,21 +197,21 @@ Block       M7 pins to the cells and macros         1%      7 mV per rail
 Modem grid  Bumps to the M7 pins of all instances   1%      7 mV per rail
 =========== ======================================= ======= ==============
 
-The static drop of run r16, with ideal supplies at the M7 pins, is listed
-below (r12: 0.98% and 1.00%, set by one strong clock buffer at a rail end,
-which the flow now moves beside a grid stack).
+The static drop of run r18, with ideal supplies at the M7 pins, is listed
+below (r16: 0.44% and 0.40%; r12: 0.98% and 1.00%, set by one strong clock
+buffer at a rail end, which the flow now moves beside a grid stack).
 
 =========== =============== ===============
 Rail        Drop            Share of 0.7 V
 =========== =============== ===============
-VDD         3.11 mV         0.44%
-VSS         2.80 mV         0.40%
+VDD         3.40 mV         0.49%
+VSS         4.20 mV         0.60%
 =========== =============== ===============
 
 The power of one instance under the sustained workload (two slots at 256-QAM
 with two layers, TT corner) is 78.7 mW, as the sign-off of the release run
-r16 reported it. Its split by group was read on run r12 (79.2 mW in all) and
-is listed below; r16's split was not read.
+r18 reported it (r16: 78.7 mW). Its split by group was read on run r12 (79.2
+mW in all) and is listed below; the split of r16 and r18 was not read.
 
 =================================== ==================================
 Item                                Power (run r12)
@@ -220,7 +220,7 @@ Clock network                       14.6 mW
 Registers                           9.5 mW
 Other logic                         10.4 mW
 Eight SRAMs                         44.6 mW
-Total                               79.2 mW (r16: 78.7 mW)
+Total                               79.2 mW (r18: 78.7 mW)
 =================================== ==================================
 
 The SRAM figure rests on the typical-only fakeram models, so it and the total

@@ -46,6 +46,11 @@ r16   global route                 4        +23.0     n/a         +7.5      0   
 r16   detailed route               4        -17.6     n/a         -7.7      0         0      n/a       r16_release_k4.rst
 r16   ECO (routed), GDS, sign-off  4        +6.2      0           -2.5      0         0      n/a       r16_release_k4.rst
 r17   ECO repair trial on r16      4        +8.6      0           +3.0      n/a       n/a    n/a       r17_eco_parasitics.rst
+r18   clock tree and repair        4        +24.8     n/a         +10.0     n/a       n/a    214,835   r18_release_k4.rst
+r18   global route                 4        +24.8     n/a         +8.2      0         n/a    215,747   r18_release_k4.rst
+r18   detailed route               4        -10.0     n/a         -11.3     0         0      n/a       r18_release_k4.rst
+r18   ECO (Vt swaps), GDS          4        +7.9      0           +3.0      0         0      n/a       r18_release_k4.rst
+r18   sign-off                     4        +7.9      0           +3.0      0         0      n/a       r18_release_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -68,6 +73,13 @@ is the ECO's own extraction before repair, and its last row is sign-off's
 again with the ECO stage's corrected reading of parasitics and constraints;
 its row is the stage's own figures after a repair trial on r16's routed
 database (no routing step).
+Run r18 is the release run: every stage from an empty build in a fresh
+clone, the ECO stage and all after it built again in the same build after a
+fix found by its first sign-off (the record lists the commits). Its routed
+row is the ECO's own extraction before repair, its ECO row the stage's own
+figures after it, and its last row sign-off's (setup at SS, hold at FF).
+The cell counts of r18 are the legalizer's after the tree stage and after
+the hook.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL
