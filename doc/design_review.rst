@@ -438,3 +438,16 @@ Bench runs are named by their plusargs (``test=NAME``).
      - r18: a trial on the routed database gave wire codes identical to
        the router's on all sampled nets; with the change, sign-off's drc
        (3 of 3 items) and lvs (7 of 7) pass.
+   * - R40
+     - Neither the tree stage nor the ECO stage checks the clock-pin slew
+       at TT against the kit's 60 ps. On r18 one clock-gate copy
+       (u_level3/g_search.g_own.u_children/u_clock_gate/u_icg_clone30,
+       ICGx8DC, SLVT, 37 pins) drives 13 sinks over it (worst 65.1 ps),
+       and sign-off's clocks check fails.
+     - high
+     - Open. Planned: a TT check of clock-pin slew in the tree stage and
+       in the ECO, and a split of any net over it (a second copy of the
+       gate or a leaf buffer for half its sinks), which needs the ECO's
+       routing step.
+     - r18 (sign-off's clocks: 14 of 16 items; an own TT session on the
+       final database lists the 13 pins, all on that net).
