@@ -221,8 +221,9 @@ sign-off failed.
 
 slack, drc and lvs pass. The one failing check is clocks: 13 of the 28,172
 register clock pins are over the kit's 60 ps clock-pin slew at TT (worst
-65.1 ps), in both modes. An own TT session on the final database and
-sign-off's TT extraction lists them: every one is a sink of the net
+65.1 ps), in both modes. A TT session on the final database and sign-off's
+TT extraction lists them (scripts/clock_pin_slew.tcl, added after the run;
+above 60 ps it lists 13 pins, sign-off's count): every one is a sink of the net
 gated_clk_clone30 in the level-3 children unit, driven by the clock-gate
 copy u_level3/g_search.g_own.u_children/u_clock_gate/u_icg_clone30
 (ICGx8DC, SLVT, 37 pins); the next worst net, a merge table gate's copy
