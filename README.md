@@ -137,7 +137,9 @@ change documents and the pending rows only. The flow group sets the time
   (ICGx8DC, SLVT, 37 pins) is already the largest and fastest. Neither the
   tree stage nor the ECO checks clock-pin slew at TT. The net needs to be
   split (a second copy of the gate or a leaf buffer for half its sinks),
-  which needs the ECO's routing step; it was not done in this session.
+  which needs the ECO's routing step; it was not done.
+  `scripts/clock_pin_slew.tcl` (a report, not a check) lists the clock pins
+  above a slew at one corner with their nets and drivers.
 - **ECO routing.** When the ECO stage needs a routing change (buffers or
   resized cells), its routing step routes every signal net again (1 h 0 min
   on r16 for 14 hold buffers), because the detailed router did not keep the
