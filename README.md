@@ -126,7 +126,9 @@ it passed in 2,130 s beside the release run's detailed routing, after a
 first attempt there failed in sign-off's mutants check, which could not
 start its bench (`prlimit: failed to execute .../workload.sh: Text file
 busy`); the second attempt, unchanged, passed. The commits after ec2e2c7
-change documents and the pending rows only. The flow group sets the time
+change documents and the pending rows and add a report script; on commit
+00e655c CI passed again in 1,433 s (23.9 min), with the machine otherwise
+idle. The flow group sets the time
 (synthesis 10 min, global placement 12 min on this machine).
 
 ## Open items
