@@ -580,7 +580,7 @@ The first tree was built by the flow's tree builder (run r04) and missed every
 limit, because the builder balances the gated branches coarsely and adds
 levels behind each clock gate. The trees are therefore built by the project's
 own clock-tree hook. Each clock gate is copied next to every group of at most
-40 of its registers within 45 um, with the same enable and test enable, and
+30 of its registers within 45 um (40 up to run r18; see below), with the same enable and test enable, and
 ungated registers and SRAM clock pins get SLVT leaf buffers. A four-way tree of
 equal depth joins the leaf drivers, and a trunk repeated every 100 um joins
 its root to the pin. clk_cfg is then delayed at its pin until its mean

@@ -7,11 +7,12 @@
 # ============================================================================
 
 # The port budgets count from the mean register clock arrival, which exists
-# only now, so the SDC is read again.
-set ::clock_tree_built 1
-read_sdc $::env(FUXIN_SDC)
+# only now, so the SDC is read again, after the wire estimate, since the
+# reference register of the budgets is chosen when the SDC is read.
 source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FUXIN_SDC)
 
 # ============================================================================
 # clk_cfg balance

@@ -16,7 +16,14 @@ set leaf_master   [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set ::branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set ::upper_master  [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set trunk_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set group_limit   40
+# A leaf group holds at most 30 registers within 45 um. The ASAP7 kit holds
+# register clock pins to 60 ps of slew at TT, and the leaf nets run on M2 and
+# M3, whose resistance the tree's wire estimate leaves out (it is fitted to
+# the trunk and branches on M6 and M7). On the routed, extracted database of
+# run r18, with groups of up to 40, the worst leaf net of 31 to 40 registers
+# reached 65.1 ps at TT and the worst of at most 30 reached 45.0 ps, among
+# 925 such nets.
+set group_limit   30
 set group_span    45.0
 set branch_limit  10
 set trunk_step    100.0

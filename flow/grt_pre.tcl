@@ -23,11 +23,13 @@
 # A round puts one buffer for each 10 ps missing, up to four. An internal
 # endpoint gets only as many buffers as its setup slack allows, at 25 ps each
 # with 10 ps left over. This stage is a new session, so the calibrated wire
-# figures of the tree stage are set again.
-set ::clock_tree_built 1
-read_sdc $::env(FUXIN_SDC)
+# figures of the tree stage are set again, and the estimate is made before
+# the constraints are read, since the port budgets count from the clock
+# arrival of a reference register chosen when they are read.
 source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FUXIN_SDC)
 
 # ============================================================================
 # Strong clock cells at rail ends
