@@ -612,6 +612,18 @@ clk_core in the estimate, the offset that r12's extraction shows for that
 estimate. Up to run r12 the tree was estimated with the M6 figures, which put
 clk_core's mean arrival 34 ps above the extraction.
 
+The leaf nets, from a clock-gate copy or leaf buffer to its registers, run on
+M2 and M3, whose resistance the clock estimate leaves out, since it is fitted
+to the trunk and branches. The ASAP7 kit holds register clock pins to 60 ps of
+slew at TT. On run r18, with groups of up to 40 registers, one leaf net of 37
+registers reached 65.1 ps at TT once routed and extracted (37.3 ps in the
+tree stage's estimate), and sign-off's clock check failed on its 13 farthest
+pins. Across r18's 1,290 leaf nets the routed slew follows the register count
+more than the span: the worst net of at most 30 registers reached 45.0 ps
+(925 nets), of 31 to 34 registers 50.5 ps, and of 35 to 40 registers 65.1 ps.
+From run r19 on, a group holds at most 30 registers, which costs about a
+quarter more clock-gate copies and leaves 15 ps of r18's margin to the limit.
+
 5.2 Clock gating
 ----------------
 
