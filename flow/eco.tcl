@@ -12,6 +12,15 @@ file mkdir $reports
 set setup_margin 5.0
 set hold_margin  3.0
 
+# Hold buffers need the routing step, which lays every signal net anew and
+# moves slack both ways: on run r19 one hold buffer, for an endpoint at
+# +0.8 ps at FF after the Vt swaps, cost a routing step after which one
+# setup endpoint at SS fell from +5.0 to -17.6 ps. The Vt swaps aim at the
+# hold margin, which costs no routing; buffers go only to endpoints below
+# hold_floor, which covers the ECO's measured error against sign-off
+# (within 0.1 ps on run r18, whose ECO figures sign-off repeated) five times.
+set hold_floor   0.5
+
 # ============================================================================
 # Libraries, design and parasitics
 # ============================================================================
@@ -257,7 +266,7 @@ if {$step eq "repair"} {
     # the routing step has nothing to do.
     set slew_left [llength [slew_nets]]
     set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                                -slack_max $hold_margin]]
+                                -slack_max $hold_floor]]
     # ECO_ROUTING=0 stops here whatever is left, for a trial of the swaps
     # alone.
     set routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : 1}]
@@ -347,14 +356,14 @@ if {$step eq "repair"} {
     puts "ECO: $split nets split"
     figures "slew repair"
 
-    # Hold: delay buffers in front of each endpoint below the hold margin at
-    # any corner, as many as its setup slack at SS allows (25 ps a buffer,
-    # 10 ps left over).
+    # Hold: delay buffers in front of each endpoint below the hold floor at
+    # any corner, aimed at the hold margin, as many as its setup slack at SS
+    # allows (25 ps a buffer, 10 ps left over).
     set inserted 0
     for {set round 0} {$round < 6} {incr round} {
         set found {}
         foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                          -slack_max $hold_margin] {
+                          -slack_max $hold_floor] {
             lappend found [list [get_property $path endpoint] [get_property $path slack]]
         }
         set wanted 0
@@ -375,7 +384,7 @@ if {$step eq "repair"} {
             }
             incr wanted
         }
-        puts "ECO: hold round $round, [llength $found] endpoints below $hold_margin ps, $wanted buffered"
+        puts "ECO: hold round $round, [llength $found] endpoints below $hold_floor ps, $wanted buffered"
         if {$wanted == 0} break
     }
     puts "ECO: $inserted hold buffers"
