@@ -445,9 +445,27 @@ Bench runs are named by their plusargs (``test=NAME``).
        ICGx8DC, SLVT, 37 pins) drives 13 sinks over it (worst 65.1 ps),
        and sign-off's clocks check fails.
      - high
-     - Open. Planned: a TT check of clock-pin slew in the tree stage and
-       in the ECO, and a split of any net over it (a second copy of the
-       gate or a leaf buffer for half its sinks), which needs the ECO's
-       routing step.
+     - The tree stage copies a clock gate for each group of at most 30
+       registers (40 before): on r18's 1,290 routed leaf nets the worst of
+       at most 30 registers reached 45.0 ps at TT (plan 5.1). The tree
+       stage still does not predict a leaf net's routed slew, since its
+       clock estimate leaves the M2 and M3 resistance out, and no stage
+       checks it; sign-off does.
      - r18 (sign-off's clocks: 14 of 16 items; an own TT session on the
-       final database lists the 13 pins, all on that net).
+       final database lists the 13 pins, all on that net). r19 (1,615
+       leaf drivers): sign-off's clocks passes, 16 of 16; the worst clock
+       pin is 54.0 ps at TT, on u_llr_unit/g_entry[16].entry_clk (27
+       registers; 44.0 ps on r18).
+   * - R41
+     - The ECO stage's routing step lays every signal net anew and no
+       repair follows it. On r19's first ECO, one hold buffer (for an FF
+       endpoint at +0.8 ps after the Vt swaps, below the 3 ps margin)
+       forced it, and afterwards one setup endpoint at SS was at -17.6 ps
+       (+5.0 ps before).
+     - high
+     - Hold buffers go only to endpoints below 0.5 ps, five times the
+       ECO's measured error against sign-off; the Vt swaps still aim at
+       3 ps (plan 8.6). Routing only the changed nets, or a repair after
+       the routing step, is not done.
+     - r19: the ECO made Vt swaps only (131 to SLVT, 58 slower), FF hold
+       +0.8 ps in its figures; sign-off's slack passes (36 of 36).

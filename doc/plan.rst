@@ -580,8 +580,8 @@ The first tree was built by the flow's tree builder (run r04) and missed every
 limit, because the builder balances the gated branches coarsely and adds
 levels behind each clock gate. The trees are therefore built by the project's
 own clock-tree hook. Each clock gate is copied next to every group of at most
-30 of its registers within 45 um (40 up to run r18; see below), with the same enable and test enable, and
-ungated registers and SRAM clock pins get SLVT leaf buffers. A four-way tree of
+30 of its registers within 45 um (40 up to run r18; see below), with the same
+enable and test enable, and ungated registers and SRAM clock pins get SLVT leaf buffers. A four-way tree of
 equal depth joins the leaf drivers, and a trunk repeated every 100 um joins
 its root to the pin. clk_cfg is then delayed at its pin until its mean
 insertion matches clk_core's, because a clk_cfg tree near the corner would
@@ -615,14 +615,18 @@ clk_core's mean arrival 34 ps above the extraction.
 The leaf nets, from a clock-gate copy or leaf buffer to its registers, run on
 M2 and M3, whose resistance the clock estimate leaves out, since it is fitted
 to the trunk and branches. The ASAP7 kit holds register clock pins to 60 ps of
-slew at TT. On run r18, with groups of up to 40 registers, one leaf net of 37
+slew at TT. On run r18, with groups of up to 40 registers, one leaf net of 36
 registers reached 65.1 ps at TT once routed and extracted (37.3 ps in the
 tree stage's estimate), and sign-off's clock check failed on its 13 farthest
 pins. Across r18's 1,290 leaf nets the routed slew follows the register count
 more than the span: the worst net of at most 30 registers reached 45.0 ps
 (925 nets), of 31 to 34 registers 50.5 ps, and of 35 to 40 registers 65.1 ps.
-From run r19 on, a group holds at most 30 registers, which costs about a
-quarter more clock-gate copies and leaves 15 ps of r18's margin to the limit.
+From run r19 on, a group holds at most 30 registers, which costs a quarter
+more leaf drivers (1,615 on r19 against 1,290 on r18). Routed, r19's worst
+clock pin reached 54.0 ps at TT, on u_llr_unit/g_entry[16].entry_clk (27
+registers), which reached 44.0 ps on r18, so the routed slew of a net varies
+by about 10 ps from run to run, and the tree stage, whose estimate leaves the
+leaf layers' resistance out, does not predict it.
 
 5.2 Clock gating
 ----------------
@@ -1019,9 +1023,13 @@ a port hold miss of -2.5 ps (run r17). It repairs in this order:
 4. Only if slew or hold misses remain: the driver of each net with a pin over
    its slew limit is sized up two steps in its buffer or inverter family (a
    driver at the largest size keeps the nearer half of its loads, and the
-   farther half get a buffer), and each endpoint still below 3 ps of hold
-   slack gets delay buffers in front of its pin, as far as its setup slack at
-   SS allows. Only new and resized cells are legalized, with the others held
+   farther half get a buffer), and each endpoint still below 0.5 ps of hold
+   slack gets delay buffers in front of its pin, aimed at 3 ps, as far as its
+   setup slack at SS allows. The 0.5 ps floor is five times the ECO's error
+   against sign-off (within 0.1 ps on r18); a buffer costs the routing step,
+   which lays every net anew and moves slack both ways (run r19: after one
+   hold buffer for an endpoint at +0.8 ps at FF, one setup endpoint at SS
+   fell from +5.0 to -17.6 ps), and no repair follows the routing step. Only new and resized cells are legalized, with the others held
    in place; every net with a new, moved or resized pin loses its wires, and
    the global router routes those nets again incrementally.
 
@@ -1038,8 +1046,8 @@ supplies. It does not re-route only the changed nets: on run r14 the router,
 started with the unchanged nets' wires kept, saw 5.6 million violations in
 its first pass with every net's guides, and 2.5 million with the guides of
 the changed nets only, so the incremental route was left out. A full route
-costs about 1 h 45 min at 14 threads, which is why the repair tries the Vt
-swaps first. The figures session takes the ECO's database, extracts it again
+costs 28 min to 1 h at 14 threads (r19, r16), which is why the repair tries
+the Vt swaps first. The figures session takes the ECO's database, extracts it again
 and writes the setup, hold and electrical figures at SS, TT and FF (make
 eco-figures). The final stage, the views and sign-off take the ECO's
 database. The resizer's own repair commands are not used here, because its

@@ -33,7 +33,7 @@ constraints/             Functional and shift SDC          Copies of the block's
 pin_order.cfg            Pin order, layers and pitch       Copy of flow/pin_order.cfg
 ======================== ================================= ==========================================
 
-On the release run r18, ``make views`` built every view above from the final
+On the release run r19, ``make views`` built every view above from the final
 database after the ECO stage, in the release run's build (every stage from
 an empty ``build/`` in a fresh clone). Of
 what was run on them there: the abutted pair compared the models with flat
@@ -215,10 +215,10 @@ The fault run adds 10 ps to the SS clock-to-output arcs of bus_out_data[37] in
 both models and compares them with the flat timing of the last pair run. It
 must fail setup and hold at that bit.
 
-5 Results of run r18
+5 Results of run r19
 ====================
 
-The check was run on the views of the release run r18. The worst difference
+The check was run on the views of the release run r19. The worst difference
 of model slack less flat slack in each group is listed in the following
 table, in ps (the check's own group table; the scan group holds scan_en,
 scan_in and scan_out).
@@ -226,13 +226,13 @@ scan_in and scan_out).
 =============== =============== =============== ===============
 Group           SS setup, hold  TT setup, hold  FF setup, hold
 =============== =============== =============== ===============
-Bus link        +1.48, -0.67    +1.62, -0.94    +1.84, -1.18
-Bus in, west    0.00, 0.00      0.00, 0.00      0.00, 0.00
-Bus out, east   +1.48, -1.28    +1.62, -1.44    +1.84, -1.56
-LLR stream      +2.14, -0.91    +1.84, -0.93    +1.63, -0.91
+Bus link        +1.51, -0.68    +1.73, -0.88    +1.93, -1.06
+Bus in, west    0.00, 0.00      0.00, +0.02     0.00, 0.00
+Bus out, east   +1.55, -1.39    +1.73, -1.55    +1.93, -1.72
+LLR stream      +2.34, -1.09    +1.99, -1.02    +1.75, -1.03
 Resets          0.00, none      0.00, none      0.00, none
-AXI4-Lite       +1.29, +0.61    +1.06, +0.27    +0.89, -0.39
-Scan            +0.69, +0.04    +0.55, -0.11    +0.51, -0.18
+AXI4-Lite       +1.25, +0.61    +1.01, +0.27    +0.82, -0.36
+Scan            +0.69, +0.06    +0.57, -0.12    +0.51, -0.19
 =============== =============== =============== ===============
 
 Every port path agrees within 5 ps at every corner, and the check passes::

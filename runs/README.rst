@@ -51,6 +51,11 @@ r18   global route                 4        +24.8     n/a         +8.2      0   
 r18   detailed route               4        -10.0     n/a         -11.3     0         0      n/a       r18_release_k4.rst
 r18   ECO (Vt swaps), GDS          4        +7.9      0           +3.0      0         0      n/a       r18_release_k4.rst
 r18   sign-off                     4        +7.9      0           +3.0      0         0      n/a       r18_release_k4.rst
+r19   clock tree and repair        4        +23.8     n/a         +9.9      n/a       n/a    n/a       r19_release_k4.rst
+r19   global route                 4        +21.5     n/a         +7.4      0         n/a    n/a       r19_release_k4.rst
+r19   detailed route               4        -1.0      n/a         -6.0      0         0      n/a       r19_release_k4.rst
+r19   ECO (Vt swaps), GDS          4        +5.0      0           +0.8      0         0      n/a       r19_release_k4.rst
+r19   sign-off                     4        +5.0      0           +0.5      0         0      n/a       r19_release_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -80,6 +85,12 @@ row is the ECO's own extraction before repair, its ECO row the stage's own
 figures after it, and its last row sign-off's (setup at SS, hold at FF).
 The cell counts of r18 are the legalizer's after the tree stage and after
 the hook.
+Run r19 is the release run of the leaf groups of at most 30 registers:
+every stage from an empty build in a fresh clone, then the ECO stage and all
+after it built again in the same build after its first ECO had needed the
+routing step (the record lists the commits). Its rows read as r18's; its
+tree-stage and hook rows are the flow's estimate, and its cell counts were
+not read.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL
