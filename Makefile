@@ -62,7 +62,7 @@ $(STAMPS)/grt.sha: $(BUILD)/cts.odb flow/route.mk flow/grt_pre.tcl flow/wire_rc.
 	$(stamp)
 $(STAMPS)/route.sha: $(BUILD)/grt.odb flow/route.mk FORCE
 	$(stamp)
-$(STAMPS)/eco.sha: $(BUILD)/routed.odb flow/eco.tcl $(SDC_FILES) FORCE
+$(STAMPS)/eco.sha: $(BUILD)/routed.odb flow/eco.mk flow/eco.tcl $(SDC_FILES) FORCE
 	$(stamp)
 $(STAMPS)/final.sha: $(BUILD)/eco.odb FORCE
 	$(stamp)
@@ -124,22 +124,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 	$(ORFS) $(STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $@
 
-# The ECO runs in three sessions: repair with the flow's own extraction,
-# routing of what the repair changed, and the figures after it. Routing has
-# no timing libraries loaded, so that it fits in memory beside other work.
-ECO = ECO_SDC=constraints/fuxin_sd_func.sdc ECO_REPORTS=$(BUILD)/eco ECO_BASE=$(BUILD)/routed.odb \
-      openroad -no_init -no_splash -threads 14 -exit flow/eco.tcl
-
-define eco_step
-	ECO_STEP=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(ECO) > $(BUILD)/eco/$(1).log 2>&1 || \
-	    { tail -20 $(BUILD)/eco/$(1).log; exit 1; }
-endef
-
-$(BUILD)/eco.odb: $(STAMPS)/eco.sha
-	mkdir -p $(BUILD)/eco
-	$(call eco_step,repair,$(BUILD)/routed.odb,$(BUILD)/eco/repaired.odb)
-	$(call eco_step,route,$(BUILD)/eco/repaired.odb,$(BUILD)/eco/routed.odb)
-	cp $(BUILD)/eco/routed.odb $@
+include flow/eco.mk
 
 # The figures after the ECO come from an extraction of its own, which can
 # run beside the final stage.
