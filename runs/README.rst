@@ -56,6 +56,10 @@ r19   global route                 4        +21.5     n/a         +7.4      0   
 r19   detailed route               4        -1.0      n/a         -6.0      0         0      n/a       r19_release_k4.rst
 r19   ECO (Vt swaps), GDS          4        +5.0      0           +0.8      0         0      n/a       r19_release_k4.rst
 r19   sign-off                     4        +5.0      0           +0.5      0         0      n/a       r19_release_k4.rst
+r20   ECO (routing step)           4        -3.3      2           +2.5      0         0      n/a       r20_r21_release_k4.rst
+r20   sign-off                     4        -3.3      2           +2.5      0         0      n/a       r20_r21_release_k4.rst
+r21   ECO (Vt swaps), GDS          4        +7.8      0           +0.8      0         0      n/a       r20_r21_release_k4.rst
+r21   sign-off                     4        +7.8      0           +0.1      0         0      n/a       r20_r21_release_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree

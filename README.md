@@ -13,20 +13,19 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 
 ![Routed fuxin_sd, run r19](runs/r19_routed_k4.png)
 
-**Status: signed off.** Run r19 is the release run: every stage built from
-an empty `build/` in a fresh clone by `make signoff SIGNOFF_FLAGS="-j 12
---record"`, then, after its first ECO had needed the routing step, `make
-signoff` again in the same build, which rebuilt the ECO stage and all after
-it on commit 78ca9da (record
-[runs/r19_release_k4.rst](runs/r19_release_k4.rst); what ran on which commit
-is in the release section). Its verdict is `SIGNOFF PASS fuxin_sd: 28
-passed`. Setup is met in both modes at every corner (+5.0 ps at SS) and hold
-too (+0.5 ps at FF); the worst register clock pin is 54.0 ps at TT against
-60 ps. DRC, LVS, electrical, IR drop (0.47% on VDD, 0.48% on VSS),
-equivalence, the bench, coverage, mutants and the gate-level runs pass, and
-so do all the own checks, the abutted pair among them (every port path
-within 2.4 ps at SS, TT and FF). The weaknesses that remain are listed
-under open items below.
+**Status: signed off.** Run r21 is the release run: one `make signoff
+SIGNOFF_FLAGS="-j 12 --record"` of commit 51f3fcd in a fresh clone with an
+empty `build/` built every stage and ended `SIGNOFF PASS fuxin_sd: 28
+passed`, with the own checks and the abutted pair passing (record
+[runs/r20_r21_release_k4.rst](runs/r20_r21_release_k4.rst); `runs/signoff.csv`
+is r21's). Setup +7.8 ps at SS, hold +0.14 ps at FF, worst clock pin 51.9 ps
+at TT against 60, IR drop 0.47% on VDD and 0.48% on VSS, 80.81 mW at TT. The
+run before it, r20 (commit 7168358), failed slack alone (SS setup -3.297 ps,
+2 endpoints) after the ECO's routing step; commit 51f3fcd adds a second,
+Vt-swap-only ECO round after any routing step, which r21 did not need. The
+targets table below still gives the figures of run r19 (commit 78ca9da, a
+PASS built in two steps); r21's differ as listed here. The weaknesses that
+remain are listed under open items below.
 
 ## Targets and results
 
@@ -160,10 +159,17 @@ the time (synthesis 10 min, global placement 12 min on this machine).
   global-route hook make their wire estimate before reading the
   constraints, as the ECO does since r17; the effect on their port figures
   was not measured apart from the rest of the run.
-- **Release run in steps.** r19's first sign-off was stopped after the
-  ECO's routing step; `make signoff` ran again in the same build after the
-  ECO change and rebuilt the ECO stage and all after it (the release
-  section lists the commits).
+- **Detailed routing is not repeatable.** r19, r20 and r21 had the same
+  netlist and placement up to global routing, and three different detailed
+  routings (r20 1,204,617 um against r19 1,204,596 um), so each run's slack
+  margins differ by some picoseconds.
+- **Hold at FF on r21: +0.14 ps.** The ECO read that endpoint (scan_in[33]
+  to a matrix engine 1 scan input) at +0.8 ps, a gap of 0.66 ps, beyond the
+  0.5 ps floor below which the ECO adds hold buffers (set from r18's 0.1 ps
+  gap). The cause of the gap is not known.
+- **Second ECO round untried in a full run.** The Vt-swap round after a
+  routing step (51f3fcd) ran only by hand on r20's ECO database (SS setup
+  -3.3 to +6.9 ps in the ECO's figures); no sign-off was run on its result.
 - **RTL match.** Passes. 31 of 87,961 compare points rest on 20,000 random
   cycles, not on a proof (r18).
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
