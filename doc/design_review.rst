@@ -465,7 +465,7 @@ Bench runs are named by their plusargs (``test=NAME``).
      - high
      - Hold buffers go only to endpoints below 0.5 ps, five times the
        ECO's measured error against sign-off; the Vt swaps still aim at
-       3 ps (plan 8.6). Routing only the changed nets, or a repair after
-       the routing step, is not done.
+       3 ps (plan 8.6). From commit 51f3fcd a Vt-swap round follows any
+       routing step. Routing only the changed nets is not done.
      - r19: the ECO made Vt swaps only (131 to SLVT, 58 slower), FF hold
        +0.8 ps in its figures; sign-off's slack passes (36 of 36).

@@ -1047,7 +1047,13 @@ started with the unchanged nets' wires kept, saw 5.6 million violations in
 its first pass with every net's guides, and 2.5 million with the guides of
 the changed nets only, so the incremental route was left out. A full route
 costs 28 min to 1 h at 14 threads (r19, r16), which is why the repair tries
-the Vt swaps first. The figures session takes the ECO's database, extracts it again
+the Vt swaps first. A routing step is followed by a second round (flow/eco.mk,
+from commit 51f3fcd): the repair session runs again on the new routing
+with its own extraction and makes the Vt swaps of steps 1 to 3 only, and
+the routing session applies them to the new routing. On run r20 the routing
+step had left SS setup at -3.3 ps; that round, run by hand on r20's ECO
+database, gave +6.9 ps in the ECO's figures (run r21 needed no routing
+step, so the round has not run in a full run). The figures session takes the ECO's database, extracts it again
 and writes the setup, hold and electrical figures at SS, TT and FF (make
 eco-figures). The final stage, the views and sign-off take the ECO's
 database. The resizer's own repair commands are not used here, because its
