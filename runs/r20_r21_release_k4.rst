@@ -78,3 +78,6 @@ Weakness: FF hold passes by 0.14 ps. The ECO read that endpoint at +0.8 ps,
 a gap of 0.66 ps, beyond the 0.5 ps hold-buffer floor, which was set from
 r18's gap of 0.1 ps (r19: 0.3 ps). With the detailed router not repeatable,
 each run's margins differ; the floor and the gap are not yet understood.
+
+The layout picture of r21's final database is ``runs/r21_routed_k4.png``
+(scripts/layout_picture.tcl).

@@ -11,7 +11,7 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed fuxin_sd, run r19](runs/r19_routed_k4.png)
+![Routed fuxin_sd, run r21](runs/r21_routed_k4.png)
 
 **Status: signed off.** Run r21 is the release run: one `make signoff
 SIGNOFF_FLAGS="-j 12 --record"` of commit 51f3fcd in a fresh clone with an
