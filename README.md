@@ -124,7 +124,10 @@ clone of the release commit 78ca9da with an empty HOME it passed in 1,077 s
 (18.0 min), beside the release run's sign-off. The commits after 78ca9da
 change documents, the run records and `runs/signoff.csv` only; on b0fede2
 (the r19 record) CI passed again in 1,100 s (18.3 min), with the machine
-otherwise idle. On r18's
+otherwise idle. On 8c4eae1 (after the release run r21's commit 51f3fcd,
+whose Makefile split r21 built; the later commits change documents and
+records) CI passed in 1,119 s (18.7 min), with the machine otherwise idle.
+On r18's
 commits one attempt failed in sign-off's mutants check, which could not
 start its bench under load (`prlimit: failed to execute .../workload.sh:
 Text file busy`); the unchanged second attempt passed. The flow group sets
