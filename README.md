@@ -182,6 +182,17 @@ the time (synthesis 10 min, global placement 12 min on this machine).
   measured in a unit simulation of the matrix path that is not part of the
   repository; the bench's dense run shows no bundle lost at the densest rate.
 
+## Release 1.3
+
+Release 1.3 is commit 51f3fcd, tagged `v1.3`, as built and checked by the
+release run r21: one `make signoff SIGNOFF_FLAGS="-j 12 --record"` in a
+fresh clone with an empty `build/`, ending `SIGNOFF PASS fuxin_sd: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(record [runs/r20_r21_release_k4.rst](runs/r20_r21_release_k4.rst);
+`runs/signoff.csv` is that run's file). Against 1.2 it adds the ECO's
+second, Vt-swap-only round after a routing step. `signoff run --release`
+was not run.
+
 ## Release 1.2
 
 Release 1.2 is commit 78ca9da, tagged `v1.2`, as built and checked by the
