@@ -196,7 +196,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-bench-group ci-flow-group
 
 ci-bench-group:
-	$(MAKE) --no-print-directory ci-bench unit-cfg-regs unit-cfg-regs-fault
+	$(MAKE) --no-print-directory ci-bench unit-cfg-regs unit-cfg-regs-fault unit-matrix unit-matrix-fault
 
 ci-flow-group:
 	$(MAKE) --no-print-directory ci-early check-floorplan

@@ -17,13 +17,14 @@ SCAN_DB       ?= $(BUILD)/placed.odb
 RESET_NETLIST ?= $(BUILD)/synth.v
 
 .PHONY: own-checks own-faults
-.PHONY: check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift unit-cfg-regs
+.PHONY: check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift unit-cfg-regs unit-matrix
 .PHONY: check-vt-fault check-pins-fault check-clocks-fault reset-xcheck-fault reset-xcheck-gate-fault scan-shift-fault
-.PHONY: unit-cfg-regs-fault
+.PHONY: unit-cfg-regs-fault unit-matrix-fault
 
-own-checks: check-floorplan check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift unit-cfg-regs
+own-checks: check-floorplan check-vt check-pins check-clocks reset-xcheck reset-xcheck-netlist scan-shift unit-cfg-regs \
+            unit-matrix
 own-faults: check-floorplan-fault check-vt-fault check-pins-fault check-clocks-fault reset-xcheck-fault reset-xcheck-gate-fault \
-            scan-shift-fault unit-cfg-regs-fault
+            scan-shift-fault unit-cfg-regs-fault unit-matrix-fault
 
 $(CHECKS):
 	mkdir -p $@
@@ -137,3 +138,22 @@ unit-cfg-regs-fault: | $(CHECKS)
 	cp rtl/clock_gate.sv rtl/cfg_regs.sv $(CHECKS)/fault_status/rtl/
 	patch -s -d $(CHECKS)/fault_status -p1 < tests/faults/status_clear_level.patch
 	$(call expect_failure,RTL_DIR=$(CHECKS)/fault_status/rtl scripts/unit_cfg_regs.sh $(CHECKS)/fault_status/run,^FAIL w1c,$(CHECKS)/fault_status.log)
+
+# ============================================================================
+# Matrix path unit run
+# ============================================================================
+
+MATRIX_RTL := rtl/clock_gate.sv rtl/sram_256x128.sv rtl/bus_tap.sv rtl/cov_accum.sv rtl/rsqrt_unit.sv \
+              rtl/matrix_engine.sv rtl/matrix_unit.sv rtl/matrix_store.sv
+
+unit-matrix: | $(CHECKS)
+	scripts/unit_matrix.sh $(CHECKS)/unit_matrix
+
+# The fault lets the matrix unit take a bundle only while both engines are
+# idle, so its interval is a whole engine pass and not half of one.
+unit-matrix-fault: | $(CHECKS)
+	rm -rf $(CHECKS)/unit_matrix_fault
+	mkdir -p $(CHECKS)/unit_matrix_fault/rtl
+	cp $(MATRIX_RTL) $(CHECKS)/unit_matrix_fault/rtl/
+	patch -s -d $(CHECKS)/unit_matrix_fault -p1 < tests/faults/matrix_serial_engines.patch
+	$(call expect_failure,RTL_DIR=$(CHECKS)/unit_matrix_fault/rtl scripts/unit_matrix.sh $(CHECKS)/unit_matrix_fault/run,^FAIL interval handoff two-layer,$(CHECKS)/unit_matrix_fault.log)
