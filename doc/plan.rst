@@ -448,8 +448,8 @@ Budget                  Figure                  Basis                   Shown by
 ======================= ======================= ======================= ====================
 Bus latency             2 cycles, fixed         At most 3 allowed       All bench runs
 Detection rate          1000/K RE/us            One RE per K cycles     ``test=workload``
-Matrix unit interval    <= 104 cycles           13 beats x 8 cycles     ``test=dense``
-Matrix unit latency     <= 1,000 cycles         RE buffer depth         ``test=dense``
+Matrix unit interval    <= 104 cycles           13 beats x 8 cycles     ``make unit-matrix``
+Matrix unit latency     <= 1,000 cycles         RE buffer depth         ``make unit-matrix``
 RE buffer               256 REs, 32 runs        Latency and stalls      ``test=overflow``
 Output FIFO             ceil(L_issue/K) + 2     Credit rule             ``test=backpressure``
 Cells                   218,136 (r12)           Estimate 220,000        Section 4.5, run r12
@@ -469,6 +469,13 @@ would then overflow the RE buffer. The interval must therefore be 104 cycles or
 less. The covariance hand-off is two deep, so a bundle can wait while the
 matrix unit finishes the previous one.
 
+The matrix path's unit testbench (tb/matrix_unit_tb.sv, ``make unit-matrix``)
+measures the interval with the hand-off kept full, averaged over two results
+because the two engines finish in pairs. It is 99.5 cycles for a two-layer
+bundle and 78.0 cycles for a one-layer bundle. At the densest bus spacing no
+bundle is lost and every bundle has the same latency, so no backlog builds
+up.
+
 4.2 Matrix unit latency against the RE buffer
 ---------------------------------------------
 
@@ -477,6 +484,11 @@ bundles queue behind them. At the densest spacing of 8 cycles, 1,000 cycles of
 latency bring in 125 REs, which is less than half of the 256 entries. The
 remaining 131 entries cover an llr_tready stall of about 1,000 cycles at the
 densest arrival rate. An empty buffer covers 256 x 8 = 2,048 cycles.
+
+In the unit testbench the latency from a bundle's first bus beat to its
+ready bit in the matrix store is 388 cycles for a two-layer bundle and 337
+cycles for a one-layer bundle, of which 199 and 156 cycles are spent after
+the hand-off.
 
 4.3 Bus latency
 ---------------
