@@ -448,14 +448,19 @@ Bench runs are named by their plusargs (``test=NAME``).
      - The tree stage copies a clock gate for each group of at most 30
        registers (40 before): on r18's 1,290 routed leaf nets the worst of
        at most 30 registers reached 45.0 ps at TT (plan 5.1). The tree
-       stage still does not predict a leaf net's routed slew, since its
-       clock estimate leaves the M2 and M3 resistance out, and no stage
-       checks it; sign-off does.
+       stage also estimates each leaf net's routed slew at TT from its
+       register and SRAM counts and its spanning-tree length, and halves
+       a group again while the estimate is over 42 ps, which is 60 ps
+       less the estimate's worst error on one build (plan 5.1).
      - r18 (sign-off's clocks: 14 of 16 items; an own TT session on the
        final database lists the 13 pins, all on that net). r19 (1,615
        leaf drivers): sign-off's clocks passes, 16 of 16; the worst clock
        pin is 54.0 ps at TT, on u_llr_unit/g_entry[16].entry_clk (27
-       registers; 44.0 ps on r18).
+       registers; 44.0 ps on r18). Run r22 (commit ed41d78): worst clock
+       pin 51.6 ps at TT on the same net, estimate's worst error 17.2 ps
+       over 1,615 leaf nets. The tree stage, rerun on its placed database,
+       splits no leaf at 42 ps, and five at 40 ps with check_placement
+       clean.
    * - R41
      - The ECO stage's routing step lays every signal net anew and no
        repair follows it. On r19's first ECO, one hold buffer (for an FF

@@ -640,6 +640,46 @@ registers), which reached 44.0 ps on r18, so the routed slew of a net varies
 by about 10 ps from run to run, and the tree stage, whose estimate leaves the
 leaf layers' resistance out, does not predict it.
 
+The tree stage therefore estimates the routed slew at TT of each leaf net's
+worst clock pin from the group alone, once the groups are formed, and halves
+a group again, as often as needed, while its estimate is over 42 ps. The
+estimate is::
+
+    slew = 2.90 ps + 0.494 ps x registers + 16.7 ps x SRAMs + 0.206 ps/um x L
+
+where L is the length of a rectilinear spanning tree over the clock pins
+and a driver at their centroid. It was fitted by least squares to the 1,615
+leaf nets of run r22 (commit ed41d78), whose final database was
+extracted at TT. The driver type (ICGx8DC or BUFx12f) moved the fit by
+0.2 ps and is not used. ICGx8DC is the kit's largest clock gate, so a slow
+gated leaf can only be split. The error of the estimate on that build is
+listed below, as the routed slew less the estimate. The last two rows give
+the worst error of two simpler fits, for comparison.
+
+=============================== ========= ==================================
+Quantity                        Value     Note
+=============================== ========= ==================================
+Worst error                     17.2 ps   u_llr_unit/g_entry[16].entry_clk,
+                                          27 registers, 51.6 ps routed
+                                          against 34.4 ps estimated
+99th percentile                 8.1 ps
+95th percentile                 3.4 ps
+Median                          -0.4 ps
+Lowest                          -6.8 ps
+Standard deviation              2.0 ps
+Worst, half-perimeter as L      21.7 ps   Refitted
+Worst, counts without L         26.5 ps   Refitted
+=============================== ========= ==================================
+
+The limit is 60 ps less the worst error, rounded down to 42 ps. The highest
+estimate of that build was 41.0 ps, so on its placement the tree stage
+splits no group and builds the same tree as before. The limit rests on one
+routing. On r19 the same net reached 54.0 ps, and if its placement was the
+same as on commit ed41d78 its error there was 19.6 ps, which would put the
+limit at 40 ps. At 40 ps the tree stage splits five leaves of the LLR unit's
+entry registers (27 registers each, estimates 40.1 to 41.0 ps) and adds five
+clock-gate copies.
+
 5.2 Clock gating
 ----------------
 

@@ -28,6 +28,13 @@ set group_span    45.0
 set branch_limit  10
 set trunk_step    100.0
 
+# A group is also halved, again and again, while its estimated slew at TT
+# (leaf_slew) is over 42 ps. On run r22 (1,615
+# leaf nets, one run) the routed, extracted slew exceeded the estimate by up
+# to 17.2 ps, and 60 ps less that error, rounded down, gives the limit. No
+# leaf of that build was over it.
+set ::leaf_slew_limit 42.0
+
 # ============================================================================
 # Geometry
 # ============================================================================
@@ -65,6 +72,70 @@ proc split_group {items limit width} {
     set groups {}
     foreach half [halves $items] { lappend groups {*}[split_group $half $limit $width] }
     return $groups
+}
+
+# ============================================================================
+# Leaf slew
+# ============================================================================
+
+# Length of a rectilinear spanning tree (Prim) over the loads and a driver
+# at their centroid, in um.
+proc tree_length {items} {
+    lassign [centroid $items] x y
+    set points [lmap item $items { lrange $item 1 2 }]
+    set distances [lmap point $points { expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)} }]
+    set length 0.0
+    while {[llength $points] > 0} {
+        set nearest [lsearch -exact -real $distances [tcl::mathfunc::min {*}$distances]]
+        set length [expr {$length + [lindex $distances $nearest]}]
+        lassign [lindex $points $nearest] x y
+        set points [lreplace $points $nearest $nearest]
+        set distances [lmap point $points distance [lreplace $distances $nearest $nearest] {
+            expr {min($distance, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}
+        }]
+    }
+    return $length
+}
+
+# Routed slew at TT of the worst clock pin on a leaf net, in ps, fitted to
+# the 1,615 leaf nets of run r22 (commit ed41d78). The driver type
+# (ICGx8DC or BUFx12f) moved the fit by 0.2 ps and is left out. An SRAM
+# clock pin loads the net 50 times as much as a register's.
+proc leaf_slew {items} {
+    set macros 0
+    foreach item $items {
+        if {[[[[lindex $item 0] getInst] getMaster] isBlock]} { incr macros }
+    }
+    set registers [expr {[llength $items] - $macros}]
+    return [expr {2.90 + 0.494 * $registers + 16.7 * $macros + 0.206 * [tree_length $items]}]
+}
+
+proc split_slow {items} {
+    if {[llength $items] < 2 || [leaf_slew $items] <= $::leaf_slew_limit} { return [list $items] }
+    set groups {}
+    foreach half [halves $items] { lappend groups {*}[split_slow $half] }
+    return $groups
+}
+
+# Every group of one clock net over the slew limit is split, with a line
+# for each.
+proc slew_groups {groups name} {
+    set result {}
+    foreach group $groups {
+        set parts [split_slow $group]
+        set estimates [lmap part $parts { leaf_slew $part }]
+        set ::slew_highest [tcl::mathfunc::max $::slew_highest {*}$estimates]
+        if {[llength $parts] > 1} {
+            lassign [centroid $group] x y
+            set sizes [join [lmap part $parts estimate $estimates { format "%d (%.1f ps)" [llength $part] $estimate }] ", "]
+            puts [format "CTS: leaf of %s at %.1f %.1f, %d loads, %.1f ps at TT estimated, split into %s" \
+                      $name $x $y [llength $group] [leaf_slew $group] $sizes]
+            incr ::slew_split_total
+            incr ::slew_added [expr {[llength $parts] - 1}]
+        }
+        lappend result {*}$parts
+    }
+    return $result
 }
 
 # ============================================================================
@@ -121,6 +192,9 @@ proc build_branch {items name depth} {
 
 set leaf_total 0
 set clone_total 0
+set ::slew_split_total 0
+set ::slew_added 0
+set ::slew_highest 0.0
 foreach port {clk_core clk_cfg} {
     set port_net [[$block findBTerm $port] getNet]
     set port_box [[$block findBTerm $port] getBBox]
@@ -147,7 +221,7 @@ foreach port {clk_core clk_cfg} {
         }
         $gate swapMaster $gate_master
         set index 0
-        foreach group [split_group $sinks $group_limit $group_span] {
+        foreach group [slew_groups [split_group $sinks $group_limit $group_span] [$gated_net getName]] {
             if {$index == 0} {
                 set clone $gate
             } else {
@@ -165,7 +239,7 @@ foreach port {clk_core clk_cfg} {
     }
 
     set index 0
-    foreach group [split_group $ungated $group_limit $group_span] {
+    foreach group [slew_groups [split_group $ungated $group_limit $group_span] "ungated $port"] {
         lappend leaves [drive $leaf_master "clkleaf_${port}_$index" $group]
         incr index
     }
@@ -193,3 +267,5 @@ foreach port {clk_core clk_cfg} {
     puts [format "CTS: %s root at %.1f %.1f, trunk of %d buffers over %.1f um" $port $root_x $root_y $steps $distance]
 }
 puts "CTS: $leaf_total leaf drivers, $clone_total of them new copies of clock gates"
+puts [format "CTS: %d leaves over %.1f ps of estimated clock-pin slew at TT split, %d leaf drivers added; highest estimate %.1f ps" \
+          $::slew_split_total $::leaf_slew_limit $::slew_added $::slew_highest]

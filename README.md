@@ -135,12 +135,14 @@ the time (synthesis 10 min, global placement 12 min on this machine).
 
 ## Open items
 
-- **Clock-pin slew at TT.** The tree stage does not predict the routed
-  slew of its leaf nets: their M2 and M3 resistance is not in its clock wire
-  estimate. Groups of at most 30 registers (from r19) bring the worst
-  clock pin to 54.0 ps at TT on r19 (u_llr_unit/g_entry[16].entry_clk, 27
-  registers), under the kit's 60 ps; the same net reached 44.0 ps on r18, so
-  the margin rests on the routing of each run.
+- **Clock-pin slew at TT.** Groups of at most 30 registers (from r19)
+  bring the worst clock pin to 54.0 ps at TT on r19
+  (u_llr_unit/g_entry[16].entry_clk, 27 registers), under the kit's 60 ps.
+  The same net reached 44.0 ps on r18 and 51.6 ps on run r22. The tree stage now estimates each leaf net's routed slew at TT
+  and halves a group whose estimate is over 42 ps (plan 5.1), but the
+  estimate is fitted to that one build, whose worst error (17.2 ps, on
+  that net) sets the limit. If r19 had the same placement, its error there
+  was 19.6 ps. No full run has been made with the estimate in place.
   `scripts/clock_pin_slew.tcl` (a report, not a check) lists the clock pins
   above a slew at one corner with their nets and drivers.
 - **ECO routing.** When the ECO stage needs a routing change (buffers or
