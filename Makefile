@@ -217,7 +217,10 @@ FINAL_CHECKS = CHECK_DB=$(BUILD)/final.odb VT_DB=$(BUILD)/final.odb PINS_DB=$(BU
 # SIGNOFF_FLAGS takes --record for a run whose figures become runs/signoff.csv.
 SIGNOFF_FLAGS ?= -j 12
 
+# The text views come first, since sign-off's rebuilt check compares them
+# with the committed ones.
 signoff: final
+	$(MAKE) --no-print-directory -j 4 views-timing
 	status=0; \
 	signoff run signoff/fuxin_sd.toml $(SIGNOFF_FLAGS) --out build/signoff/fuxin_sd & signoff=$$!; \
 	$(MAKE) --no-print-directory -k views eco-figures own-checks abutted-pair $(FINAL_CHECKS) || status=1; \

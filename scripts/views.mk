@@ -14,7 +14,7 @@ VIEWS_TOOL       := openroad -no_init -no_splash -threads 3 -exit
 PAIR_DIR         ?= $(VIEWS_DIR)/pair
 
 VIEWS_TIMING = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/fuxin_sd_$(corner)_early.lib $(VIEWS_DIR)/fuxin_sd_$(corner)_late.lib)
-VIEWS_SDC    = $(addprefix $(VIEWS_DIR)/constraints/fuxin_sd_,func.sdc shift.sdc common.sdc)
+VIEWS_SDC    = $(addprefix $(VIEWS_DIR)/constraints/fuxin_sd_,func_mode.sdc func.sdc shift.sdc common.sdc)
 VIEWS_OTHER  = $(VIEWS_DIR)/fuxin_sd.lef $(VIEWS_DIR)/fuxin_sd.v $(VIEWS_SDC) $(VIEWS_DIR)/pin_order.cfg
 
 .PHONY: views views-timing abutted-pair abutted-pair-fault
@@ -52,13 +52,36 @@ $(VIEWS_DIR)/fuxin_sd_%_early.lib $(VIEWS_DIR)/fuxin_sd_%_late.lib: $(VIEWS_DB) 
 	    { tail -5 $(VIEWS_DIR)/logs/$*.log; exit 1; }
 
 # The SDC files source each other by their paths from the project root, so
-# they keep those paths inside the views folder.
+# they keep those paths inside the views folder. Each copy starts with a
+# line that names its source.
 $(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
-	cp $< $@
+	{ echo "# Hand-off copy of $<, written by scripts/views.mk"; cat $<; } > $@
 
 $(VIEWS_DIR)/pin_order.cfg: flow/pin_order.cfg | $(VIEWS_DIR)/logs
-	cp $< $@
+	{ echo "# Hand-off copy of $<, written by scripts/views.mk"; cat $<; } > $@
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+# The text views of a release run are committed in views/, and sign-off's
+# rebuilt check compares each with the one just built. make commit-views
+# VIEWS_RUN='r22, commit 1234567' copies them and names the run in the
+# Liberty headers, which that check reads as comments.
+COMMITTED_VIEWS := views
+VIEWS_RUN       ?=
+
+.PHONY: commit-views
+commit-views: views-timing
+	@if [ -z "$(VIEWS_RUN)" ]; then echo "commit-views: set VIEWS_RUN to the run and its commit"; exit 1; fi
+	rm -rf $(COMMITTED_VIEWS)/constraints
+	mkdir -p $(COMMITTED_VIEWS)/constraints
+	cp $(VIEWS_DIR)/fuxin_sd.lef $(VIEWS_DIR)/pin_order.cfg $(COMMITTED_VIEWS)/
+	cp $(VIEWS_SDC) $(COMMITTED_VIEWS)/constraints/
+	for lib in $(VIEWS_TIMING); do \
+	    sed '2s|^\(.*\) \*/$$|\1\n   Committed from run $(VIEWS_RUN) */|' $$lib > $(COMMITTED_VIEWS)/$$(basename $$lib) || exit 1; \
+	done
 
 # ============================================================================
 # Abutted pair

@@ -15,9 +15,29 @@ if {![file readable $database]} { error "no database at $database" }
 # Abstract and netlist
 # ============================================================================
 
+# Each view starts with a header that names it and its generator. The
+# header carries no date or run, so a rebuild of the same layout gives the
+# same file.
+proc header {name view comment} {
+    set lines [list "$name  $view" "Written by scripts/write_views.tcl from the final database of fuxin_sd"]
+    if {$comment eq "#"} { return [join [lmap line $lines { string cat "# " $line }] \n] }
+    return "/* [join $lines "\n   "] */"
+}
+
+proc prepend {path text} {
+    set in [open $path]
+    set body [read $in]
+    close $in
+    set out [open $path w]
+    puts $out $text
+    puts -nonewline $out $body
+    close $out
+}
+
 if {$step eq "abstract"} {
     read_db $database
     write_abstract_lef -bloat_occupied_layers $out_dir/fuxin_sd.lef
+    prepend $out_dir/fuxin_sd.lef [header fuxin_sd.lef "Abstract of the fuxin_sd macro" #]
     write_verilog $out_dir/fuxin_sd.v
     exit 0
 }
@@ -298,6 +318,7 @@ proc shift_delays {text key} {
 }
 
 set output [open $out_dir/fuxin_sd_${step}_early.lib w]
+puts $output [header fuxin_sd_${step}_early.lib "Timing model of fuxin_sd, $corner_tag, early paths" /*]
 foreach {key text} $early {
     if {$key ne {} && [constraint $key]} {
         set texts [dict get $constraints $key]
@@ -311,4 +332,5 @@ foreach {key text} $early {
 close $output
 
 file rename -force $out_dir/fuxin_sd_${step}_late.model $out_dir/fuxin_sd_${step}_late.lib
+prepend $out_dir/fuxin_sd_${step}_late.lib [header fuxin_sd_${step}_late.lib "Timing model of fuxin_sd, $corner_tag, late paths" /*]
 file delete $out_dir/fuxin_sd_${step}_early.model $sdf $out_dir/fuxin_sd_${step}_late.sdf $out_dir/fuxin_sd_${step}_early.sdf

@@ -71,3 +71,23 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+[[rebuilt]]
+committed = "views/fuxin_sd.lef"
+built     = "build/views/fuxin_sd.lef"
+
+[[rebuilt]]
+committed = "views/fuxin_sd_*.lib"
+built     = "build/views/fuxin_sd_*.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.cfg"
+built     = "build/views/pin_order.cfg"
+
+[[rebuilt]]
+committed = "views/constraints/*.sdc"
+built     = "build/views/constraints/*.sdc"
