@@ -125,6 +125,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 	cp $(RESULTS)/5_route.odb $@
 
 include flow/eco.mk
+include flow/repeat.mk
 
 # The figures after the ECO come from an extraction of its own, which can
 # run beside the final stage.

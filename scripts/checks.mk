@@ -140,6 +140,25 @@ unit-cfg-regs-fault: | $(CHECKS)
 	$(call expect_failure,RTL_DIR=$(CHECKS)/fault_status/rtl scripts/unit_cfg_regs.sh $(CHECKS)/fault_status/run,^FAIL w1c,$(CHECKS)/fault_status.log)
 
 # ============================================================================
+# ECO wire comparison
+# ============================================================================
+
+# The fault gives one net that the ECO did not change other wires in the
+# second digest, and the comparison must fail on it. The same pair with
+# that net listed as changed must pass.
+.PHONY: wire-compare-fault
+own-faults: wire-compare-fault
+wire-compare-fault: | $(CHECKS)
+	rm -rf $(CHECKS)/wire_fault
+	mkdir -p $(CHECKS)/wire_fault
+	printf '%s\n' 'net_a routed 1200 4 aaaa' 'net_b routed 800 2 bbbb' 'net_c routed 640 3 cccc' > $(CHECKS)/wire_fault/before.txt
+	printf '%s\n' 'net_a routed 1200 4 aaaa' 'net_b routed 860 3 dddd' 'net_c routed 640 3 cccc' > $(CHECKS)/wire_fault/after.txt
+	printf '%s\n' net_b > $(CHECKS)/wire_fault/changed.txt
+	: > $(CHECKS)/wire_fault/none.txt
+	scripts/wire_compare.tcl $(CHECKS)/wire_fault/before.txt $(CHECKS)/wire_fault/after.txt $(CHECKS)/wire_fault/changed.txt
+	$(call expect_failure,scripts/wire_compare.tcl $(CHECKS)/wire_fault/before.txt $(CHECKS)/wire_fault/after.txt $(CHECKS)/wire_fault/none.txt,^  net_b length 800 -> 860,$(CHECKS)/wire_fault/fault.log)
+
+# ============================================================================
 # Matrix path unit run
 # ============================================================================
 

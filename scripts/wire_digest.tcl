@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# wire_digest.tcl  One line of wire figures for each routed net
+# ----------------------------------------------------------------------------
+
+package require md5
+
+set db_file  $::env(DIGEST_DB)
+set out_file $::env(DIGEST_OUT)
+read_db $db_file
+set block [ord::get_db_block]
+
+# Opcodes of the wire encoding
+set opcode_mask 0x1F
+set via_opcodes {7 8}
+
+# DIGEST_KIND guides digests the global router's guides in place of wires.
+set kind [expr {[info exists ::env(DIGEST_KIND)] ? $::env(DIGEST_KIND) : "wires"}]
+set nets_sorted [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]]
+set out [open $out_file.tmp w]
+
+# Guides
+if {$kind eq "guides"} {
+    set nets 0
+    set total 0
+    foreach net $nets_sorted {
+        if {[$net isSpecial]} continue
+        set boxes [lsort [lmap guide [$net getGuides] {
+            set box [$guide getBox]
+            list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]]
+        puts $out [list [$net getName] guided [llength $boxes] 0 [md5::md5 -hex [join $boxes ,]]]
+        incr nets
+        incr total [llength $boxes]
+    }
+    close $out
+    file rename -force $out_file.tmp $out_file
+    puts "guide digest: $nets nets, $total guides, from $db_file"
+    exit 0
+}
+
+# Wires
+set nets 0
+set total_length 0
+set total_vias 0
+foreach net $nets_sorted {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        puts $out [list [$net getName] unrouted 0 0 -]
+        continue
+    }
+    set codes {}
+    set vias 0
+    set count [$wire length]
+    for {set i 0} {$i < $count} {incr i} {
+        set opcode [$wire getOpcode $i]
+        if {[expr {$opcode & $opcode_mask}] in $via_opcodes} { incr vias }
+        lappend codes $opcode [$wire getData $i]
+    }
+    set length [$wire getLength]
+    puts $out [list [$net getName] routed $length $vias [md5::md5 -hex [join $codes ,]]]
+    incr nets
+    incr total_length $length
+    incr total_vias $vias
+}
+close $out
+file rename -force $out_file.tmp $out_file
+puts [format "wire digest: %d routed nets, %.0f um, %d vias, from %s" $nets \
+          [expr {$total_length / double([$block getDbUnitsPerMicron])}] $total_vias $db_file]
