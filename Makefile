@@ -62,7 +62,7 @@ $(STAMPS)/grt.sha: $(BUILD)/cts.odb flow/route.mk flow/grt_pre.tcl flow/wire_rc.
 	$(stamp)
 $(STAMPS)/route.sha: $(BUILD)/grt.odb flow/route.mk FORCE
 	$(stamp)
-$(STAMPS)/eco.sha: $(BUILD)/routed.odb flow/eco.mk flow/eco.tcl $(SDC_FILES) FORCE
+$(STAMPS)/eco.sha: $(BUILD)/routed.odb flow/eco.mk flow/eco.tcl scripts/wire_digest.tcl scripts/wire_compare.tcl $(SDC_FILES) FORCE
 	$(stamp)
 $(STAMPS)/final.sha: $(BUILD)/eco.odb FORCE
 	$(stamp)

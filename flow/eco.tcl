@@ -12,14 +12,14 @@ file mkdir $reports
 set setup_margin 5.0
 set hold_margin  3.0
 
-# Hold buffers need the routing step, which lays every signal net anew and
-# moves slack both ways: on run r19 one hold buffer, for an endpoint at
-# +0.8 ps at FF after the Vt swaps, cost a routing step after which one
-# setup endpoint at SS fell from +5.0 to -17.6 ps. The Vt swaps aim at the
-# hold margin, which costs no routing; buffers go only to endpoints below
-# hold_floor, which covers the ECO's measured error against sign-off
-# (within 0.1 ps on run r18, whose ECO figures sign-off repeated) five times.
-set hold_floor   0.5
+# Every endpoint still below the hold margin after the Vt swaps gets delay
+# buffers. The routing step then routes only the nets that the repair
+# changed, so a buffer no longer moves the slack of unrelated paths.
+set hold_floor   $hold_margin
+
+# Register clock pins are held to 60 ps of slew at TT. Leaf nets whose worst
+# clock pin is above clock_slew_limit are split.
+set clock_slew_limit 57.0
 
 # ============================================================================
 # Libraries, design and parasitics
@@ -42,6 +42,19 @@ proc load_design {database corners} {
     set_wire_rc -clock -layer M6
 }
 
+# The extraction runs in a session of its own (step extract), because
+# extract_parasitics rewrites the wires of the database it runs on (run
+# r18: a sample of 4,338 nets held 200,584 wire codes in the routed database
+# and 37,997 after the extraction, and sign-off's drc found 34,568
+# V1.M2.EN.2 markers on a database written after it). The repair session
+# then keeps the router's wires and can write its database.
+proc extract {spef} {
+    global platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+
 # The extraction is read once for each corner: read once without a corner,
 # it reached the slow corner only, and on run r16's final database the
 # clock's mean arrival then read 4.7 ps early at TT and 9.7 ps early at FF.
@@ -51,17 +64,8 @@ proc load_design {database corners} {
 # (r16: the input hold path scan_in[18] to off_im[2][11] stayed above the
 # 3 ps hold margin here and read -2.5 ps at sign-off; read this way, the
 # same session reads -2.49 ps, as sign-off does).
-# ECO_SPEF names an extraction of the same database to reuse, when a step
-# is repeated by hand.
-proc extract {spef corners} {
-    global platform
-    if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-        set spef $::env(ECO_SPEF)
-    } else {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $spef
-    }
+proc read_parasitics {spef corners} {
+    if {![file exists $spef]} { error "no extraction $spef; run the extract step first" }
     foreach corner $corners { read_spef -corner $corner $spef }
     set ::clock_tree_built 1
     read_sdc $::env(ECO_SDC)
@@ -92,6 +96,38 @@ proc figures {label} {
     close $out
 }
 
+# The port budgets take one reference register for all three corners, the
+# one nearest the mean clock arrival at every corner, while sign-off loads one
+# corner at a time and takes the register nearest that corner's mean. Input
+# and output paths here are therefore off by the difference between the two
+# registers' arrivals at each corner, which is written to the figures.
+proc reference_offsets {} {
+    set out [open $::reports/figures.txt a]
+    foreach clock {clk_core clk_cfg} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set chosen [lindex [array get ::clock_arrival::chosen $clock,*] 1]
+        if {$chosen eq ""} { error "no reference register chosen for $clock" }
+        set rising [dict get [::clock_arrival::at_vertex [lindex [$chosen vertices] 0] rise 1] $clock]
+        dict for {corner mean} $means {
+            set nearest ""
+            dict for {pin corners} $pins {
+                set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                if {![dict exists $arrivals $clock $corner]} continue
+                set offset [expr {abs([dict get $arrivals $clock $corner] - $mean)}]
+                if {$nearest eq "" || $offset < $nearest} {
+                    set nearest $offset
+                    set own [dict get $arrivals $clock $corner]
+                }
+            }
+            set line [format "reference      %-3s %s: %+.2f ps against the corner's own choice" $corner $clock \
+                          [expr {([dict get $rising $corner] - $own) * 1e12}]]
+            puts $line
+            puts $out $line
+        }
+    }
+    close $out
+}
+
 # Nets with a pin over its slew limit, from the checker's report, as pairs
 # of the database net and the timing net
 proc slew_nets {} {
@@ -108,6 +144,37 @@ proc slew_nets {} {
         dict set nets [[$iterm getNet] getName] [list [$iterm getNet] [get_nets -of_objects $pin]]
     }
     return [dict values $nets]
+}
+
+# Register clock pins above the clock slew limit at TT, as lists of the
+# slew, the pin and the leaf net's database object, worst first
+proc clock_slew_pins {limit} {
+    set rows {}
+    foreach pin [all_registers -clock_pins] {
+        sta::redirect_string_begin
+        report_slews -scenes tt -digits 2 $pin
+        set report [sta::redirect_string_end]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) } $report -> slew]} { error "no TT slew at [get_full_name $pin]: $report" }
+        if {$slew <= $limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        lappend rows [list $slew [get_full_name $pin] [$iterm getNet]]
+    }
+    return [lsort -real -decreasing -index 0 $rows]
+}
+
+proc report_clock_slew {label limit} {
+    set rows [clock_slew_pins [expr {$limit - 10.0}]]
+    set above 0
+    foreach row $rows { if {[lindex $row 0] > $limit} { incr above } }
+    set worst [expr {[llength $rows] ? [format "worst %.1f ps at %s" {*}[lrange [lindex $rows 0] 0 1]] : "none within 10 ps"}]
+    set line [format "%-14s tt   clock pins above %.1f ps: %d, %s" $label $limit $above $worst]
+    puts $line
+    set out [open $::reports/clock_slew.txt a]
+    puts $out $line
+    foreach row [lrange $rows 0 9] { puts $out [format "    %6.1f ps  %s" {*}[lrange $row 0 1]] }
+    close $out
+    return $above
 }
 
 proc centre_of {box} {
@@ -160,6 +227,15 @@ proc pins_of {block} {
 }
 
 # ============================================================================
+# Extraction
+# ============================================================================
+
+if {$step eq "extract"} {
+    read_db $::env(ECO_IN)
+    extract $reports/before.spef
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -169,8 +245,11 @@ if {$step eq "repair"} {
     set masters_before [dict create]
     foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
     file delete $reports/figures.txt
-    extract $reports/before.spef {ss tt ff}
+    read_parasitics $reports/before.spef {ss tt ff}
     figures "routed"
+    reference_offsets
+    file delete $reports/clock_slew.txt
+    report_clock_slew "routed" $clock_slew_limit
 
     # Vt swaps keep each cell's footprint and pins, so they need no routing.
     # The resizer's own Vt swap stops with a segmentation fault on extracted
@@ -262,9 +341,11 @@ if {$step eq "repair"} {
     puts "ECO: $faster slew drivers swapped to SLVT"
     figures "slew Vt"
 
-    # With nothing left for slew or hold, the swaps alone make the ECO, and
-    # the routing step has nothing to do.
-    set slew_left [llength [slew_nets]]
+    set clock_left [report_clock_slew "slew Vt" $clock_slew_limit]
+
+    # With nothing left for slew, clock pin slew or hold, the swaps alone
+    # make the ECO, and the routing step has nothing to do.
+    set slew_left [expr {[llength [slew_nets]] + $clock_left}]
     set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                                 -slack_max $hold_floor]]
     # ECO_ROUTING=0 stops here whatever is left, for a trial of the swaps
@@ -274,12 +355,8 @@ if {$step eq "repair"} {
     puts $out [expr {$slew_left + $hold_left && $routing ? "routing" : "swaps"}]
     close $out
 
-    # Without a routing change, the database is not written from this
-    # session: after the extraction its wires are no longer the router's
-    # (on run r18, a sample of 4,338 nets held 200,584 wire codes in the
-    # routed database and 37,997 in the one written here, and sign-off's
-    # drc found 34,568 V1.M2.EN.2 markers on it). The Vt swaps are listed
-    # instead, and the routing step applies them to the routed database.
+    # Vt swaps alone are listed, and the routing step applies them to the
+    # routed database, which then needs no routing.
     set out [open $reports/swaps.txt w]
     set listed 0
     foreach inst [$block getInsts] {
@@ -312,6 +389,49 @@ if {$step eq "repair"} {
     set_routing_layers -clock M6-M7
     set_routing_layers -signal M2-M7
     global_route -start_incremental
+
+    # Clock pin slew: a leaf net with a register clock pin above the limit at
+    # TT gets a copy of its driver (clock gate or buffer), which takes the
+    # farther half of its pins. The tree stage builds leaves the same way.
+    set clock_split 0
+    set leaf_nets {}
+    foreach row [clock_slew_pins $clock_slew_limit] { dict set leaf_nets [[lindex $row 2] getName] [lindex $row 2] }
+    dict for {name net} $leaf_nets {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        lassign [centre_of [$inst getBBox]] driver_x driver_y
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            lassign [centre_of [$iterm getBBox]] x y
+            lappend sinks [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        }
+        if {[llength $sinks] < 2} continue
+        set far [lrange [lsort -real -index 3 $sinks] [expr {[llength $sinks] / 2}] end]
+        set copy [odb::dbInst_create $block [$inst getMaster] eco_clock_$clock_split]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        set copy_net [odb::dbNet_create $block eco_clock_${clock_split}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+        foreach sink $far {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / [llength $far]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $far { lindex $sink 2 }]] / [llength $far]}]
+        $copy setLocation [expr {round($centre_x * 1000)}] [expr {round($centre_y * 1000)}]
+        $copy setPlacementStatus PLACED
+        puts "ECO: leaf net $name split, [llength $far] of [llength $sinks] pins to eco_clock_$clock_split"
+        incr clock_split
+    }
+    puts "ECO: $clock_split leaf clock nets split"
+    report_clock_slew "clock split" $clock_slew_limit
 
     # Slew: the driver of each net with a pin over its limit is sized up two
     # steps within its buffer or inverter family. A driver already at the
@@ -407,6 +527,7 @@ if {$step eq "repair"} {
     # Every net with a new, moved or resized pin, or a new set of pins, loses
     # its wires.
     set changed {}
+    set placed_boxes {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $placed_before $name]} {
@@ -414,11 +535,38 @@ if {$step eq "repair"} {
             if {[geometry_of $master] eq [geometry_of [[$inst getMaster] getName]] &&
                 [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} continue
         }
+        if {![string match FILLER_* $name]} {
+            set box [$inst getBBox]
+            lappend placed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
         }
     }
+
+    # A cell beside a new or moved one can lose the access point that its
+    # pins' wires use, and the router then stops (DRT-1231; on run r22's
+    # trial, the scan enable pin of a flop beside a hold buffer). The nets of
+    # every cell within a micron and a row of a placed cell are routed again.
+    set neighbours 0
+    foreach inst [$block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach placed $placed_boxes {
+            lassign $placed x0 y0 x1 y1
+            if {[$box xMax] < $x0 - 1000 || [$box xMin] > $x1 + 1000 || [$box yMax] < $y0 - 270 || [$box yMin] > $y1 + 270} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+                    dict set changed [$net getName] $net
+                    incr neighbours
+                }
+            }
+            break
+        }
+    }
+    puts "ECO: [llength $placed_boxes] cells placed, $neighbours nets of their neighbours added"
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
@@ -434,6 +582,9 @@ if {$step eq "repair"} {
         }
     }
     puts "ECO: [dict size $changed] nets changed, $destroyed of them lost their wires"
+    set out [open $reports/changed_nets.txt w]
+    puts $out [join [lsort [dict keys $changed]] "\n"]
+    close $out
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
     write_db $::env(ECO_OUT)
 }
@@ -470,26 +621,45 @@ if {$step eq "route"} {
         exit 0
     }
     if {$changes ne "routing"} { error "changes.txt: unknown change '$changes'" }
+
+    # Only the nets that the repair changed have no wires, and the router
+    # routes them from their new guides and keeps the others. On run r14 the
+    # router saw 5.6 million violations in its first pass over kept wires,
+    # because those came from a session that had run the extraction, which
+    # rewrites wires. The repair now reads its extraction from a session of
+    # its own.
     read_db $::env(ECO_IN)
 
-    # The router does not keep the wires of a routed database when it routes
-    # again: on run r14, with the old wires kept, its first pass saw 5.6
-    # million violations with every guide, and 2.5 million with the guides
-    # of the changed nets only. Every signal net therefore loses its wires
-    # and is routed again from its guides.
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    # Pins that the router found without an access point on an earlier try
+    # (DRT-1231, collected by eco.mk) lose their nets' wires.
+    if {[file exists $reports/access_pins.txt]} {
+        set in [open $reports/access_pins.txt]
+        foreach name [split [read -nonewline $in] "\n"] {
+            set iterm [[ord::get_db_block] findITerm $name]
+            if {$iterm eq "NULL"} { error "access_pins.txt: no pin $name" }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "ECO: net [$net getName] of $name routed again"
+                set out [open $reports/changed_nets.txt a]
+                puts $out [$net getName]
+                close $out
+            }
+        }
+        close $in
     }
-    puts "ECO: $cleared nets routed again"
-    detailed_route -output_drc $reports/drc.rpt -or_seed 7 -droute_end_iter 40 -verbose 1 \
-        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    puts "ECO: $unrouted nets to route"
+    set route_args {-or_seed 7 -droute_end_iter 40 -verbose 1 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+    detailed_route -output_drc $reports/drc.rpt {*}$route_args
     for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
         repair_antennas
-        detailed_route -output_drc $reports/drc.rpt -or_seed 7 -droute_end_iter 40 -verbose 1 \
-        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+        detailed_route -output_drc $reports/drc.rpt {*}$route_args
     }
     check_antennas -report_file $reports/antennas.log
 
@@ -508,6 +678,9 @@ if {$step eq "route"} {
 
 if {$step eq "check"} {
     load_design $::env(ECO_IN) {ss tt ff}
-    extract $reports/after.spef {ss tt ff}
+    extract $reports/after.spef
+    read_parasitics $reports/after.spef {ss tt ff}
     figures "after ECO"
+    reference_offsets
+    report_clock_slew "after ECO" $clock_slew_limit
 }
