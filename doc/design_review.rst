@@ -17,7 +17,8 @@ specification. Findings R15 to R24 were found later by working cases through
 the specification, and R25 to R28 by a second reading of the plan against the
 requirements. Findings R29 to R36 come from reading the layout, reports and
 sign-off of the first whole run from a clean checkout (r12) and of the
-abutted pair. Each finding is listed in the following table with its
+abutted pair, and R42 to R47 from reading release 1.3 (r21) and run r22.
+Each finding is listed in the following table with its
 failing case, severity, fix and the testbench run or flow step that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -474,3 +475,78 @@ Bench runs are named by their plusargs (``test=NAME``).
        routing step. Routing only the changed nets is not done.
      - r19: the ECO made Vt swaps only (131 to SLVT, 58 slower), FF hold
        +0.8 ps in its figures; sign-off's slack passes (36 of 36).
+   * - R42
+     - The detailed router does not repeat: r19, r20 and r21 had the same
+       netlist and placement up to global routing and three different
+       routings, whose SS setup before the ECO spread over 15 ps. A release
+       verdict then rests on which routing a run happens to get.
+     - high
+     - Each routing stage is run again from its own input (make
+       route-repeat) and the results compared by a digest of every net's
+       guides or wires (plan 8.8).
+     - r22: two global routing repeats equal to r22's (same file); a
+       repeat of the detailed router's first two passes matched r22's
+       violation counts at every tenth of each pass. The later passes,
+       address randomization off and one thread are not yet run.
+   * - R43
+     - The ECO stage's routing step lays every signal net anew, so one hold
+       buffer costs a whole routing that moves slack both ways. Hold buffers
+       were therefore held back to endpoints below 0.5 ps, and r21 signed
+       off with +0.14 ps of hold at FF.
+     - high
+     - The extraction runs in a session of its own, so the repair session
+       keeps the router's wires. Only the changed nets, and the nets of the
+       cells beside a placed cell, lose their wires; the detailed router
+       routes them and keeps the rest. A digest of all wires before and
+       after fails the stage if any other net moved. Every endpoint below
+       the 3 ps hold target gets buffers (plan 8.6).
+     - r22's routed database, one hold buffer: 31 nets
+       changed; the router twice stopped on DRT-1231 at an untouched scan
+       enable pin 20 um away; the retry with that net unrouted was still
+       running, so the wire comparison has no result yet.
+   * - R44
+     - The ECO's error against sign-off was never measured: r21 signed off
+       at +0.14 ps of hold at FF where the ECO read +0.8 ps, beyond the
+       0.5 ps floor set from a 0.1 ps gap.
+     - medium
+     - On r22 the extraction, libraries and mode constraints were each
+       compared with sign-off's and found equal in effect; the port
+       budgets' reference register differs, by 0.015 ps (clk_core) and up
+       to 0.15 ps (clk_cfg), and the ECO now prints that offset. The
+       targets (5 ps setup, 3 ps hold) are derived from the largest error
+       seen, 0.66 ps (plan 8.7).
+     - r22: ECO +1.1 ps, sign-off +1.054 ps at FF; a single-corner FF
+       session on the final database reads +1.05 ps, a three-corner one
+       +1.07 ps.
+   * - R45
+     - Clock-pin slew at TT is checked only by sign-off, and the worst pin
+       varies by about 10 ps from run to run (65.1 ps once, on r18).
+     - medium
+     - The tree stage estimates each leaf net's routed slew and halves a
+       group over 42 ps (R40, plan 5.1). The ECO prints the worst clock
+       pins at TT from its extraction, and splits a leaf net with a pin over
+       57 ps by a copy of its driver, routed with the changed nets.
+     - r22: the ECO read 51.6 ps on u_llr_unit/g_entry[16].stored[43]
+       where sign-off read 51.634 ps; no leaf over 57 ps, so the split was
+       not exercised on a routed database.
+   * - R46
+     - Nothing that integration receives is in the repository, and nothing
+       compares a rebuild with what was handed off.
+     - medium
+     - views/ holds the LEF, the six Liberty models, the pin order and the
+       SDC of each mode from run r22, each with a header naming its
+       generator. Four [[rebuilt]] entries make sign-off compare them with
+       each new build (Liberty within 1% or 0.5 ps).
+     - signoff run --only rebuilt on views rebuilt from r22's final
+       database: 12 of 12 items pass. No release run has compared them yet.
+   * - R47
+     - The README gave r19's figures for release 1.3, copied two target
+       rows into the own-checks table, claimed tags that the repository
+       does not hold, and cited matrix unit figures from a simulation
+       outside the repository.
+     - low
+     - The README gives r22's figures and names commits only. The matrix
+       path has its own unit testbench with a fault (make unit-matrix,
+       make unit-matrix-fault), which also runs in CI.
+     - make unit-matrix: 99.5 cycles per two-layer bundle, 388 cycles of
+       latency; the fault fails it at 198.6 cycles.

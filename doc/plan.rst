@@ -1054,62 +1054,134 @@ slack error that this leaves.
 -------------
 
 After detailed routing the flow runs an ECO stage on the routed database
-(flow/eco.tcl, make eco), in three sessions: repair, routing and figures. The
-repair session extracts the parasitics with the platform's rules, which on
-r12 gave the same setup and slew misses as sign-off, reads them once for
-each of SS, TT and FF, and only then reads the constraints, so that the port
-budgets' reference register is chosen on extracted arrivals. Read once with
-no corner named, the extraction reached SS only, and with the constraints
-read first the reference register stood 4.3 ps late at FF; on r16 that hid
-a port hold miss of -2.5 ps (run r17). It repairs in this order:
+(flow/eco.tcl and flow/eco.mk, make eco) in sessions: extraction, repair,
+routing and figures. The extraction session extracts the routed database
+with the platform's rules and writes the SPEF. It runs on its own because
+the extraction rewrites the wires of the database that it reads (run r18: a
+sample of 4,338 nets held 200,584 wire codes in the routed database and
+37,997 afterwards, and sign-off's drc found 34,568 V1.M2.EN.2 markers on a
+database written after it). The repair session reads the routed database
+and that SPEF once for each of SS, TT and FF, and only then the constraints,
+so that the port budgets' reference register is chosen on extracted
+arrivals (run r17). It repairs in this order:
 
-1. Setup at SS: every combinational cell on a path within 5 ps of failing is
-   swapped to SLVT, round by round. The SLVT cells keep the footprint and
+1. Setup at SS: every combinational cell on a path within the setup target
+   is swapped to SLVT, round by round. The SLVT cells keep the footprint and
    pins of their LVT and RVT twins, so no wire changes. Registers keep their
    Vt.
-2. Hold by Vt: on each path below 3 ps of hold slack at any corner, the first
-   cell (the launching register first) that can move one step to a slower Vt
-   and keep 5 ps of setup slack through its output does so; a swap that
-   breaks that margin is undone. No wire changes.
-3. Slew by Vt: the driver of each net with a pin over its limit moves to SLVT.
-4. Only if slew or hold misses remain: the driver of each net with a pin over
-   its slew limit is sized up two steps in its buffer or inverter family (a
-   driver at the largest size keeps the nearer half of its loads, and the
-   farther half get a buffer), and each endpoint still below 0.5 ps of hold
-   slack gets delay buffers in front of its pin, aimed at 3 ps, as far as its
-   setup slack at SS allows. The 0.5 ps floor is five times the ECO's error
-   against sign-off (within 0.1 ps on r18); a buffer costs the routing step,
-   which lays every net anew and moves slack both ways (run r19: after one
-   hold buffer for an endpoint at +0.8 ps at FF, one setup endpoint at SS
-   fell from +5.0 to -17.6 ps), and no repair follows the routing step. Only new and resized cells are legalized, with the others held
-   in place; every net with a new, moved or resized pin loses its wires, and
-   the global router routes those nets again incrementally.
+2. Hold by Vt: on each path below the hold target at any corner, the first
+   cell (the launching register first) that can move one step to a slower
+   Vt and keep the setup target through its output does so. A swap that
+   breaks the setup target is undone. No wire changes.
+3. Slew by Vt: the driver of each net with a pin over its limit moves to
+   SLVT.
+4. Only if slew, clock-pin slew or hold misses remain: a leaf clock net with
+   a register clock pin above 57 ps at TT gets a copy of its driver for the
+   farther half of its pins. The driver of each net with a pin over its slew
+   limit is sized up two steps in its buffer or inverter family (a driver at
+   the largest size keeps the nearer half of its loads, and the farther half
+   get a buffer). Each endpoint still below the hold target gets delay
+   buffers in front of its pin, as far as its setup slack at SS allows
+   (25 ps a buffer, 10 ps left over). Only new and resized cells are
+   legalized, with the others locked in place.
 
-When step 4 is not needed, the repair session lists its Vt swaps and does
-not write its database: after the extraction, that session's wires are no
-longer the router's (run r18: on a sample of 4,338 nets, 37,997 wire codes
-against 200,584 in the routed database, and sign-off's drc then found
-34,568 V1.M2.EN.2 markers and 33 database shapes missing from the GDS). The
-routing session reads the routed database afresh and applies the listed
-swaps, so that the ECO's wires are the router's. When it is, the routing session routes
-every signal net again from its guides, with the detailed router's settings
-of the flow, then repairs antennas, puts the fillers back and connects the
-supplies. It does not re-route only the changed nets: on run r14 the router,
-started with the unchanged nets' wires kept, saw 5.6 million violations in
-its first pass with every net's guides, and 2.5 million with the guides of
-the changed nets only, so the incremental route was left out. A full route
-costs 28 min to 1 h at 14 threads (r19, r16), which is why the repair tries
-the Vt swaps first. A routing step is followed by a second round (flow/eco.mk,
-from commit 51f3fcd): the repair session runs again on the new routing
-with its own extraction and makes the Vt swaps of steps 1 to 3 only, and
-the routing session applies them to the new routing. On run r20 the routing
-step had left SS setup at -3.3 ps; that round, run by hand on r20's ECO
-database, gave +6.9 ps in the ECO's figures (run r21 needed no routing
-step, so the round has not run in a full run). The figures session takes the ECO's database, extracts it again
-and writes the setup, hold and electrical figures at SS, TT and FF (make
+With Vt swaps alone, the swaps are listed, and the routing session applies
+them to the routed database. Otherwise the repair session removes the wires
+of every net with a new, moved or resized pin, and of every net of a cell
+within 1 um and one row of a placed cell, since such a cell can lose the
+access point that its pins' wires use. The global router routes those nets
+incrementally and the session writes its database. The routing session runs
+the detailed router on that database with the flow's settings. The router
+keeps the other nets' wires and routes the changed nets from their new
+guides. If it stops on a pin without an access point (DRT-1231), that pin's
+net loses its wires too and the session runs again, at most three times in
+all. Antennas are then repaired, the fillers put back and the supplies
+connected. A digest of every net's wires (length, vias and the whole wire
+encoding) is taken before and after the routing session, and the stage
+fails if any net that the repair did not change has other wires. On run
+r14 the same incremental route had been tried from the repair session's own
+database, whose wires the extraction had rewritten, and the router saw 5.6
+million violations in its first pass.
+
+The incremental route has been tried on r22's routed database only. With
+one hold buffer (31 changed nets, 29 of them beside the placed cell) the
+repair session took 7 min, and the router found no violation in the first
+part of its first pass, but twice stopped on DRT-1231 at the scan enable pin
+of a flop 20 um from the buffer, on a net that the repair had not touched,
+after its 8 min of pin access. A third try with that net's wires removed,
+as the routing session now does, had not ended when this section was
+written, so no wire comparison or sign-off of an incremental route exists
+yet.
+
+A routing step is followed by a second round: extraction and repair again on
+the new routing, with Vt swaps only, applied to the new routing. The
+figures session takes the ECO's database, extracts it again and writes the
+setup, hold, electrical and clock-pin slew figures at SS, TT and FF (make
 eco-figures). The final stage, the views and sign-off take the ECO's
 database. The resizer's own repair commands are not used here, because its
 Vt swap stopped with a segmentation fault on extracted parasitics.
+
+8.7 ECO targets
+---------------
+
+The ECO aims at 5 ps of setup slack at SS and 3 ps of hold slack at every
+corner in its own figures. The targets must cover the error of those
+figures against sign-off, and the change of slack that the ECO's own routing
+step brings. The measured error is listed in the following table, as the
+ECO's worst slack less sign-off's. The ECO's figures are printed to 0.1 ps.
+
+======= =================== ============= =============== ==================
+Run     Endpoint            ECO (ps)      Sign-off (ps)   Error (ps)
+======= =================== ============= =============== ==================
+r18     FF hold             +3.0          +3.02           under 0.1
+r19     FF hold             +0.8          +0.52           0.3
+r21     FF hold             +0.8          +0.14           0.66
+r22     FF hold             +1.1          +1.05           0.05
+r22     SS setup            +6.3          +6.28           0.02
+======= =================== ============= =============== ==================
+
+On r22 each possible cause was compared on the final database. The ECO's
+extraction and sign-off's are the same (resistance and capacitance equal on
+every one of 3,000 nets compared). Sign-off's libraries differ from the
+kit's only in the condition of the clock gates' clock arcs, not in any
+delay. The functional-mode constraints (scan_en held at 0) leave the worst
+FF hold endpoint at +1.05 ps, as the flow's constraints do. The one term that
+differs is the port budgets' reference register: the ECO loads three corners
+and takes the register nearest the mean arrival at all of them, while
+sign-off loads one corner at a time and takes the register nearest that
+corner's mean. On r22 the two references of clk_core differ by 0.015 ps at
+FF, and those of clk_cfg by 0.12 to 0.15 ps at each corner. The ECO now
+writes this offset for each clock and corner in its figures. The 0.66 ps of
+r21 could not be examined, since its build no longer exists.
+
+The largest error seen is therefore 0.66 ps. Its routing step changes only
+the nets that the repair changed (the wire comparison makes any other change fail the stage), and the second round repairs the
+slack that those nets move, from an extraction of the new routing. The
+detailed router's spread between runs (section 8.8) moves the slack that the
+ECO starts from, not its error. The targets of 5 ps and 3 ps leave 4.3 ps
+and 2.3 ps over the largest error, so sign-off's worst setup and hold must
+lie at or above 4.3 ps and 2.3 ps on a run whose ECO reached its targets.
+On r22 the ECO of release 1.3 did not reach the hold target (it buffered only
+endpoints below 0.5 ps), so sign-off's FF hold of +1.05 ps was below it.
+
+8.8 Routing repeatability
+-------------------------
+
+The flow's routing stages run at a pinned 14 threads. On run r22 the global
+routing stage was run twice more from r22's own tree-stage database (make
+route-repeat REPEAT_STAGE=grt), and all three results were the same file,
+with equal guides on all 217,366 nets. The detailed router was run again
+from r22's global routing with its first two passes only (make route-repeat
+REPEAT_ARGS="DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1"),
+and its violation counts at every tenth of each pass equalled r22's (72,936
+after the first pass, 9,904 after the second). The later passes and the
+antenna repair have not been repeated from the same input, nor have the runs
+with address-space randomization off (REPEAT_NORAND=1) or at one thread, so
+the stage at which routings part is not yet known. The whole detailed
+routings of r19 to r22 differ: 1,204,596 to 1,204,636 um of wire, and SS
+setup before the ECO from -19.3 to -1.0 ps. Until the routing repeats, the
+ECO works on whatever routing a run has, and its targets (section 8.7)
+rest on its error against sign-off on that routing, not on the spread.
 
 9 Module interfaces
 ===================

@@ -60,6 +60,10 @@ r20   ECO (routing step)           4        -3.3      2           +2.5      0   
 r20   sign-off                     4        -3.3      2           +2.5      0         0      n/a       r20_r21_release_k4.rst
 r21   ECO (Vt swaps), GDS          4        +7.8      0           +0.8      0         0      n/a       r20_r21_release_k4.rst
 r21   sign-off                     4        +7.8      0           +0.1      0         0      n/a       r20_r21_release_k4.rst
+r22   detailed route               4        -4.1      n/a         -5.9      0         0      216,178   r22_repeat_eco_k4.rst
+r22   ECO (Vt swaps), GDS          4        +6.3      0           +1.1      0         0      n/a       r22_repeat_eco_k4.rst
+r22   sign-off                     4        +6.3      0           +1.05     0         0      n/a       r22_repeat_eco_k4.rst
+r22   ECO trial, incremental route 4        +6.3      0           +3.0      n/a       n/a    n/a       r22_repeat_eco_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree

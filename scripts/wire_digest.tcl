@@ -9,9 +9,29 @@ set out_file $::env(DIGEST_OUT)
 read_db $db_file
 set block [ord::get_db_block]
 
-# Opcodes of the wire encoding
-set opcode_mask 0x1F
-set via_opcodes {7 8}
+# Wire length in database units and via count, from the decoded wire
+proc measure {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set vias 0
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                            $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne {}} {
+                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            incr vias
+        }
+    }
+    return [list $length $vias]
+}
 
 # DIGEST_KIND guides digests the global router's guides in place of wires.
 set kind [expr {[info exists ::env(DIGEST_KIND)] ? $::env(DIGEST_KIND) : "wires"}]
@@ -50,14 +70,11 @@ foreach net $nets_sorted {
         continue
     }
     set codes {}
-    set vias 0
     set count [$wire length]
     for {set i 0} {$i < $count} {incr i} {
-        set opcode [$wire getOpcode $i]
-        if {[expr {$opcode & $opcode_mask}] in $via_opcodes} { incr vias }
-        lappend codes $opcode [$wire getData $i]
+        lappend codes [$wire getOpcode $i] [$wire getData $i]
     }
-    set length [$wire getLength]
+    lassign [measure $wire] length vias
     puts $out [list [$net getName] routed $length $vias [md5::md5 -hex [join $codes ,]]]
     incr nets
     incr total_length $length
