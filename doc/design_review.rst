@@ -502,8 +502,9 @@ Bench runs are named by their plusargs (``test=NAME``).
        the 3 ps hold target gets buffers (plan 8.6).
      - r22's routed database, one hold buffer: 31 nets
        changed; the router twice stopped on DRT-1231 at an untouched scan
-       enable pin 20 um away; the retry with that net unrouted was still
-       running, so the wire comparison has no result yet.
+       enable pin 20 um away; the retry with that net unrouted routed to
+       zero violations, and the wire comparison failed on 4 moved nets of
+       217,334 untouched.
    * - R44
      - The ECO's error against sign-off was never measured: r21 signed off
        at +0.14 ps of hold at FF where the ECO read +0.8 ps, beyond the

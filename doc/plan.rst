@@ -1109,9 +1109,9 @@ repair session took 7 min, and the router found no violation in the first
 part of its first pass, but twice stopped on DRT-1231 at the scan enable pin
 of a flop 20 um from the buffer, on a net that the repair had not touched,
 after its 8 min of pin access. A third try with that net's wires removed,
-as the routing session now does, had not ended when this section was
-written, so no wire comparison or sign-off of an incremental route exists
-yet.
+as the routing session now does, routed to zero violations, but 4 of the
+217,334 untouched nets had other wires, so the stage failed at the wire
+comparison. No incremental route has passed a sign-off yet.
 
 A routing step is followed by a second round: extraction and repair again on
 the new routing, with Vt swaps only, applied to the new routing. The

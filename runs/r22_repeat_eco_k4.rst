@@ -102,9 +102,21 @@ routed without violations through 40% of its first pass and then stopped::
 The flop stands 20 um from the buffer, and its scan enable net was not among
 the changed nets; the same stop came before the neighbours' nets were
 added. The routing session now unroutes the net of such a pin and runs
-again (at most three times in all), and that try was started, but it had
-not ended when this record was written. The wire comparison, the second
-round and sign-off of an incremental route are therefore still to be run.
+again (at most three times in all). That try, with the scan enable net
+unrouted as well, routed to zero violations in four passes (231 after the
+first, 1,204,627 um), 27 min for the routing session. The wire comparison
+then failed the stage, as it must when any other net moves::
+
+    nets expected to change: 32, of which changed: 26
+    other nets: 4 with other wires (3 in length, 1 in vias), 0 removed, 0 added
+      u_matrix_unit/g_engine\[1\].u_engine/net26739 length 74559 -> 73695, vias 91 -> 89
+    FAIL wires: 4 other nets differ, more than 0
+
+So the router kept the wires of 217,330 of the 217,334 untouched nets and
+rerouted four near the changed ones. The second round, the figures and
+sign-off of this database were not run. Whether four moved nets are to be
+allowed (ECO_MOVED_NETS), or held by the method of making them special
+nets, is the next decision.
 
 5 The hold gap
 ==============

@@ -162,10 +162,11 @@ the time (synthesis 10 min, global placement 12 min on this machine).
   thread have not been tried (plan 8.8).
 - **Incremental ECO routing tried on one database.** The ECO's new routing step (plan 8.6) was tried
   on r22's routed database with one hold buffer: the router twice stopped
-  on DRT-1231 at an untouched scan enable pin, and the retry that unroutes
-  that pin's net had not finished when this was written. No incremental
-  route has yet passed the wire comparison or a sign-off, and any full run
-  whose ECO needs a buffer depends on it.
+  on DRT-1231 at an untouched scan enable pin; the retry that unroutes that
+  pin's net routed to zero violations, but 4 of the 217,334 untouched nets
+  had other wires, so the wire comparison failed the stage as designed. No
+  incremental route has passed a sign-off, and a full run whose ECO needs a
+  buffer fails at that comparison until the limit or the method changes.
 - **Hold gap of r21.** r21's ECO read +0.8 ps where sign-off read +0.14 ps.
   On r22 the gap was 0.05 ps, and of every term compared only the port
   budgets' reference register differs (by up to 0.15 ps). r21's 0.66 ps
