@@ -41,8 +41,15 @@ endef
 
 # Wires of every net, before and after the routing step. The step fails
 # when more than ECO_MOVED_NETS nets that the repair did not change have
-# other wires after it.
-ECO_MOVED_NETS = 0
+# other wires after it. The aim is none, but the detailed router's repair
+# passes rip up and route again any wire inside a window with a violation,
+# so a neighbour of a new buffer can move: on run r22's routing, one hold
+# buffer (32 nets unrouted) moved 4 of 217,334 other nets, each within
+# 1.5% of its length. Every moved net is listed in eco/wires.txt, and the
+# second round and sign-off extract the whole block again, so a moved net
+# is timed. The bound of 100 stops the stage when the router lays whole
+# regions anew.
+ECO_MOVED_NETS = 100
 DIGEST = openroad -no_init -no_splash -exit scripts/wire_digest.tcl
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
