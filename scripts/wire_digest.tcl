@@ -33,10 +33,30 @@ proc measure {wire} {
     return [list $length $vias]
 }
 
-# DIGEST_KIND guides digests the global router's guides in place of wires.
+# DIGEST_KIND guides digests the global router's guides, and cells the
+# instances and connections, in place of wires.
 set kind [expr {[info exists ::env(DIGEST_KIND)] ? $::env(DIGEST_KIND) : "wires"}]
 set nets_sorted [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]]
 set out [open $out_file.tmp w]
+
+# Cells and connections: one line for each instance (master, location,
+# orientation) and one for each net (its pins)
+if {$kind eq "cells"} {
+    set insts_sorted [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]]
+    foreach inst $insts_sorted {
+        set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+        puts $out [list "inst [$inst getName]" placed 0 0 [md5::md5 -hex [join $place ,]]]
+    }
+    foreach net $nets_sorted {
+        set pins [lsort [concat [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }] \
+                             [lmap bterm [$net getBTerms] { $bterm getName }]]]
+        puts $out [list "net [$net getName]" connected [llength $pins] 0 [md5::md5 -hex [join $pins ,]]]
+    }
+    close $out
+    file rename -force $out_file.tmp $out_file
+    puts "cell digest: [llength $insts_sorted] instances, [llength $nets_sorted] nets, from $db_file"
+    exit 0
+}
 
 # Guides
 if {$kind eq "guides"} {
