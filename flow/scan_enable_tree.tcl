@@ -214,9 +214,11 @@ foreach polarity {0 1} {
 }
 foreach item $roots { [lindex $item 0] connect $scan_net }
 
-# Old nets left without loads
+# Old nets left without loads, in name order: a list of object handles
+# sorted as strings follows their memory addresses, which change from run to
+# run, and the order of deletion sets where the database puts later objects.
 set removed_nets 0
-foreach net [lsort -unique $old_nets] {
+foreach net [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $old_nets] {
     if {[llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
         foreach iterm [$net getITerms] { $iterm disconnect }
         odb::dbNet_destroy $net

@@ -335,7 +335,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
 foreach inst $flops { [$inst findITerm SI] disconnect }
 
 set removed 0
-set candidates [lsort -unique $scan_cells]
+# In name order: handles sorted as strings follow their memory addresses,
+# which change from run to run, and the order in which cells are removed
+# sets where the database puts later objects.
+set candidates [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $scan_cells]
 set changed 1
 while {$changed} {
     set changed 0
