@@ -483,11 +483,17 @@ Bench runs are named by their plusargs (``test=NAME``).
      - high
      - Each routing stage is run again from its own input (make
        route-repeat) and the results compared by a digest of every net's
-       guides or wires (plan 8.8).
+       guides or wires (plan 8.8). The tree stage's scan scripts delete
+       cells and nets in name order, no longer in handle (address) order.
      - r22: two global routing repeats equal to r22's (same file); a
        repeat of the detailed router's first two passes matched r22's
-       violation counts at every tenth of each pass. The later passes,
-       address randomization off and one thread are not yet run.
+       violation counts at every tenth of each pass. r23: the tree stage's
+       database held r22's cells and connections in another object order
+       (handle-sorted deletions in the scan scripts), and the detailed
+       router parted from r22 in its first pass; after the fix two tree
+       stage repeats keep every object in order but number two masters'
+       headers differently. Routing from two such databases is not yet
+       run.
    * - R43
      - The ECO stage's routing step lays every signal net anew, so one hold
        buffer costs a whole routing that moves slack both ways. Hold buffers

@@ -1183,13 +1183,39 @@ with equal guides on all 217,366 nets. The detailed router was run again
 from r22's global routing with its first two passes only (make route-repeat
 REPEAT_ARGS="DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1"),
 and its violation counts at every tenth of each pass equalled r22's (72,936
-after the first pass, 9,904 after the second). The later passes and the
-antenna repair have not been repeated from the same input, nor have the runs
-with address-space randomization off (REPEAT_NORAND=1) or at one thread, so
-the stage at which routings part is not yet known. The whole detailed
-routings of r19 to r22 differ: 1,204,596 to 1,204,636 um of wire, and SS
-setup before the ECO from -19.3 to -1.0 ps. Until the routing repeats, the
-ECO works on whatever routing a run has, and its targets (section 8.7)
+after the first pass, 9,904 after the second).
+
+Run r23 built commit 06098f5 in a fresh clone. Its synthesis, floorplan,
+global placement and detailed placement databases were the same files as
+r22's, but its tree-stage database was not. It held the same cells at the
+same places with the same connections (a digest of every instance and net:
+make route-repeat REPEAT_STAGE=cts, DIGEST_KIND=cells), in another order:
+869 nets and 19 scan enable buffers stood at other places in the database's
+object lists. Global routing of it gave r22's guides on every net. The
+detailed router, which takes nets and pins in the database's order, read
+12,876 violations at 30% of its first pass against r22's 13,009, and ended
+at 1,204,762 um and 2,243,645 vias (r22: 1,204,636 um and 2,244,099). The
+detailed router therefore repeats from one file, and parts from a file whose
+object order differs.
+
+Four repeats of the tree stage from r22's placed database, with address-space
+randomization on, gave four different files (two of them 56 nets apart in
+order). With it off (setarch -R), two repeats in one folder gave one file,
+but a repeat in another folder and one with another environment each gave
+a third and a fourth. The order followed memory addresses in the stage's
+own scripts: the scan chain restitch and the scan enable tree deleted cells
+and nets in the order of a list of object handles sorted as strings, which is
+the order of their addresses, and the database gives the slots of deleted
+objects to the next objects created (the repair buffers and their nets, the
+scan enable tree). Both scripts now delete in name order. Two repeats of the
+stage, in different folders with different environments and randomization
+on, then gave every instance, net and pin in the same order. Their files
+still differ in 36 bytes: the numbers of two masters' headers (OA33x2 and
+NOR3x1 in SLVT) are swapped, in the order in which the stage's timing repair
+first used each master. Whether those numbers move the detailed router has
+not been measured; the routing of two such tree-stage databases is the next
+step, and the release runs of 1.4 come after it. Until the routing repeats,
+the ECO works on whatever routing a run has, and its targets (section 8.7)
 rest on its error against sign-off on that routing, not on the spread.
 
 9 Module interfaces
