@@ -1118,8 +1118,14 @@ as the routing session now does, routed to zero violations, but 4 of the
 217,334 untouched nets had other wires, so the stage failed at the wire
 comparison, whose bound was then zero. Each moved net was within 1.5% of
 its length (cov_matrix[279] 25.70 to 25.84 um; a matrix engine net 74.56 to
-73.70 um with two vias fewer), and the bound is now 100. No incremental
-route has passed a sign-off yet.
+73.70 um with two vias fewer), and the bound is now 100. With it, the rest
+of the stage ran on that database: the second round changed nothing, and
+the figures read +6.3 ps setup at SS and +3.0 ps hold at FF. In run r23
+the stage ran by make from a clean build: one hold buffer, 31 changed nets,
+routing on the first try in 29 min to no violation, 5 of 217,335 other
+nets moved (each within 1.5% of its length), the second round with nothing
+to change, +6.9 ps setup at SS and +3.0 ps hold at FF; the whole stage took
+62 min.
 
 A routing step is followed by a second round: extraction and repair again on
 the new routing, with Vt swaps only, applied to the new routing. The
