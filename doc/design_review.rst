@@ -512,7 +512,10 @@ Bench runs are named by their plusargs (``test=NAME``).
        enable pin 20 um away; the retry with that net unrouted routed to
        zero violations, and the wire comparison failed on 4 moved nets of
        217,334 untouched, under the bound of zero then in force; each moved
-       by under 1.5% of its length, and the bound is now 100.
+       by under 1.5% of its length, and the bound is now 100. r23, by make
+       from a clean build: one buffer, routed on the first try, 5 of
+       217,335 other nets moved, sign-off hold +3.00 ps at FF against the
+       ECO's +3.0 ps.
    * - R44
      - The ECO's error against sign-off was never measured: r21 signed off
        at +0.14 ps of hold at FF where the ECO read +0.8 ps, beyond the

@@ -63,7 +63,11 @@ r21   sign-off                     4        +7.8      0           +0.1      0   
 r22   detailed route               4        -4.1      n/a         -5.9      0         0      216,178   r22_repeat_eco_k4.rst
 r22   ECO (Vt swaps), GDS          4        +6.3      0           +1.1      0         0      n/a       r22_repeat_eco_k4.rst
 r22   sign-off                     4        +6.3      0           +1.05     0         0      n/a       r22_repeat_eco_k4.rst
-r22   ECO trial, incremental route 4        +6.3      0           +3.0      n/a       n/a    n/a       r22_repeat_eco_k4.rst
+r22   ECO trial, routing step      4        +6.3      0           +3.0      n/a       n/a    n/a       r22_repeat_eco_k4.rst
+r22   ECO trial, second round      4        +6.3      0           +3.0      n/a       0      n/a       r23_release_k4.rst
+r23   detailed route               4        -11.3     n/a         -6.1      0         0      216,178   r23_release_k4.rst
+r23   ECO, routing step, GDS       4        +6.9      0           +3.0      0         0      n/a       r23_release_k4.rst
+r23   sign-off (fails rebuilt)     4        +6.9      0           +3.0      0         0      n/a       r23_release_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -99,6 +103,13 @@ after it built again in the same build after its first ECO had needed the
 routing step (the record lists the commits). Its rows read as r18's; its
 tree-stage and hook rows are the flow's estimate, and its cell counts were
 not read.
+
+Run r23 is one ``make signoff`` of commit 06098f5 from an empty build in a
+fresh clone; its sign-off was started again by hand in the same build with
+``--release`` alone, since signoff refused ``--release`` with ``--record``.
+Its routed row is the ECO's own extraction before repair, its ECO row the
+stage's own figures after its second round, and its last row sign-off's.
+The r22 trial rows are the ECO stage's own figures on r22's routed database.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

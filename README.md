@@ -25,9 +25,21 @@ The commits after ed41d78 make up release 1.4: the ECO stage routes only the
 nets that it changes and buffers every endpoint below its hold target, the
 tree stage estimates each leaf net's clock-pin slew, the hand-off views are
 committed and compared by sign-off's rebuilt check, and the matrix path has
-its own unit testbench. No run of `make signoff` has been made of the 1.4
-commit yet, so 1.4 is not signed off. The open items below list what
-remains.
+its own unit testbench. Run r23 built commit 06098f5 of that work in a fresh
+clone (record [runs/r23_release_k4.rst](runs/r23_release_k4.rst)): its ECO
+routed only the nets it changed, with 5 of 217,335 other nets moved, and
+ended `SIGNOFF FAIL fuxin_sd (not signed off): 29 passed; failed: rebuilt`
+with `--release`: every other check passed (setup +6.86 ps at SS, hold
++3.00 ps at FF, clock pin 54.2 ps at TT, IR 0.48%, 80.82 mW, DRC clean), as
+did the own checks and the abutted pair, and the rebuilt check failed
+because the committed views are release 1.3's (r22).
+Run r23 also found why routings differ from run to run: the tree stage
+deleted objects in memory-address order, so each run's database held the
+same cells and nets in another order, and the detailed router follows that
+order. Commit cd04655 deletes them in name order (plan 8.8). Release 1.4 is
+not signed off: its two release runs are to be made of a commit with that
+fix and with views committed from such a run. The open items below list
+what remains.
 
 ## Targets and results
 
@@ -83,11 +95,12 @@ test. The outline at the freeze is listed below.
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | Clock tree, global route, detailed route, the ECO stage on the routed database, and GDS |
 | `make eco-figures` | Timing and electrical figures after the ECO, from an extraction of its own |
 | `make views` | GDS, LEF, netlist, SDC, pin order, an early and a late Liberty model and SPEF at SS, TT and FF, from the final database |
-| `make signoff` | Rebuilds to GDS and runs the whole sign-off, and beside it the views, the ECO figures, the own checks and the abutted pair on the final database; `SIGNOFF_FLAGS="-j 12 --record"` also writes `runs/signoff.csv` |
+| `make signoff` | Rebuilds to GDS and runs the whole sign-off, and beside it the views, the ECO figures, the own checks and the abutted pair on the final database; `SIGNOFF_FLAGS="-j 12 --record"` also writes `runs/signoff.csv` (signoff refuses `--record` together with `--release`, so the record is written in a run of its own) |
 | `make own-checks`, `make own-faults` | The project's own checks and their fault demonstrations |
 | `make unit-matrix` | The matrix path's unit testbench: interval and latency against their budgets |
 | `make commit-views VIEWS_RUN='rNN, commit X'` | Copies the text views of a run into `views/`, which sign-off's rebuilt check compares with each new build |
-| `make route-repeat REPEAT_STAGE=grt\|route` | Runs one routing stage again from the flow's own input and writes a digest of its guides or wires, for `scripts/wire_compare.tcl` |
+| `make route-repeat REPEAT_STAGE=cts\|grt\|route` | Runs the tree stage or one routing stage again from the flow's own input and writes a digest of its cells and connections, guides or wires, for `scripts/wire_compare.tcl`, and the result's sha1 |
+| `scripts/compare_builds.sh A/flow B/flow OUT` | Compares two builds stage by stage: sha1 of each database, and where the files differ a digest by name (cells, guides or wires), so that another object order is told from other content |
 | `make -f model/cases.mk cases K=4` | Regenerates the bench vectors from the reference model |
 
 `build/` holds every result and is never committed. Stages rerun when the
@@ -140,6 +153,9 @@ records) CI passed in 1,119 s (18.7 min), with the machine otherwise idle.
 On b6c8bf7 (the ECO change of release 1.4; the later commits change
 documents and records) CI passed in 1,569 s (26.2 min) from a clean clone
 with an empty HOME, beside a detailed routing repeat and the ECO trial.
+On b0070d5 (the tree-stage fix cd04655 and its documents) CI passed in
+1,446 s (24.1 min) from a clean clone with an empty HOME, beside r23's
+second ECO round, final stage and views.
 On r18's
 commits one attempt failed in sign-off's mutants check, which could not
 start its bench under load (`prlimit: failed to execute .../workload.sh:
@@ -148,26 +164,34 @@ the time (synthesis 10 min, global placement 12 min on this machine).
 
 ## Open items
 
-- **Release 1.4 not yet run.** The commits after ed41d78 change the tree
-  stage (no leaf changes on r22's placement), the ECO stage and the views.
-  No `make signoff` of them has been made, so release 1.4 has no
-  sign-off, and the committed views have been compared only with views
-  rebuilt from r22's own database.
-- **Detailed routing is not repeatable.** Global routing repeats exactly
-  (three runs of r22's tree-stage database gave the same file), but the
-  detailed router's results differ from run to run from the same input
-  (r19 to r22: 1,204,596 to 1,204,636 um; SS setup before the ECO from
-  -19.3 to -1.0 ps). A repeat of the router's first two passes matched r22's violation
-  counts at every step; the later passes, address randomization off and one
-  thread have not been tried (plan 8.8).
-- **Incremental ECO routing tried on one database.** The ECO's new routing step (plan 8.6) was tried
-  on r22's routed database with one hold buffer: the router twice stopped
-  on DRT-1231 at an untouched scan enable pin; the retry that unroutes that
-  pin's net routed to zero violations, but 4 of the 217,334 untouched nets
-  had other wires (each within 1.5% of its length), so the wire comparison,
-  then bounded at zero, failed the stage. The bound is now 100 moved nets,
-  each listed; the aim of none is not met. No incremental route has passed
-  a sign-off yet.
+- **Release 1.4 not signed off.** r23 (commit 06098f5) ended SIGNOFF FAIL
+  on the rebuilt check alone (six timing models differ; LEF, pin order and
+  constraint files equal). Its sign-off was started by hand in the same
+  build with `--release` alone, since signoff refuses `--release` with
+  `--record`; `runs/signoff.csv` is therefore still r21's, and r23's record
+  check passed against it.
+  The committed views are r22's, from release 1.3's ECO, which put no hold
+  buffer before scan_in[33]; r23's views therefore differ (its
+  scan_in[33] setup constraint at SS by 34 ps, and up to 504 numbers of a
+  model by more than 0.5 ps and 1%). Views committed from a 1.4 run pass
+  the rebuilt check of another run only if routing and ECO repeat exactly.
+  The release runs of 1.4 are still to be made: two of one commit that has
+  the tree-stage fix and views from such a run.
+- **Routing repeats not yet shown from two clean builds.** The detailed
+  router repeats from one file (r22), but the tree stage wrote the same
+  cells and nets in an order that followed memory addresses, and r23's
+  routing parted from r22's in the router's first pass (1,204,762 against
+  1,204,636 um). With the fix of cd04655 two tree-stage repeats keep every
+  object in the same order, but number the headers of two masters
+  differently; whether that moves the router, and whether two clean builds
+  now route alike, has not been run (plan 8.8). Address randomization off
+  (setarch -R) repeated only with the same folder and environment, and is
+  not used.
+- **Incremental ECO routing moves a few neighbours.** The ECO's routing step (plan 8.6)
+  keeps the wires of all but a few untouched nets: 4 of 217,334 on r22's
+  routed database (after a DRT-1231 retry) and 5 of 217,335 in r23's make
+  run, each within 1.5% of its length. The stage allows 100 and lists
+  each; the aim of none is not met.
 - **Hold gap of r21.** r21's ECO read +0.8 ps where sign-off read +0.14 ps.
   On r22 the gap was 0.05 ps, and of every term compared only the port
   budgets' reference register differs (by up to 0.15 ps). r21's 0.66 ps
