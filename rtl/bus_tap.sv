@@ -105,21 +105,18 @@ module bus_tap (
   logic         beat_complete;
   logic         beat_clk;
 
-  // The carrier is matched against both the live and the latched value here,
-  // and chosen at the decision stage, so a state change there is seen exactly.
+  // A beat is a candidate if it matches the live or the latched carrier. The
+  // match that decides it is made at the decision stage, against the values
+  // that hold there, so a slot start or a CTRL change one cycle ahead of the
+  // beat is seen exactly.
   assign candidate     = west_valid && (west_tag[11:10] == cfg_carrier || west_tag[11:10] == slot_carrier);
   assign west_complete = current_bank ? complete_bank1[west_tag[7:0]] : complete_bank0[west_tag[7:0]];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      beat_valid      <= 1'b0;
-      beat_live_match <= 1'b0;
-      beat_slot_match <= 1'b0;
-    end else begin
-      beat_valid      <= candidate;
-      beat_live_match <= west_tag[11:10] == cfg_carrier;
-      beat_slot_match <= west_tag[11:10] == slot_carrier;
-    end
+    if (reset)
+      beat_valid <= 1'b0;
+    else
+      beat_valid <= candidate;
   end
 
   clock_gate u_beat_gate (
@@ -187,6 +184,8 @@ module bus_tap (
   logic         stop_slot;
   logic         emit_any;
 
+  assign beat_live_match = beat_carrier == cfg_carrier;
+  assign beat_slot_match = beat_carrier == slot_carrier;
   assign own             = beat_valid && (active ? beat_slot_match : beat_live_match);
   assign spaced          = gap == SPACED;
   assign accepted        = own && active && spaced;

@@ -280,6 +280,8 @@ module fuxin_sd #(
     .re_in_bank            (re_in_bank),
     .re_in_bundle          (re_in_bundle),
     .bank_busy             (bank_busy),
+    .slot_start            (slot_start),
+    .slot_bank             (slot_bank),
     .complete_query_bank   (complete_query_bank),
     .complete_query_bundle (complete_query_bundle),
     .complete_query_hit    (complete_query_hit),

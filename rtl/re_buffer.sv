@@ -14,6 +14,8 @@ module re_buffer #(
   input  logic         re_in_bank,
   input  logic [7:0]   re_in_bundle,
   output logic [1:0]   bank_busy,
+  input  logic         slot_start,
+  input  logic         slot_bank,
 
   output logic         complete_query_bank,
   output logic [7:0]   complete_query_bundle,
@@ -63,6 +65,8 @@ module re_buffer #(
   logic [5:0] runs_held;
   logic [5:0] bank0_runs;
   logic [5:0] bank1_runs;
+  logic [5:0] bank0_runs_next;
+  logic [5:0] bank1_runs_next;
   logic [8:0] held;
   logic       tail_bank;
   logic [7:0] tail_bundle;
@@ -133,15 +137,23 @@ module re_buffer #(
         run_head <= run_head + 5'd1;
       runs_held <= runs_held + {5'd0, push} - {5'd0, pop};
 
-      bank0_runs <= bank0_runs + {5'd0, push && !re_in_bank} - {5'd0, pop && !head_bank};
-      bank1_runs <= bank1_runs + {5'd0, push && re_in_bank} - {5'd0, pop && head_bank};
+      bank0_runs <= bank0_runs_next;
+      bank1_runs <= bank1_runs_next;
 
       held <= held + {8'd0, write} - {8'd0, consume};
     end
   end
 
-  assign bank_busy[0] = bank0_runs != 6'd0;
-  assign bank_busy[1] = bank1_runs != 6'd0;
+  assign bank0_runs_next = bank0_runs + {5'd0, push && !re_in_bank} - {5'd0, pop && !head_bank};
+  assign bank1_runs_next = bank1_runs + {5'd0, push && re_in_bank} - {5'd0, pop && head_bank};
+
+  // A bank is busy if it holds an RE once this cycle's write and issue or
+  // drop are done. The tap samples it in the cycle in which it decides a
+  // SLOT_START, and the RE buffer re-checks every RE that it still holds
+  // then (restart below), so the REs that SLOT_REUSE counts are exactly the
+  // ones that the new slot's complete bits decide.
+  assign bank_busy[0] = bank0_runs_next != 6'd0;
+  assign bank_busy[1] = bank1_runs_next != 6'd0;
 
   // --------------------------------------------------------------------------
   // Head checks
@@ -156,6 +168,7 @@ module re_buffer #(
   logic       head_checked;
   logic       launch;
   logic       pending;
+  logic       restart;
 
   // The lookups answer two cycles after the head is sampled, so a new head
   // waits until settle reaches two before it is dropped or launched.
@@ -171,14 +184,20 @@ module re_buffer #(
   assign ready_query_bank      = query_bank;
   assign ready_query_bundle    = query_bundle;
 
+  // The tap's slot_start is high in the cycle after it decides a SLOT_START,
+  // and the bank's complete and ready bits are cleared at the edge that ends
+  // that cycle. A head of that bank is then checked again from new lookups:
+  // a launch is withdrawn before its issue, and settle starts over.
+  assign restart = slot_start && (slot_bank == head_bank || slot_bank == query_bank);
+
   // An issue is decided one cycle ahead, so that read_enable and the SRAM
   // enables come from flops. The spacing count allows for that cycle.
-  assign head_checked = runs_held != 6'd0 && settle == 2'd2 && !pending;
+  assign head_checked = runs_held != 6'd0 && settle == 2'd2 && !pending && !restart;
   assign drop         = head_checked && !complete_hit;
   assign launch       = head_checked && complete_hit && ready_hit && issue_grant && since_issue == LAUNCH_SPACING;
 
   // A write to the SRAMs wins, and the issue waits for the next free cycle
-  assign issue   = pending && !re_in_valid;
+  assign issue   = pending && !re_in_valid && !restart;
   assign consume = drop || issue;
 
   always_ff @(posedge clk) begin
@@ -187,7 +206,7 @@ module re_buffer #(
       since_issue <= LAUNCH_SPACING;
       pending     <= 1'b0;
     end else begin
-      if (runs_held == 6'd0 || pop)
+      if (runs_held == 6'd0 || pop || restart)
         settle <= 2'd0;
       else if (settle != 2'd2)
         settle <= settle + 2'd1;
@@ -199,7 +218,7 @@ module re_buffer #(
 
       if (launch)
         pending <= 1'b1;
-      else if (issue)
+      else if (issue || restart)
         pending <= 1'b0;
     end
   end
@@ -257,6 +276,9 @@ module re_buffer #(
   logic       issued;
   logic       issue_bank;
   logic [7:0] issue_bundle;
+  logic       issue_two_layers;
+  logic [1:0] issue_modulation;
+  logic [3:0] issue_llr_shift;
   logic       re_clk;
 
   always_ff @(posedge clk) begin
@@ -273,9 +295,14 @@ module re_buffer #(
     end
   end
 
+  // The settings are taken in the issue cycle, with the matrix word's read:
+  // a SLOT_START decided in that cycle loads its settings one edge later.
   always_ff @(posedge clk) begin
-    issue_bank   <= query_bank;
-    issue_bundle <= query_bundle;
+    issue_bank       <= query_bank;
+    issue_bundle     <= query_bundle;
+    issue_two_layers <= set_two_layers[query_bank];
+    issue_modulation <= query_bank ? set_modulation[3:2] : set_modulation[1:0];
+    issue_llr_shift  <= query_bank ? set_llr_shift[7:4] : set_llr_shift[3:0];
   end
 
   clock_gate u_re_gate (
@@ -289,9 +316,9 @@ module re_buffer #(
     re_data       <= {high_data, low_data};
     re_bank       <= issue_bank;
     re_bundle     <= issue_bundle;
-    re_two_layers <= set_two_layers[issue_bank];
-    re_modulation <= issue_bank ? set_modulation[3:2] : set_modulation[1:0];
-    re_llr_shift  <= issue_bank ? set_llr_shift[7:4] : set_llr_shift[3:0];
+    re_two_layers <= issue_two_layers;
+    re_modulation <= issue_modulation;
+    re_llr_shift  <= issue_llr_shift;
   end
 
 endmodule
