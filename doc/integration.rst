@@ -130,13 +130,16 @@ Path                            Latency (clk_core cycles)
 =============================== ==================================
 bus_in to bus_out               2, fixed
 Data RE to its LLR beat         Not measured
-Channel beat to store write     at most 198 in the matrix path (unit test)
+Channel beat to store write     238 to 243 (one layer),
+                                283 to 288 (two layers)
 Detection interval              K = 4
 =============================== ==================================
 
 The RE latency runs from the west pins to llr_tvalid, for an RE whose bundle is
 ready, with llr_tready high. The matrix latency runs from the last channel beat
-of a bundle at the west pins to its matrix-store write.
+of a bundle at the west pins to its matrix-store write. It was measured in
+block simulation through BUNDLES, to within five cycles, and does not grow over
+256 bundles at the densest spacing.
 
 5 Resets
 ========

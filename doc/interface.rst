@@ -107,6 +107,7 @@ Bits        Field           Values
 [1]         two_layers      0 one layer, 1 two layers
 [3:2]       modulation      0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
 [7:4]       llr_shift       Right shift applied to LLRs, 0 to 15
+[127:8]                     Ignored
 =========== =============== ===================================================
 
 2.2 Repeater
@@ -138,12 +139,13 @@ The modem keeps the rules below for the beats of each carrier.
    bank b has been written to the matrix store. The matrix unit writes a bundle
    within 1,000 cycles of its hand-off.
 
-A break of rules 1 to 6 is detected, flagged in a sticky STATUS bit and counted,
-and no break can stop the RE queue. A break of rule 7 is not detected. A late
-write of the previous slot can then mark a bundle of the new slot ready with
-the old slot's matrix, and the LLRs of the new slot's REs are unspecified while
-their number, order and tuser fields still hold. In operation the slots of one
-bank are 1 ms apart.
+A break of rules 1 to 6 by a beat that the tap checks in ACTIVE (section 3.3),
+or by the SLOT_START that starts a slot (section 3.2), is detected, flagged in a
+sticky STATUS bit and counted, and no break can stop the RE queue. A break of
+rule 7 is not detected. A late write of the previous slot can then mark a
+bundle of the new slot ready with the old slot's matrix, and the LLRs of the
+new slot's REs are unspecified while their number, order and tuser fields still
+hold. In operation the slots of one bank are 1 ms apart.
 
 3.2 Starting and stopping
 -------------------------
@@ -151,7 +153,7 @@ bank are 1 ms apart.
 The tap is IDLE or ACTIVE. In IDLE it looks at beats of the carrier in
 CTRL.CARRIER. A SLOT_START of that carrier while CTRL.ENABLE is 1 starts a slot
 and the tap enters ACTIVE, latching the carrier. Other beats in IDLE are
-ignored, without a flag or a count.
+ignored, without a flag or a count. In IDLE no spacing is checked.
 
 In ACTIVE the tap looks at beats of the latched carrier. With CTRL.ENABLE at 0,
 the next SLOT_START of that carrier returns the tap to IDLE and starts nothing.
@@ -164,6 +166,10 @@ in CTRL.CARRIER closes the open bundle (rule 6) and starts a slot on that
 carrier exactly as from IDLE. Until then the beats of the latched carrier are
 handled as before. A configuration reset clears ENABLE, so it never moves the
 tap by itself.
+
+Starting a slot, from IDLE or by a move, does what rule 2 of section 3.3 does
+once ENABLE is 1, including the SLOT_REUSE check. The SLOT_START that starts a
+slot counts as the previous accepted beat of rule 1.
 
 3.3 Beats in a slot
 -------------------
@@ -178,11 +184,12 @@ factored.
    beat of the carrier is discarded and flags SPACING. All others are accepted.
 2. SLOT_START. The open bundle is closed. If CTRL.ENABLE is 0 the tap returns to
    IDLE. Otherwise a slot starts. If the RE buffer holds an RE of the beat's
-   bank, SLOT_REUSE is flagged and the slot still starts. Then the bank's
-   settings are loaded from the beat and its loading from the LOADING register,
-   the current bank becomes the beat's bank, the bank's complete and ready bits
-   are cleared, and the last bundle index is forgotten, so the next bundle may
-   have any index.
+   bank, SLOT_REUSE is flagged and the slot still starts. An RE issued or
+   dropped before the second clk_core edge after the edge that samples the beat
+   at the west pins is no longer held. Then the bank's settings are loaded from
+   the beat and its loading from the LOADING register, the current bank becomes
+   the beat's bank, the bank's complete and ready bits are cleared, and the last
+   bundle index is forgotten, so the next bundle may have any index.
 3. Residual of bundle i. If bundle i is open and has no channel beat yet, the
    residual is accumulated. The count saturates at 255, and further residuals
    are ignored without a flag. Otherwise the open bundle is closed, and bundle i
@@ -231,6 +238,10 @@ and a head drop can fall in the same cycle, so RULE_BREAKS can grow by 3 and
 DROPPED by 2 in one cycle. BUNDLES counts the words written to the matrix store
 and DETECTED the beats transferred on the LLR stream.
 
+An event that the tap raises for a bus beat sets its STATUS bit and counters at
+the third clk_core edge after the edge that samples the beat at the west pins,
+and OVERFLOW at the fourth.
+
 4 Data REs
 ==========
 
@@ -258,7 +269,9 @@ After a SLOT_REUSE, the old slot's REs still queued for bank b are dropped at
 the head as in item 1. If the new slot has already completed a bundle with the
 same index by the time such an RE reaches the head, the RE is instead detected
 with the new slot's matrix and settings. In both cases the order of the beats
-and the balance of DETECTED and DROPPED still hold.
+and the balance of DETECTED and DROPPED still hold. An RE that is no longer
+held at the SLOT_START (rule 2 of section 3.3) is detected with its own slot's
+matrix and settings, whether it is then in the detector or in the output FIFO.
 
 5 LLR stream
 ============
@@ -336,13 +349,15 @@ and 32-bit data. It behaves as follows:
   rises. A read accepted after that edge returns the new value.
 - Read data are returned in request order. The slave may hold cfg_arready low
   until the previous read data have been taken.
-- Addresses outside the map read 0 and ignore writes. Writes to read-only
-  registers are ignored.
+- Addresses outside the map read 0 and ignore writes. An address whose bits
+  [1:0] are not 0 is outside the map. Writes to read-only registers are
+  ignored.
 
 7 Registers
 ===========
 
 The register map is given in the following table. All fields reset to 0.
+Bits outside the listed fields read 0 and ignore writes.
 
 ======= =============== ====== =================================================
 Address Name            Access Content
@@ -366,11 +381,15 @@ The register fields act as follows:
 - CTRL.CARRIER is written only while ENABLE reads 0 before the write. The tap
   uses it in IDLE and latches it at the start of a slot.
 - LOADING is copied into the bank's settings at each SLOT_START, so a write
-  takes effect at the next slot.
+  takes effect at the next slot. LOADING must be at least 64 (2^-16 at f=22).
+  Below that, a covariance eigenvalue under 2^-16 of full-scale power can
+  saturate the whitening matrix W, and detection then fails.
 - STATUS bits 0 to 7 are set by the events of section 3.4 and cleared by
-  writing 1. A written 0 and bit 8 are ignored. The clear acts in one clk_core
-  cycle, the first after the clk_cfg edge at which the write is taken, so an
-  event in that cycle or later leaves its bit set.
+  writing 1. A written 0 and bit 8 are ignored. A write is taken at the
+  clk_cfg edge at which the later of the write address and the write data is
+  accepted, and at which cfg_bvalid rises. The clear acts in one clk_core cycle,
+  the first after that edge, so an event in that cycle or later leaves its bit
+  set.
 - COUNTER_CLEAR acts in both clk_core cycles of the clk_cfg cycle after the
   write is taken, and an event counted in either of them is lost.
 - The four counters are 32 bits wide and wrap.
@@ -457,7 +476,8 @@ From just after E2 until just after F2, the handshake outputs of the domain are
 held at 0. They are cfg_awready, cfg_wready, cfg_bvalid, cfg_arready and
 cfg_rvalid for clk_cfg, and llr_tvalid for clk_core. A master may present a
 request in the first cycle after F2, and it is taken at F3. The port must be
-held low for at least one sampling edge.
+held low for at least one sampling edge. After a core reset the tap handles the
+bus beats sampled from F2 on.
 
 10.2 One reset alone
 --------------------

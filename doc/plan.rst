@@ -376,10 +376,18 @@ The head RE is examined as follows:
 3. If the bundle is complete and not ready, the head waits. The matrix unit is
    still factoring the bundle.
 
-At issue the RE buffer reads the matrix store. The RE, its bank, bundle and its
-bank's settings appear on ``re_*`` two cycles after the issue, aligned with the
-store's read word. A write and a read of one RE-buffer SRAM in the same cycle
+At issue the RE buffer reads the matrix store and takes its bank's settings as
+they stand in the issue cycle. The RE, its bank, bundle and those settings
+appear on ``re_*`` two cycles after the issue, aligned with the store's read
+word. A write and a read of one RE-buffer SRAM in the same cycle
 are resolved in favour of the write, and the issue waits one cycle.
+
+The tap's ``slot_start`` is high in the cycle after it decides a slot-start
+beat of bank b, and the bank's complete and ready bits are cleared at the end of
+that cycle. In that cycle a head RE of bank b withdraws a launched issue, and
+it is examined again from lookups made after the clear. ``bank_busy[b]`` counts
+the runs of bank b held after the current cycle's write and issue or drop, so
+the REs that raise SLOT_REUSE are exactly those that the new slot's bits decide.
 
 3.3 Matrix store
 ----------------
@@ -402,7 +410,8 @@ cycles, a write never waits longer than one cycle.
 Because the bus can't be stopped, backpressure on the LLR stream is absorbed
 before issue. The depth of the output FIFO is set by the credit rule::
 
-    depth = ceil(L_issue / K) + 2
+    L_issue = 55 + 4K
+    depth   = floor((L_issue + K) / K) + 2
 
 Here L_issue is the latency in cycles from issue to the FIFO write. An RE is
 issued only when the FIFO has room for it and for all REs already in flight. The
@@ -411,12 +420,11 @@ while the port holds a beat. With llr_tready low, issue stops once the credits
 run out, and REs gather in the RE buffer. The stream never loses or repeats a
 beat that it has presented, except at a clk_core reset, which discards it.
 
-For K = 4, L_issue is 71 cycles and the FIFO is
-20 entries deep. The last of these places is a head register that drives the
-stream ports, so that llr_tdata and llr_tuser come straight from flops (run r05
-missed the 450 ps output budget through the FIFO read select). An RE that
-arrives while the FIFO behind the head is empty is written to the head directly
-and gains no cycle.
+The FIFO holds 20 places at K = 4 and 13 at K = 8. The last of these places is
+a head register that drives the stream ports, so that llr_tdata and llr_tuser
+come straight from flops (run r05 missed the 450 ps output budget through the
+FIFO read select). An RE that arrives while the FIFO behind the head is empty
+is written to the head directly and gains no cycle.
 
 3.5 Register file and the clock boundary
 ----------------------------------------
@@ -451,7 +459,7 @@ Detection rate          1000/K RE/us            One RE per K cycles     ``test=w
 Matrix unit interval    <= 104 cycles           13 beats x 8 cycles     ``make unit-matrix``
 Matrix unit latency     <= 1,000 cycles         RE buffer depth         ``make unit-matrix``
 RE buffer               256 REs, 32 runs        Latency and stalls      ``test=overflow``
-Output FIFO             ceil(L_issue/K) + 2     Credit rule             ``test=backpressure``
+Output FIFO             20 places at K = 4      Credit rule             ``test=backpressure``
 Cells                   218,136 (r12)           Estimate 220,000        Section 4.5, run r12
 Flip-flops              28,586 (r12)            About 13,000 at K = 6   Section 4.5, run r12
 ======================= ======================= ======================= ====================
@@ -1266,7 +1274,9 @@ matrix_store    | in store_write_*; out store_write_ready
                   out ready_query_hit (combinational from flops)
                 | in slot_start, slot_bank
                 | out event_bundle_written
-re_buffer       | in re_in_*; out bank_busy[1:0] (bank b has REs queued)
+re_buffer       | in re_in_*; out bank_busy[1:0] (bank b holds REs after
+                  this cycle)
+                | in slot_start, slot_bank
                 | out complete_query_*; in complete_query_hit
                 | out ready_query_*; in ready_query_hit
                 | out read_enable, read_bank, read_bundle[7:0]
