@@ -14,7 +14,8 @@
             "seconds": 2, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
                          "+test=modes", "+test=dense", "+test=rules", "+test=overflow",
-                         "+test=core_reset", "+test=cfg_reset", "+test=registers"]},
+                         "+test=core_reset", "+test=cfg_reset", "+test=registers",
+                         "+test=slot_reuse", "+test=carrier_switch"]},
   "spec": "doc/plan.rst",
   "model": "model/fuxin_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],

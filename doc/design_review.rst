@@ -18,6 +18,8 @@ the specification, and R25 to R28 by a second reading of the plan against the
 requirements. Findings R29 to R36 come from reading the layout, reports and
 sign-off of the first whole run from a clean checkout (r12) and of the
 abutted pair, and R42 to R47 from reading release 1.3 (r21) and run r22.
+R48 and R49 come from block simulation from the ports, and R50 from reading
+the sign-off configuration's waivers.
 Each finding is listed in the following table with its
 failing case, severity, fix and the testbench run or flow step that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
@@ -562,3 +564,34 @@ Bench runs are named by their plusargs (``test=NAME``).
        make unit-matrix-fault), which also runs in CI.
      - make unit-matrix: 99.5 cycles per two-layer bundle, 388 cycles of
        latency; the fault fails it at 198.6 cycles.
+   * - R48
+     - An RE still in the RE buffer when the tap decides a SLOT_START of its
+       bank can be issued in the next cycles from complete and ready checks
+       made before the bank's bits are cleared. It then takes the new
+       slot's settings, read two cycles after issue, with the old slot's
+       matrix word (tuser 0xa09 for 0x409). SLOT_REUSE could also be raised
+       for an RE that was issued in the deciding cycle.
+     - serious
+     - The RE buffer takes the settings in the issue cycle. In the cycle
+       after the decision a head of that bank withdraws its launch and is
+       checked again after the clear, and bank_busy counts the REs held
+       after the current cycle (plan 3.2).
+     - test=slot_reuse at K = 4 and K = 8 (fails on the earlier RTL); run
+       r24 lays out the mended RTL.
+   * - R49
+     - The beat one cycle behind a SLOT_START that changes the latched
+       carrier is judged against the old carrier: a beat of the old or
+       reset carrier flags SPACING and raises cfg_irq, and a beat of the
+       new carrier is discarded without a flag.
+     - medium
+     - The tap matches the beat's carrier against the latched and the
+       CTRL carrier at the decision stage, from the values that hold there.
+     - test=carrier_switch at K = 4 and K = 8 (fails on the earlier RTL).
+   * - R50
+     - The structure waivers for constant outputs and unread inputs used
+       names ending in a wildcard (llr_tdata[10*, cfg_wdata[2*), which also
+       match the live bits llr_tdata[10] to [12] and cfg_wdata[2].
+     - low
+     - Each waived bit is named: llr_tdata[96] to [127] and cfg_wdata[16]
+       to [31].
+     - Sign-off's structure check on run r24.

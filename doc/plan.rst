@@ -1341,6 +1341,10 @@ Run                 Content
 ``core_reset``      clk_core reset alone in mid-traffic, first access after it
 ``cfg_reset``       clk_cfg reset alone in mid-traffic, first access after it
 ``registers``       Register collisions, counter clear, carrier change, ID
+``slot_reuse``      SLOT_START of a bank with queued REs, swept over the first
+                    issues after a stall
+``carrier_switch``  Beats of the old and the new carrier right behind a
+                    SLOT_START that changes the latched carrier
 =================== ==========================================================
 
 The checks that the sign-off command doesn't make are short project scripts.

@@ -57,11 +57,13 @@ class AmbiguousCase(Exception):
 class Phase:
     """One phase of a case file. overflow > 0 marks a phase that overflows the
     RE buffer on purpose, and gives the least number of its REs that must
-    still be detected."""
+    still be detected. reset marks a phase that the bench begins with a
+    clk_core reset, before its register writes."""
 
-    def __init__(self, name, prefix=False, hold_until=0, random_ready=False, overflow=0):
+    def __init__(self, name, prefix=False, hold_until=0, random_ready=False, overflow=0, reset=False):
         self.name = name
         self.prefix = prefix
+        self.reset = reset
         self.subsequence = False
         self.hold_until = hold_until
         self.random_ready = random_ready
@@ -83,6 +85,8 @@ class Phase:
             header += " prefix"
         if self.subsequence:
             header += " subsequence"
+        if self.reset:
+            header += " reset"
         result = [header]
         result += ["# %s" % text for text in self.comments]
         result += ["reg_write %03x %08x" % item for item in self.reg_writes]
@@ -352,6 +356,8 @@ class Block:
         reset is "core" or "cfg" for a reset that the bench applies during the
         phase, after its last slot start."""
         self.phase = phase
+        if phase.reset:
+            self.reset_core()
         self.hold_until = self.time + phase.hold_until if phase.hold_until else 0
         for address, data in phase.reg_writes:
             self.write_register(address, data)

@@ -769,6 +769,74 @@ def case_registers(K):
     return case
 
 
+def case_slot_reuse(K):
+    case = Case(K, 20)
+    case.description = [
+        "SLOT_START of a bank whose REs are queued, swept against the first issues after a",
+        "stall. Phase slot is a one-layer 16-QAM slot of carrier 0 (bank 0) with bundle 9 of 12",
+        "residuals and 30 data REs. The bench sends the data REs once BUNDLES reads 1, with",
+        "llr_tready low, so that they fill the output FIFO and the rest wait in the RE buffer.",
+        "It raises llr_tready and places the SLOT_START of phase restart (bank 0, two layers,",
+        "64-QAM, no bundles) from 3 cycles before to 8 cycles after, one trial each. A second",
+        "sweep sends one RE more than the stall let out of the RE buffer, so that the SLOT_START",
+        "meets the last queued RE. A last trial sends it while the slot's last REs wait in the",
+        "output FIFO behind a low tready. Every RE must leave with this slot's tuser and LLRs,",
+        "in order, or be dropped, and SLOT_REUSE is set exactly when an RE is dropped."]
+    phase = case.phase("slot")
+    phase.reg_writes = [(fb.LOADING, LOADING), enable(0)]
+    schedule = Schedule(phase, 0, case.rng)
+    schedule.slot_start(0, 0, 1)
+    bundle = make_bundle(case.rng, 1, 0, 12)
+    schedule.bundle(bundle, 9)
+    schedule.data(bundle, 9, 30)
+    case.run(phase)
+
+    # Played only by the bench, whose trials decide the outcome
+    phase = case.phase("restart", "Placed by the bench in each trial. The model gives no expectations.")
+    schedule = Schedule(phase, 0, case.rng)
+    schedule.slot_start(0, 1, 2)
+    return case
+
+
+def case_carrier_switch(K):
+    case = Case(K, 21)
+    case.description = [
+        "Beats right behind a SLOT_START that changes the tap's carrier. Phases idle_* start",
+        "from a clk_core reset, which leaves the latched carrier at 0, with CTRL.CARRIER 3: a",
+        "carrier 0 RE 1, 2 or 3 cycles after the carrier 3 SLOT_START is ignored, and carrier 3",
+        "beats 1 to 7 cycles after it each flag SPACING. Phases move_* move an active tap to",
+        "another carrier, with a beat of the old or the new carrier right behind the new",
+        "carrier's SLOT_START. IRQ_ENABLE is 0xFF throughout. The bench keeps llr_tready high."]
+    rng = case.rng
+    idle = (("idle_next", 0, 1), ("idle_gap2", 0, 2), ("idle_gap3", 0, 3), ("idle_own", 3, 1))
+    for name, carrier, gap in idle:
+        phase = case.phase(name, reset=True)
+        if name == "idle_next":
+            phase.reg_writes = [(fb.IRQ_ENABLE, 0xFF), enable(3)]
+        Schedule(phase, 3, rng).slot_start(0, 0, 0)
+        kind = fm.KIND_RESIDUAL if carrier == 3 else fm.KIND_DATA
+        Schedule(phase, carrier, rng, gap).junk(kind, 0)
+        case.run(phase)
+
+    phase = case.phase("idle_own_later", "Carrier 3 residuals 2 to 7 cycles after its SLOT_START.", reset=True)
+    Schedule(phase, 3, rng).slot_start(0, 0, 0)
+    schedule = Schedule(phase, 3, rng, 2)
+    for _ in range(6):
+        schedule.junk(fm.KIND_RESIDUAL, 0, 1)
+    case.run(phase)
+
+    moves = (("move_next", 3, 1, 3, 1), ("move_own", 1, 2, 2, 1), ("move_gap2", 2, 3, 2, 2))
+    for name, old, new, carrier, gap in moves:
+        phase = case.phase(name, "Carrier %d to %d, then a carrier %d residual %d cycles behind the SLOT_START."
+                           % (old, new, carrier, gap))
+        phase.reg_writes = [(fb.STATUS, 0xFF), (fb.COUNTER_CLEAR, 1), (fb.CTRL, old << 4),
+                            (fb.CTRL, new << 4), enable(new)]
+        Schedule(phase, new, rng).slot_start(1, 1, 2)
+        Schedule(phase, carrier, rng, gap).junk(fm.KIND_RESIDUAL, 0)
+        case.run(phase)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -779,6 +847,8 @@ CASES = {
     "core_reset": case_core_reset,
     "cfg_reset": case_cfg_reset,
     "registers": case_registers,
+    "slot_reuse": case_slot_reuse,
+    "carrier_switch": case_carrier_switch,
 }
 
 
@@ -794,6 +864,7 @@ FORMAT_NOTES = [
     "    or after the current position; expected beats may be skipped.",
     "  reg_sum A B DATA: after the drain, register A plus register B (32 bits) equals DATA.",
     "  reg_range A MIN MAX: after the drain, MIN <= register A <= MAX.",
+    "  phase NAME reset: the bench applies a clk_core reset before the phase's register writes.",
     "In a prefix or subsequence phase, and in later phases up to the next core reset,",
     "llr_tuser[15:12] is compared with the bench's own count of transferred beats since the",
     "last core reset (modulo 16) instead of the value written here.",

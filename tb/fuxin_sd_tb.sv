@@ -30,6 +30,7 @@ module fuxin_sd_tb;
 
   localparam logic [1:0]  KIND_DATA          = 2'd2;
   localparam logic [1:0]  KIND_CONTROL       = 2'd3;
+  localparam logic [7:0]  OPCODE_SLOT_START  = 8'h01;
   localparam logic [7:0]  OPCODE_NONE        = 8'h02;
 
   localparam int READY_LOW        = 0;
@@ -228,6 +229,7 @@ module fuxin_sd_tb;
   string        phase_name[$];
   bit           phase_prefix[$];
   bit           phase_subsequence[$];
+  bit           phase_reset[$];
   int           phase_write_first[$];
   int           phase_beat_first[$];
   int           phase_llr_first[$];
@@ -245,6 +247,10 @@ module fuxin_sd_tb;
   logic [11:0]  expect_other[$];
   logic [31:0]  expect_data[$];
   logic [31:0]  expect_limit[$];
+
+  function automatic bit known_phase_flag(input string flag);
+    return flag == "" || flag == "prefix" || flag == "subsequence" || flag == "reset";
+  endfunction
 
   task automatic read_case(input string path);
     int           file;
@@ -291,12 +297,12 @@ module fuxin_sd_tb;
         phase_name.push_back(name);
         phase_prefix.push_back(flag_one == "prefix" || flag_two == "prefix");
         phase_subsequence.push_back(flag_one == "subsequence" || flag_two == "subsequence");
+        phase_reset.push_back(flag_one == "reset" || flag_two == "reset");
         phase_write_first.push_back(write_addr.size());
         phase_beat_first.push_back(beat_cycle.size());
         phase_llr_first.push_back(llr_user.size());
         phase_expect_first.push_back(expect_addr.size());
-        if ((flag_one != "" && flag_one != "prefix" && flag_one != "subsequence")
-            || (flag_two != "" && flag_two != "prefix" && flag_two != "subsequence"))
+        if (!known_phase_flag(flag_one) || !known_phase_flag(flag_two))
           report_error($sformatf("%s line %0d: unknown phase flag", path, line_number));
       end else if (phase_name.size() == 0) begin
         report_error($sformatf("%s line %0d: %s before the first phase", path, line_number, keyword));
@@ -1024,6 +1030,8 @@ module fuxin_sd_tb;
   // A subsequence phase is sent against a low tready, which goes high once
   // its last beat is out
   task automatic play_phase(input int p, input int mode);
+    if (phase_reset[p])
+      core_reset_between_phases();
     phase_writes(p);
     if (phase_subsequence[p])
       ready_mode = READY_LOW;
@@ -1056,6 +1064,19 @@ module fuxin_sd_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     while (!core_ready || !cfg_ready)
+      @(posedge clk_core);
+    core_cycles(4);
+  endtask
+
+  // clk_core reset with the block quiet, ahead of a phase flagged reset
+  task automatic core_reset_between_phases();
+    check_phase = -1;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_cycles(CORE_RESET_EDGES);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    while (!core_ready)
       @(posedge clk_core);
     core_cycles(4);
   endtask
@@ -1657,6 +1678,249 @@ module fuxin_sd_tb;
   endtask
 
   // ==========================================================================
+  // Carrier switch run
+  // ==========================================================================
+
+  task automatic check_irq(input string label);
+    logic [31:0] status;
+    logic [31:0] enables;
+
+    axi_read(ADDR_STATUS, status);
+    axi_read(ADDR_IRQ_ENABLE, enables);
+    cfg_cycles(2);
+    if (cfg_irq !== |(status[7:0] & enables[7:0]))
+      report_error($sformatf("%s: cfg_irq is %b with STATUS %08h and IRQ_ENABLE %08h",
+                             label, cfg_irq, status, enables));
+  endtask
+
+  task automatic run_carrier_switch();
+    for (int p = 0; p < phase_name.size(); p++) begin
+      play_phase(p, READY_HIGH);
+      check_irq($sformatf("phase %s", phase_name[p]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Slot reuse run
+  // ==========================================================================
+
+  // Trials place the restart SLOT_START at REUSE_FIRST_OFFSET to
+  // REUSE_LAST_OFFSET edges from the first edge that samples llr_tready high.
+  // REUSE_SETTLE outlasts the issue-to-FIFO latency at every K, so the stall
+  // is complete before tready rises. The late trial lowers tready again with
+  // REUSE_LATE_LEFT REs to go, few enough for the output FIFO at every K.
+  localparam int REUSE_FIRST_OFFSET = -3;
+  localparam int REUSE_LAST_OFFSET  = 8;
+  localparam int REUSE_LEAD         = 12;
+  localparam int REUSE_SETTLE       = 300;
+  localparam int REUSE_QUIET        = 400;
+  localparam int REUSE_TRIAL_GAP    = 100;
+  localparam int REUSE_BUNDLE_WAIT  = 3000;
+  localparam int REUSE_LATE_LEFT    = 6;
+
+  localparam logic [31:0] STATUS_NO_BUNDLE  = 32'h0000_0020;
+  localparam logic [31:0] STATUS_SLOT_REUSE = 32'h0000_0040;
+
+  int              reuse_first_data = 0;
+  int              reuse_restart = 0;
+  int              reuse_count = 0;
+  bit              edge_watch = 1'b0;
+  longint unsigned ready_seen_edge = 0;
+  longint unsigned restart_seen_edge = 0;
+
+  // Edges as the design samples them, counted like core_edge after the edge
+  always @(posedge clk_core) begin
+    if (edge_watch) begin
+      if (llr_tready && ready_seen_edge == 0)
+        ready_seen_edge = core_edge + 1;
+      if (bus_in_valid && bus_in_tag == beat_tag[reuse_restart] && bus_in_data == beat_data[reuse_restart])
+        restart_seen_edge = core_edge + 1;
+    end
+  end
+
+  task automatic wait_bundles(input logic [31:0] count, input string label);
+    logic [31:0]     value;
+    longint unsigned limit = core_edge + REUSE_BUNDLE_WAIT;
+
+    do
+      axi_read(ADDR_BUNDLES, value);
+    while (value !== count && core_edge < limit);
+    if (value !== count)
+      report_error($sformatf("%s: BUNDLES reads %0d after %0d cycles, expected %0d",
+                             label, value, REUSE_BUNDLE_WAIT, count));
+  endtask
+
+  // One trial with the first count data REs. With late clear, the restart
+  // reaches the pins offset edges after the edge at which tready is first
+  // sampled high. With late set, it comes while the slot's last REs wait
+  // behind a low tready.
+  task automatic reuse_trial(input int offset, input bit late, input int count, output int detected, output int dropped);
+    string           label;
+    longint unsigned rise_edge;
+    logic [31:0]     status;
+    logic [31:0]     detected_count;
+    logic [31:0]     dropped_count;
+    logic [31:0]     rule_breaks;
+    logic [31:0]     bundles;
+    bit              reuse;
+
+    label = late ? "slot_reuse late trial" : $sformatf("slot_reuse %0d REs, offset %0d", count, offset);
+    ready_mode = READY_MANUAL;
+    @(posedge clk_core);
+    after_edge();
+    llr_tready = 1'b0;
+    axi_write(ADDR_STATUS, 32'hFF);
+    axi_write(ADDR_COUNTER_CLEAR, 32'h1);
+
+    // Slot start and bundle 9
+    while (core_edge + 2 < last_beat_edge + REUSE_TRIAL_GAP)
+      @(posedge clk_core);
+    open_phase(0);
+    loose_sequence = 1'b1;
+    start_beats(phase_beat_first[0], reuse_first_data, 2);
+    wait_beats_done();
+    wait_bundles(32'd1, label);
+
+    // Data REs behind a low tready
+    start_beats(reuse_first_data, reuse_first_data + count, 2);
+    wait_beats_done();
+    core_cycles(REUSE_SETTLE);
+    if (llr_tvalid !== 1'b1)
+      report_error($sformatf("%s: no LLR beat presented after %0d REs behind a low tready", label, count));
+
+    edge_watch = 1'b1;
+    ready_seen_edge = 0;
+    restart_seen_edge = 0;
+    @(posedge clk_core);
+    after_edge();
+    if (!late) begin
+      rise_edge = core_edge + longint'(REUSE_LEAD) + 1;
+      start_beats(reuse_restart, reuse_restart + 1, REUSE_LEAD + offset);
+      while (core_edge + 1 < rise_edge) begin
+        @(posedge clk_core);
+        after_edge();
+      end
+      llr_tready = 1'b1;
+      wait_beats_done();
+      core_cycles(2);
+      if (restart_seen_edge != ready_seen_edge + longint'(offset))
+        report_error($sformatf("%s: SLOT_START sampled at edge %0d, tready first high at edge %0d",
+                               label, restart_seen_edge, ready_seen_edge));
+    end else begin
+      rise_edge = core_edge + 1;
+      llr_tready = 1'b1;
+      while (phase_transfers < count - REUSE_LATE_LEFT && core_edge < rise_edge + REUSE_BUNDLE_WAIT) begin
+        @(posedge clk_core);
+        after_edge();
+      end
+      llr_tready = 1'b0;
+      core_cycles(REUSE_SETTLE);
+      if (phase_transfers != count - REUSE_LATE_LEFT || llr_tvalid !== 1'b1)
+        report_error($sformatf("%s: %0d beats taken and llr_tvalid %b before the SLOT_START",
+                               label, phase_transfers, llr_tvalid));
+      start_beats(reuse_restart, reuse_restart + 1, 2);
+      wait_beats_done();
+      core_cycles(REUSE_LEAD);
+      @(posedge clk_core);
+      after_edge();
+      llr_tready = 1'b1;
+    end
+    edge_watch = 1'b0;
+
+    // Drain
+    idle_ready_cycles = 0;
+    while (llr_pos < phase_llr_first[0] + count && idle_ready_cycles < REUSE_QUIET)
+      @(posedge clk_core);
+    core_cycles(EXTRA_CYCLES);
+    check_phase = -1;
+
+    // Outcome
+    axi_read(ADDR_STATUS, status);
+    axi_read(ADDR_DETECTED, detected_count);
+    axi_read(ADDR_DROPPED, dropped_count);
+    axi_read(ADDR_RULE_BREAKS, rule_breaks);
+    axi_read(ADDR_BUNDLES, bundles);
+    check_detected(label);
+    detected = int'(detected_count);
+    dropped = int'(dropped_count);
+    reuse = status[6];
+    $display("%s: %0d detected, %0d dropped, STATUS %03h, RULE_BREAKS %0d",
+             label, detected, dropped, status, rule_breaks);
+
+    if (detected_count + dropped_count !== 32'(count))
+      report_error($sformatf("%s: DETECTED %0d + DROPPED %0d, %0d REs were sent", label, detected, dropped, count));
+    if (reuse !== (dropped_count != 0) || status[5] !== (dropped_count != 0))
+      report_error($sformatf("%s: STATUS %03h with %0d REs dropped", label, status, dropped));
+    if ((status & ~(STATUS_ACTIVE | STATUS_NO_BUNDLE | STATUS_SLOT_REUSE)) !== 32'h0 || !status[8])
+      report_error($sformatf("%s: STATUS %03h holds other events or is not ACTIVE", label, status));
+    if (rule_breaks !== dropped_count + 32'(reuse))
+      report_error($sformatf("%s: RULE_BREAKS %0d with %0d dropped and SLOT_REUSE %b", label, rule_breaks, dropped, reuse));
+    if (bundles !== 32'd1)
+      report_error($sformatf("%s: BUNDLES reads %0d", label, bundles));
+    if (late && dropped_count !== 32'd0)
+      report_error($sformatf("%s: %0d REs dropped that had left the RE buffer", label, dropped));
+  endtask
+
+  // The first sweep leaves many REs queued. Its first trial, whose
+  // SLOT_START is decided before tready rises, shows how many REs had left
+  // the RE buffer during the stall, and the second sweep sends one more, so
+  // that the SLOT_START meets the last queued RE as it is issued.
+  task automatic reuse_sweep(input int count, output int held);
+    int detected;
+    int dropped;
+    int fewest;
+    int most;
+
+    held = 0;
+    fewest = count;
+    most = 0;
+    for (int offset = REUSE_FIRST_OFFSET; offset <= REUSE_LAST_OFFSET; offset++) begin
+      reuse_trial(offset, 1'b0, count, detected, dropped);
+      if (offset == REUSE_FIRST_OFFSET) begin
+        held = detected;
+        if (dropped == 0)
+          report_error($sformatf("slot_reuse %0d REs: none was still queued at a SLOT_START before llr_tready rose", count));
+      end
+      fewest = detected < fewest ? detected : fewest;
+      most = detected > most ? detected : most;
+    end
+    $display("slot_reuse %0d REs: %0d to %0d detected over offsets %0d to %0d",
+             count, fewest, most, REUSE_FIRST_OFFSET, REUSE_LAST_OFFSET);
+    if (fewest == most)
+      report_error($sformatf("slot_reuse %0d REs: no RE was issued within offsets %0d to %0d, so no trial met an issue",
+                             count, REUSE_FIRST_OFFSET, REUSE_LAST_OFFSET));
+  endtask
+
+  task automatic run_slot_reuse();
+    int held;
+    int unused;
+    int detected;
+    int dropped;
+
+    // Phase slot holds the slot start, bundle 9 and its data REs, phase
+    // restart the one SLOT_START that each trial places
+    reuse_first_data = phase_beat_first[0];
+    while (reuse_first_data < phase_beat_first[1] && beat_tag[reuse_first_data][9:8] != KIND_DATA)
+      reuse_first_data++;
+    reuse_restart = phase_beat_first[1];
+    reuse_count = reuse_restart - reuse_first_data;
+    if (phase_name.size() != 2 || phase_beat_first[2] != reuse_restart + 1 || reuse_count == 0
+        || reuse_count != phase_llr_first[1] - phase_llr_first[0]
+        || beat_tag[reuse_restart][9:0] != {KIND_CONTROL, OPCODE_SLOT_START}) begin
+      report_error("slot_reuse case does not hold one slot with its REs and one restart SLOT_START");
+      end_run();
+    end
+
+    phase_writes(0);
+    reuse_sweep(reuse_count, held);
+    if (held + 1 >= reuse_count || held == 0)
+      report_error($sformatf("slot_reuse: %0d of %0d REs left the RE buffer during the stall", held, reuse_count));
+    else
+      reuse_sweep(held + 1, unused);
+    reuse_trial(0, 1'b1, reuse_count, detected, dropped);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1720,6 +1984,10 @@ module fuxin_sd_tb;
       run_cfg_reset();
     else if (test_name == "registers")
       run_registers();
+    else if (test_name == "carrier_switch")
+      run_carrier_switch();
+    else if (test_name == "slot_reuse")
+      run_slot_reuse();
     else
       run_plain(READY_HIGH);
 
