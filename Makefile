@@ -53,7 +53,7 @@ $(STAMPS)/floorplan.sha: $(BUILD)/synth.v flow/config.mk $(SDC_FILES) flow/outli
 	$(stamp)
 $(STAMPS)/gplace.sha: $(BUILD)/floorplan.odb flow/scan_stitch.tcl flow/channel_flops.tcl FORCE
 	$(stamp)
-$(STAMPS)/place.sha: $(BUILD)/gplaced.odb FORCE
+$(STAMPS)/place.sha: $(BUILD)/gplaced.odb flow/channel_flops.tcl flow/channel_legal.tcl FORCE
 	$(stamp)
 $(STAMPS)/cts.sha: $(BUILD)/placed.odb flow/cts.mk $(wildcard flow/cts_*.tcl) flow/wire_rc.tcl \
                    flow/scan_restitch.tcl flow/scan_enable_tree.tcl FORCE

@@ -67,6 +67,8 @@ export MACRO_ROWS_HALO_Y = 2
 # ============================================================================
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/channel_legal.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/channel_legal.tcl
 export PLACE_DENSITY         = 0.62
 
 # ============================================================================
