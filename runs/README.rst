@@ -68,6 +68,9 @@ r22   ECO trial, second round      4        +6.3      0           +3.0      n/a 
 r23   detailed route               4        -11.3     n/a         -6.1      0         0      216,178   r23_release_k4.rst
 r23   ECO, routing step, GDS       4        +6.9      0           +3.0      0         0      n/a       r23_release_k4.rst
 r23   sign-off (fails rebuilt)     4        +6.9      0           +3.0      0         0      n/a       r23_release_k4.rst
+r24   detailed route               4        -27.4     n/a         -3.7      0         0      n/a       r24_slot_start_k4.rst
+r24   ECO, routing step, GDS       4        +5.2      0           +3.0      0         0      n/a       r24_slot_start_k4.rst
+r24   sign-off (floorplan fails)   4        +5.2      0           +3.04     0         0      215,522   r24_slot_start_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -110,6 +113,10 @@ fresh clone; its sign-off was started again by hand in the same build with
 Its routed row is the ECO's own extraction before repair, its ECO row the
 stage's own figures after its second round, and its last row sign-off's.
 The r22 trial rows are the ECO stage's own figures on r22's routed database.
+Run r24 is ``make final`` of commit 34ee7e2 from an empty build in a fresh
+clone, then the views committed from it and ``make signoff`` with
+``--release`` in the same build. Its rows read as r23's; sign-off passed,
+and the floorplan check failed on one flop in an SRAM channel.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

@@ -11,72 +11,75 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed fuxin_sd, run r22](runs/r22_routed_k4.png)
+![Routed fuxin_sd, run r24](runs/r24_routed_k4.png)
 
-**Status: release 1.3 is signed off; release 1.4 has not had its release runs yet.**
-Release 1.3 is commit 51f3fcd, signed off by run r21 (record
-[runs/r20_r21_release_k4.rst](runs/r20_r21_release_k4.rst)). Run r22 built
-commit ed41d78, which has the same design files, in a fresh clone with an
-empty `build/` (`make signoff SIGNOFF_FLAGS="-j 12 --release"`, 3 h 44 min)
-and ended `SIGNOFF PASS fuxin_sd: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, with the own checks and the abutted pair
-passing (record [runs/r22_repeat_eco_k4.rst](runs/r22_repeat_eco_k4.rst)).
-The commits after ed41d78 make up release 1.4: the ECO stage routes only the
-nets that it changes and buffers every endpoint below its hold target, the
-tree stage estimates each leaf net's clock-pin slew, the hand-off views are
-committed and compared by sign-off's rebuilt check, and the matrix path has
-its own unit testbench. Run r23 built commit 06098f5 of that work in a fresh
-clone (record [runs/r23_release_k4.rst](runs/r23_release_k4.rst)): its ECO
-routed only the nets it changed, with 5 of 217,335 other nets moved, and
-ended `SIGNOFF FAIL fuxin_sd (not signed off): 29 passed; failed: rebuilt`
-with `--release`: every other check passed (setup +6.86 ps at SS, hold
-+3.00 ps at FF, clock pin 54.2 ps at TT, IR 0.48%, 80.82 mW, DRC clean), as
-did the own checks and the abutted pair, and the rebuilt check failed
-because the committed views are release 1.3's (r22).
-Run r23 also found why routings differ from run to run: the tree stage
-deleted objects in memory-address order, so each run's database held the
-same cells and nets in another order, and the detailed router follows that
-order. Commit cd04655 deletes them in name order (plan 8.8). Release 1.4 is
-not signed off: its two release runs are to be made of a commit with that
-fix and with views committed from such a run. The open items below list
-what remains.
+**Status: commit 34ee7e2 ends SIGNOFF PASS in run r24, but the floorplan
+check fails on one flop in an SRAM channel, so the block is not signed
+off.**
+Commit 34ee7e2 mends two races at a slot start (review R48 and R49): an RE
+still in the RE buffer at a SLOT_START of its bank could leave with the new
+slot's settings and the old slot's matrix word, and the beat one cycle
+behind a SLOT_START that changed the latched carrier was judged against the
+old carrier. The bench runs slot_reuse and carrier_switch fail on the RTL
+before it and pass on it. The same commit names each waived bit of the
+structure check (R50). Run r24 built 34ee7e2 in a fresh clone with an empty
+`build/` (`make final`, then `make commit-views`, then `make signoff
+SIGNOFF_FLAGS="-j 12 --release"` in the same build, record
+[runs/r24_slot_start_k4.rst](runs/r24_slot_start_k4.rst)). Sign-off ended
+`SIGNOFF PASS fuxin_sd: 30 passed; not applicable: frozen, antenna,
+levels, faults`, and the abutted pair and every own check but one passed.
+The floorplan check found one flop (u_matrix_store/read_word[272]) inside
+an SRAM pair channel, placed there by the place stage's detailed
+placement. `flow/channel_legal.tcl` now moves such a flop out after each
+legalization of that stage. It is tried at placement on r24's database,
+and has not run in a whole build, so the item stays in `signoff/pending`.
+
+No ECO script or metal patch belongs to an earlier layout. The ECO stage
+(`flow/eco.tcl`, `flow/eco.mk`) runs on every build, and r24's routed its
+two hold buffers incrementally.
+
+Release 1.3 (commit 51f3fcd, run r21) is the last release signed off with
+every own check passing. The release runs of release 1.4 (two clean builds
+of one commit, and the routing repeat of plan 8.8) have not been made.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run r22 (commit ed41d78, the design of release 1.3) unless
-another run is named (records in [runs/](runs/)).
+measured on run r24 (commit 34ee7e2) unless another run is named (records
+in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off | sign-off: setup +6.3 ps at SS in func mode, met at every corner in both modes; hold +17.9 ps at SS, +10.1 ps at TT, +1.05 ps at FF in both modes | r22 |
-| clk_cfg | 2.0 ns, synchronous 2:1 | within sign-off's slack check above (no clk_cfg endpoint misses) | r22 |
-| Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (sign-off's bench) | r22 |
+| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off | sign-off: setup +5.2 ps at SS in func mode, met at every corner in both modes; hold +22.6 ps at SS, +10.9 ps at TT, +3.04 ps at FF in both modes | r24 |
+| clk_cfg | 2.0 ns, synchronous 2:1 | within sign-off's slack check above (no clk_cfg endpoint misses) | r24 |
+| Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (sign-off's bench) | r24 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
 | Matrix unit | interval at most 104 cycles, latency at most 1,000 cycles | 99.5 cycles per two-layer bundle with the hand-off full, 388 cycles from the first bus beat to the ready bit (`make unit-matrix`) | unit run |
-| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 218,136 synthesized standard cells, 216,178 placed cells and 8 SRAMs; sign-off's size check passes; K=4 is the smallest accepted K | r22 |
-| Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, aspect 1.5000, frozen as numbers | r22 |
-| SLVT share | at most 32% of cells | 2.24% on the final database | r22 |
-| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r22 |
-| SRAM channels | no flops in the channels (plan) | none | r22 |
-| Scan | chains of at most 400 flops, clock gating throughout | 80 chains along the clock leaves, longest 371 flops, 28,172 scan flops; a pattern shifted through every chain of the final netlist | r22 |
-| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 329.6 ps with 37.8 ps skew; clk_cfg 313.9 ps with 10.4 ps; means 2.4 ps apart; worst register clock pin slew 51.6 ps at TT (sign-off's clocks, at most 60) | r22 |
-| Static IR drop | at most 1% per rail (block share of 2%) | 0.47% on VDD, 0.48% on VSS (sign-off's ir) | r22 |
-| DRC, electrical | none | sign-off's drc passes on its default draw of 146 windows; no slew, capacitance or fanout miss | r22 |
-| Abutted pair | Liberty and extracted timing within 5 ps | early and late models: every port path within 2.3 ps at SS, TT and FF (worst: LLR stream setup 2.23 ps at SS) | r22 |
-| Coverage | 90% of lines and branches | sign-off's coverage passes (99.4% of lines, 98.6% of branches) | r22 |
-| Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants pass (29 of 30, 18 of 20 in control) | r22 |
-| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | 20 of 20 | r22 |
-| Reset | no control output unknown after either reset | none unknown on the RTL and on the synthesized netlist (Icarus) | r22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS fuxin_sd: 29 passed, with `--release`; see the status above | r22 |
-| Power at the sustained workload | (reported) | 80.8 mW at TT (sign-off's power; the SRAM share rests on the typical-only fakeram views) | r22 |
+| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 217,808 synthesized standard cells, 215,522 placed cells and 8 SRAMs; sign-off's size check passes; K=4 is the smallest accepted K | r24 |
+| Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, aspect 1.5000, frozen as numbers | r24 |
+| SLVT share | at most 32% of cells | 2.33% on the final database | r24 |
+| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r24 |
+| SRAM channels | no flops in the channels (plan) | **missed:** 1 flop (u_matrix_store/read_word[272]) inside a store channel; see the open items | r24 |
+| Scan | chains of at most 400 flops, clock gating throughout | 80 chains along the clock leaves, longest 371 flops, 28,177 scan flops; a pattern shifted through every chain of the final netlist | r24 |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 335.7 ps with 42.2 ps skew; clk_cfg 310.3 ps with 7.2 ps; means 6.2 ps apart; worst register clock pin slew 49.0 ps at TT (sign-off's clocks, at most 60) | r24 |
+| Static IR drop | at most 1% per rail (block share of 2%) | 0.45% at worst (sign-off's ir) | r24 |
+| DRC, electrical | none | sign-off's drc passes on its default draw of 146 windows; no slew, capacitance or fanout miss | r24 |
+| Abutted pair | Liberty and extracted timing within 5 ps | early and late models: every port path within 2.72 ps at SS, TT and FF (worst: bus out setup at FF) | r24 |
+| Coverage | 90% of lines and branches | sign-off's coverage passes (99.4% of lines, 98.6% of branches) | r24 |
+| Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants pass (29 of 30, 18 of 20 in control) | r24 |
+| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | 24 of 24 | r24 |
+| Reset | no control output unknown after either reset | none unknown on the RTL and on the synthesized netlist (Icarus) | r24 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS fuxin_sd: 30 passed, with `--release`; the floorplan check fails (see the status above) | r24 |
+| Power at the sustained workload | (reported) | 80.8 mW at TT (sign-off's power; the SRAM share rests on the typical-only fakeram views) | r24 |
 
 ## RTL freeze
 
-The RTL is frozen as it stands in run r06 (last RTL change: the one-cycle
-STATUS clear, the two-stage covariance products and the registered LLR head).
-Later RTL changes need a reason from a report, a review finding or a failing
-test. The outline at the freeze is listed below.
+The RTL was frozen at run r06 (the one-cycle STATUS clear, the two-stage
+covariance products and the registered LLR head). Later RTL changes need a
+reason from a report, a review finding or a failing test. The only one since
+is commit 34ee7e2, the SLOT_START races of review R48 and R49, found by the
+bench runs slot_reuse and carrier_switch and laid out by run r24. The outline
+at the freeze is listed below.
 
 | Item | Value |
 |---|---|
@@ -133,9 +136,8 @@ does not measure, and each is shown failing once on a faulty input
 | ECO wires | `scripts/wire_compare.tcl` | after the ECO's routing step, at most 100 nets that the repair did not change have other wires, each listed (run inside `make eco`; the aim is none) |
 
 The block has one level, so flat timing across a hierarchy does not apply.
-On r22 every own check then in the repository passed on the final database
-and its views; the matrix unit run and the ECO wire comparison were added
-after it.
+On r24 every own check passed on the final database and its views but the
+floorplan check, which found one flop in an SRAM channel (open items).
 
 ## CI
 
@@ -156,6 +158,9 @@ with an empty HOME, beside a detailed routing repeat and the ECO trial.
 On b0070d5 (the tree-stage fix cd04655 and its documents) CI passed in
 1,446 s (24.1 min) from a clean clone with an empty HOME, beside r23's
 second ECO round, final stage and views.
+CI was not run by hand on the commits of run r24 (34ee7e2 and after); their
+bench group (lock, design, bench, coverage and mutants) passed in 8.5 min on
+3354877, and r24's sign-off ran the same checks.
 On r18's
 commits one attempt failed in sign-off's mutants check, which could not
 start its bench under load (`prlimit: failed to execute .../workload.sh:
@@ -164,19 +169,21 @@ the time (synthesis 10 min, global placement 12 min on this machine).
 
 ## Open items
 
-- **Release 1.4 not signed off.** r23 (commit 06098f5) ended SIGNOFF FAIL
-  on the rebuilt check alone (six timing models differ; LEF, pin order and
-  constraint files equal). Its sign-off was started by hand in the same
-  build with `--release` alone, since signoff refuses `--release` with
-  `--record`; `runs/signoff.csv` is therefore still r21's, and r23's record
-  check passed against it.
-  The committed views are r22's, from release 1.3's ECO, which put no hold
-  buffer before scan_in[33]; r23's views therefore differ (its
-  scan_in[33] setup constraint at SS by 34 ps, and up to 504 numbers of a
-  model by more than 0.5 ps and 1%). Views committed from a 1.4 run pass
-  the rebuilt check of another run only if routing and ECO repeat exactly.
-  The release runs of 1.4 are still to be made: two of one commit that has
-  the tree-stage fix and views from such a run.
+- **Channel flop (r24).** One flop, u_matrix_store/read_word[272], lies
+  inside an SRAM pair channel on r24's final database, so the floorplan
+  check fails (`signoff/pending`, key channel_flops). The move after global
+  placement found none, and detailed placement then pushed it in.
+  `flow/channel_legal.tcl` repeats the move after each legalization of the
+  place stage; on r24's database it moved the flop 81 um south and the
+  stage then ended with none in a channel, but no whole build has run with
+  it. The tree stage and the ECO also legalize cells, and are not covered.
+- **ECO routing retries.** r24's ECO routing stopped twice on a scan enable
+  pin of an untouched flop without an access point (DRT-1231) and routed
+  on its third and last allowed try; a fourth such pin would stop make.
+- **Release 1.4 not made.** Its two release runs of one commit, with the
+  record written in a run of its own (signoff refuses `--release` with
+  `--record`), have not been made. `runs/signoff.csv` is still r21's, and
+  r24's record check passed against it. The committed views are r24's.
 - **Routing repeats not yet shown from two clean builds.** The detailed
   router repeats from one file (r22), but the tree stage wrote the same
   cells and nets in an order that followed memory addresses, and r23's
@@ -190,8 +197,8 @@ the time (synthesis 10 min, global placement 12 min on this machine).
 - **Incremental ECO routing moves a few neighbours.** The ECO's routing step (plan 8.6)
   keeps the wires of all but a few untouched nets: 4 of 217,334 on r22's
   routed database (after a DRT-1231 retry) and 5 of 217,335 in r23's make
-  run, each within 1.5% of its length. The stage allows 100 and lists
-  each; the aim of none is not met.
+  run, each within 1.5% of its length, and 2 of 216,710 in r24's. The
+  stage allows 100 and lists each; the aim of none is not met.
 - **Hold gap of r21.** r21's ECO read +0.8 ps where sign-off read +0.14 ps.
   On r22 the gap was 0.05 ps, and of every term compared only the port
   budgets' reference register differs (by up to 0.15 ps). r21's 0.66 ps
@@ -205,8 +212,8 @@ the time (synthesis 10 min, global placement 12 min on this machine).
   global-route hook make their wire estimate before reading the
   constraints, as the ECO does since r17; the effect on their port figures
   was not measured apart from the rest of the run.
-- **RTL match.** Passes. 25 of 87,961 compare points rest on 20,000 random
-  cycles, not on a proof (r22).
+- **RTL match.** Passes. 25 of 87,976 compare points rest on 20,000 random
+  cycles, not on a proof (r24).
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 
@@ -219,7 +226,11 @@ frozen, antenna, rebuilt, levels, faults, record` (record
 [runs/r20_r21_release_k4.rst](runs/r20_r21_release_k4.rst); setup +7.8 ps at
 SS, hold +0.14 ps at FF, clock pin slew 51.9 ps at TT). Against 1.2 it adds
 the ECO's second, Vt-swap-only round after a routing step. Run r22 repeated
-the same design files with `--release` and passed (section Status).
+the same design files with `--release` and passed (record
+[runs/r22_repeat_eco_k4.rst](runs/r22_repeat_eco_k4.rst)). Run r23 built the
+release 1.4 flow of commit 06098f5 and failed only the rebuilt check, since
+the committed views were then r22's (record
+[runs/r23_release_k4.rst](runs/r23_release_k4.rst)).
 `runs/signoff.csv` is still r21's file; r22's record check passed against it.
 
 ## Release 1.2
