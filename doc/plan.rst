@@ -848,8 +848,9 @@ halo, so no row is placed in it.
 Halos keep cells away from the macro edges, and soft blockages lower the
 global placer's density in the pair channels. Any flop that global placement
 still puts under one is moved south of its channel before the chains are
-stitched (flow/channel_flops.tcl); run r16, built before that step, has one
-read register in slice 2's channel.
+stitched (flow/channel_flops.tcl). Detailed placement can push a flop back
+in from the side (run r24), so the move is repeated after each legalization
+of the place stage (flow/channel_legal.tcl).
 
 7.3 Logic regions and the bus band
 ----------------------------------
