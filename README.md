@@ -158,9 +158,9 @@ with an empty HOME, beside a detailed routing repeat and the ECO trial.
 On b0070d5 (the tree-stage fix cd04655 and its documents) CI passed in
 1,446 s (24.1 min) from a clean clone with an empty HOME, beside r23's
 second ECO round, final stage and views.
-CI was not run by hand on the commits of run r24 (34ee7e2 and after); their
-bench group (lock, design, bench, coverage and mutants) passed in 8.5 min on
-3354877, and r24's sign-off ran the same checks.
+On 145b698 (the commits of run r24 and the place-stage channel move) CI
+passed in 1,735 s (28.9 min) from a clean clone with an empty HOME, on an
+otherwise idle machine; the later commit adds only this sentence.
 On r18's
 commits one attempt failed in sign-off's mutants check, which could not
 start its bench under load (`prlimit: failed to execute .../workload.sh:
