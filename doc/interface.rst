@@ -162,8 +162,8 @@ the tap is ACTIVE.
 
 An instance can be moved while its tap is still ACTIVE. When CTRL.ENABLE is 1
 and CTRL.CARRIER differs from the latched carrier, a SLOT_START of the carrier
-in CTRL.CARRIER closes the open bundle (rule 6) and starts a slot on that
-carrier exactly as from IDLE. Until then the beats of the latched carrier are
+in CTRL.CARRIER closes the open bundle (section 3.3, rule 2) and starts a slot
+on that carrier exactly as from IDLE. Until then the beats of the latched carrier are
 handled as before. A configuration reset clears ENABLE, so it never moves the
 tap by itself.
 
