@@ -18,8 +18,9 @@ the specification, and R25 to R28 by a second reading of the plan against the
 requirements. Findings R29 to R36 come from reading the layout, reports and
 sign-off of the first whole run from a clean checkout (r12) and of the
 abutted pair, and R42 to R47 from reading release 1.3 (r21) and run r22.
-R48 and R49 come from block simulation from the ports, and R50 from reading
-the sign-off configuration's waivers.
+R48 and R49 come from block simulation from the ports, R50 from reading
+the sign-off configuration's waivers, and R51 from the own checks of run
+r24.
 Each finding is listed in the following table with its
 failing case, severity, fix and the testbench run or flow step that covers it.
 Bench runs are named by their plusargs (``test=NAME``).
@@ -576,8 +577,8 @@ Bench runs are named by their plusargs (``test=NAME``).
        after the decision a head of that bank withdraws its launch and is
        checked again after the clear, and bank_busy counts the REs held
        after the current cycle (plan 3.2).
-     - test=slot_reuse at K = 4 and K = 8 (fails on the earlier RTL); run
-       r24 lays out the mended RTL.
+     - test=slot_reuse at K = 4 and K = 8 (fails on the earlier RTL); runs
+       r24 and r25 lay out the mended RTL.
    * - R49
      - The beat one cycle behind a SLOT_START that changes the latched
        carrier is judged against the old carrier: a beat of the old or
@@ -594,4 +595,17 @@ Bench runs are named by their plusargs (``test=NAME``).
      - low
      - Each waived bit is named: llr_tdata[96] to [127] and cfg_wdata[16]
        to [31].
-     - Sign-off's structure check on run r24.
+     - Sign-off's structure check on runs r24 and r25.
+   * - R51
+     - The move of R37 runs once, after global placement. On run r24 the
+       place stage's detailed placement then pushed a flop,
+       u_matrix_store/read_word[272], into a store channel from the side,
+       and the floorplan check failed on the final database.
+     - low
+     - The move is repeated after each legalization of the place stage,
+       after detailed placement and after setup repair
+       (flow/channel_legal.tcl). The tree and ECO stages also legalize
+       cells and are not covered.
+     - check_floorplan on r25's final database (0 flops inside the
+       channels); in r25's place stage the repeat after detailed placement
+       moved read_word[272] 81 um south.

@@ -850,7 +850,8 @@ global placer's density in the pair channels. Any flop that global placement
 still puts under one is moved south of its channel before the chains are
 stitched (flow/channel_flops.tcl). Detailed placement can push a flop back
 in from the side (run r24), so the move is repeated after each legalization
-of the place stage (flow/channel_legal.tcl).
+of the place stage (flow/channel_legal.tcl); on run r25 that repeat moved
+the flop out, and the final database has none in a channel.
 
 7.3 Logic regions and the bus band
 ----------------------------------

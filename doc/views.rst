@@ -33,10 +33,9 @@ constraints/             Functional and shift SDC          Copies of the block's
 pin_order.cfg            Pin order, layers and pitch       Copy of flow/pin_order.cfg
 ======================== ================================= ==========================================
 
-On the release run r19, ``make views`` built every view above from the final
-database after the ECO stage, in the release run's build (every stage from
-an empty ``build/`` in a fresh clone). Of
-what was run on them there: the abutted pair compared the models with flat
+On run r25, ``make views`` built every view above from the final database
+after the ECO stage, in a build in which every stage started from an empty
+``build/`` in a fresh clone. Of what was run on them there: the abutted pair compared the models with flat
 timing of the netlist and SPEF at each corner (section 5), and the scan shift
 check read the final database. The LEF was not compared with the database in that run (the pin
 check read the database only).
@@ -215,10 +214,10 @@ The fault run adds 10 ps to the SS clock-to-output arcs of bus_out_data[37] in
 both models and compares them with the flat timing of the last pair run. It
 must fail setup and hold at that bit.
 
-5 Results of run r19
+5 Results of run r25
 ====================
 
-The check was run on the views of the release run r19. The worst difference
+The check was run on the views of run r25. The worst difference
 of model slack less flat slack in each group is listed in the following
 table, in ps (the check's own group table; the scan group holds scan_en,
 scan_in and scan_out).
@@ -226,20 +225,21 @@ scan_in and scan_out).
 =============== =============== =============== ===============
 Group           SS setup, hold  TT setup, hold  FF setup, hold
 =============== =============== =============== ===============
-Bus link        +1.51, -0.68    +1.73, -0.88    +1.93, -1.06
-Bus in, west    0.00, 0.00      0.00, +0.02     0.00, 0.00
-Bus out, east   +1.55, -1.39    +1.73, -1.55    +1.93, -1.72
-LLR stream      +2.34, -1.09    +1.99, -1.02    +1.75, -1.03
+Bus link        +2.34, -1.57    +2.52, -1.84    +2.68, -2.04
+Bus in, west    0.00, 0.00      0.00, 0.00      0.00, 0.00
+Bus out, east   +2.33, -2.08    +2.51, -2.25    +2.67, -2.38
+LLR stream      +2.24, -1.01    +1.91, -0.94    +1.54, -1.04
 Resets          0.00, none      0.00, none      0.00, none
-AXI4-Lite       +1.25, +0.61    +1.01, +0.27    +0.82, -0.36
-Scan            +0.69, +0.06    +0.57, -0.12    +0.51, -0.19
+AXI4-Lite       +1.29, +0.58    +1.06, +0.25    +0.86, -0.40
+Scan            +0.68, +0.09    +0.56, -0.12    +0.50, -0.18
 =============== =============== =============== ===============
 
 Every port path agrees within 5 ps at every corner, and the check passes::
 
     abutted pair ok: every port path agrees within 5.0 ps
 
-Earlier runs failed elsewhere. The r12 views held one delay per arc, taken
+On the release run r19 the worst difference was 2.34 ps (LLR stream setup
+at SS). Earlier runs failed elsewhere. The r12 views held one delay per arc, taken
 from the late analysis, and differed by up to 25.80 ps in hold on the bus
 link; with the early and late models, r12's final database still differed
 by up to 10.33 ps on scan_out, and r14's by 25.12 ps, because the scan_out

@@ -71,6 +71,9 @@ r23   sign-off (fails rebuilt)     4        +6.9      0           +3.0      0   
 r24   detailed route               4        -27.4     n/a         -3.7      0         0      n/a       r24_slot_start_k4.rst
 r24   ECO, routing step, GDS       4        +5.2      0           +3.0      0         0      n/a       r24_slot_start_k4.rst
 r24   sign-off (floorplan fails)   4        +5.2      0           +3.04     0         0      215,522   r24_slot_start_k4.rst
+r25   detailed route               4        -53.4     n/a         -2.7      0         0      n/a       r25_channel_k4.rst
+r25   ECO (Vt swaps), GDS          4        +5.4      0           +3.0      0         0      n/a       r25_channel_k4.rst
+r25   sign-off                     4        +5.4      0           +3.04     0         0      215,521   r25_channel_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -117,6 +120,10 @@ Run r24 is ``make final`` of commit 34ee7e2 from an empty build in a fresh
 clone, then the views committed from it and ``make signoff`` with
 ``--release`` in the same build. Its rows read as r23's; sign-off passed,
 and the floorplan check failed on one flop in an SRAM channel.
+Run r25 is the same sequence on commit 217c204, which repeats the channel
+move after each legalization of the place stage. Its rows read as r24's;
+its ECO changed only Vt flavors and routed nothing, sign-off passed, and
+every own check passed.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

@@ -11,66 +11,69 @@ Four instances abut in a row on a 141-bit broadcast bus. The specification is
 [doc/interface.rst](doc/interface.rst), and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed fuxin_sd, run r24](runs/r24_routed_k4.png)
+![Routed fuxin_sd, run r25](runs/r25_routed_k4.png)
 
-**Status: commit 34ee7e2 ends SIGNOFF PASS in run r24, but the floorplan
-check fails on one flop in an SRAM channel, so the block is not signed
-off.**
+**Status: signed off. Commit 217c204 ends SIGNOFF PASS in run r25, built
+from an empty `build/` in a fresh clone, and every own check and the
+abutted pair pass on its final database and views.**
 Commit 34ee7e2 mends two races at a slot start (review R48 and R49): an RE
 still in the RE buffer at a SLOT_START of its bank could leave with the new
 slot's settings and the old slot's matrix word, and the beat one cycle
 behind a SLOT_START that changed the latched carrier was judged against the
 old carrier. The bench runs slot_reuse and carrier_switch fail on the RTL
 before it and pass on it. The same commit names each waived bit of the
-structure check (R50). Run r24 built 34ee7e2 in a fresh clone with an empty
-`build/` (`make final`, then `make commit-views`, then `make signoff
-SIGNOFF_FLAGS="-j 12 --release"` in the same build, record
-[runs/r24_slot_start_k4.rst](runs/r24_slot_start_k4.rst)). Sign-off ended
+structure check (R50). Its first layout, run r24, passed sign-off but
+failed the floorplan check on one flop that the place stage's detailed
+placement had pushed into an SRAM pair channel (R51). Commit 7e88e10 moves
+such a flop out after each legalization of the place stage
+(`flow/channel_legal.tcl`), and 217c204 carries that flow with the same
+RTL. Run r25 built 217c204 (`make final`, then `make commit-views`, then
+`make signoff SIGNOFF_FLAGS="-j 12 --release"` in the same build, record
+[runs/r25_channel_k4.rst](runs/r25_channel_k4.rst)). Sign-off ended
 `SIGNOFF PASS fuxin_sd: 30 passed; not applicable: frozen, antenna,
-levels, faults`, and the abutted pair and every own check but one passed.
-The floorplan check found one flop (u_matrix_store/read_word[272]) inside
-an SRAM pair channel, placed there by the place stage's detailed
-placement. `flow/channel_legal.tcl` now moves such a flop out after each
-legalization of that stage. It is tried at placement on r24's database,
-and has not run in a whole build, so the item stays in `signoff/pending`.
+levels, faults`, and `make signoff` ended with exit 0. The place stage
+moved read_word[272] out of the channel as the trial on r24's database
+had, and the floorplan check found no flop in a channel. `signoff/pending`
+has no rows.
 
 No ECO script or metal patch belongs to an earlier layout. The ECO stage
-(`flow/eco.tcl`, `flow/eco.mk`) runs on every build, and r24's routed its
-two hold buffers incrementally.
+(`flow/eco.tcl`, `flow/eco.mk`) runs on every build; on r25 it changed only
+Vt flavors (306 cells to SLVT, 36 to a slower Vt) and routed nothing.
 
-Release 1.3 (commit 51f3fcd, run r21) is the last release signed off with
-every own check passing. The release runs of release 1.4 (two clean builds
-of one commit, and the routing repeat of plan 8.8) have not been made.
+Release 1.3 (commit 51f3fcd, run r21) is the last release. Run r25 is one
+release-flagged sign-off of 217c204; the release runs of release 1.4 (two
+clean builds of one commit, and the routing repeat of plan 8.8) have not
+been made.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured on run r24 (commit 34ee7e2) unless another run is named (records
+measured on run r25 (commit 217c204) unless another run is named (records
 in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off | sign-off: setup +5.2 ps at SS in func mode, met at every corner in both modes; hold +22.6 ps at SS, +10.9 ps at TT, +3.04 ps at FF in both modes | r24 |
-| clk_cfg | 2.0 ns, synchronous 2:1 | within sign-off's slack check above (no clk_cfg endpoint misses) | r24 |
-| Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (sign-off's bench) | r24 |
+| clk_core at SS (0.63 V, 100 C) | 1.0 ns, WNS >= 0 at sign-off | sign-off: setup +5.4 ps at SS in func mode, met at every corner in both modes; hold +27.5 ps at SS, +13.5 ps at TT, +3.04 ps at FF in both modes | r25 |
+| clk_cfg | 2.0 ns, synchronous 2:1 | within sign-off's slack check above (no clk_cfg endpoint misses) | r25 |
+| Detection rate | at least 125 RE/us, one RE per K cycles | 250 RE/us at K=4 (sign-off's bench) | r25 |
 | Bus latency, west to east | at most 3 cycles, equal in every instance | 2 cycles, checked on every cycle of every bench run | r02 |
 | Matrix unit | interval at most 104 cycles, latency at most 1,000 cycles | 99.5 cycles per two-layer bundle with the hand-off full, 388 cycles from the first bus beat to the ready bit (`make unit-matrix`) | unit run |
-| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 217,808 synthesized standard cells, 215,522 placed cells and 8 SRAMs; sign-off's size check passes; K=4 is the smallest accepted K | r24 |
-| Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, aspect 1.5000, frozen as numbers | r24 |
-| SLVT share | at most 32% of cells | 2.33% on the final database | r24 |
-| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r24 |
-| SRAM channels | no flops in the channels (plan) | **missed:** 1 flop (u_matrix_store/read_word[272]) inside a store channel; see the open items | r24 |
-| Scan | chains of at most 400 flops, clock gating throughout | 80 chains along the clock leaves, longest 371 flops, 28,177 scan flops; a pattern shifted through every chain of the final netlist | r24 |
-| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 335.7 ps with 42.2 ps skew; clk_cfg 310.3 ps with 7.2 ps; means 6.2 ps apart; worst register clock pin slew 49.0 ps at TT (sign-off's clocks, at most 60) | r24 |
-| Static IR drop | at most 1% per rail (block share of 2%) | 0.45% at worst (sign-off's ir) | r24 |
-| DRC, electrical | none | sign-off's drc passes on its default draw of 146 windows; no slew, capacitance or fanout miss | r24 |
-| Abutted pair | Liberty and extracted timing within 5 ps | early and late models: every port path within 2.72 ps at SS, TT and FF (worst: bus out setup at FF) | r24 |
-| Coverage | 90% of lines and branches | sign-off's coverage passes (99.4% of lines, 98.6% of branches) | r24 |
-| Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants pass (29 of 30, 18 of 20 in control) | r24 |
-| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | 24 of 24 | r24 |
-| Reset | no control output unknown after either reset | none unknown on the RTL and on the synthesized netlist (Icarus) | r24 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS fuxin_sd: 30 passed, with `--release`; the floorplan check fails (see the status above) | r24 |
-| Power at the sustained workload | (reported) | 80.8 mW at TT (sign-off's power; the SRAM share rests on the typical-only fakeram views) | r24 |
+| Size | about 50,000 placed cells (estimate); limit 440,000, twice the corrected estimate of 220,000 | 217,808 synthesized standard cells, 215,521 placed cells and 8 SRAMs; sign-off's size check passes; K=4 is the smallest accepted K | r25 |
+| Outline | aspect 1.5 at 54% starting utilization; die 71,300 to 71,700 um2 | die 219.240 x 326.700 um (71,625.7 um2), core 214.920 x 322.380 um, aspect 1.5000, frozen as numbers | r25 |
+| SLVT share | at most 32% of cells | 2.43% on the final database | r25 |
+| West and east bus pins | equal offsets and layers | 141 of 141 pairs equal on the final database | r25 |
+| SRAM channels | no flops in the channels (plan) | none on the final database (r24: 1, before the repeated move) | r25 |
+| Scan | chains of at most 400 flops, clock gating throughout | 80 chains along the clock leaves, longest 366 flops, 28,177 scan flops; a pattern shifted through every chain of the final netlist | r25 |
+| Clock insertion and skew | at most 350 ps and 80 ps on both clocks, clk_cfg within 30 ps of clk_core | routed, extracted: clk_core up to 331.3 ps with 40.3 ps skew; clk_cfg 310.4 ps with 7.7 ps; means 4.3 ps apart; worst register clock pin slew 54.5 ps at TT (sign-off's clocks, at most 60) | r25 |
+| Static IR drop | at most 1% per rail (block share of 2%) | 0.44% at worst (sign-off's ir) | r25 |
+| DRC, electrical | none | sign-off's drc passes on its default draw of 146 windows; no slew, capacitance or fanout miss | r25 |
+| Abutted pair | Liberty and extracted timing within 5 ps | early and late models: every port path within 2.68 ps at SS, TT and FF (worst: bus link setup at FF) | r25 |
+| Coverage | 90% of lines and branches | sign-off's coverage passes (99.4% of lines, 98.6% of branches) | r25 |
+| Mutants | 26 of 30, 14 of 20 in control | sign-off's mutants pass (29 of 30, 18 of 20 in control) | r25 |
+| Gate-level simulation | every bench run on the synthesized and final netlists from random and all-ones starts | 24 of 24 | r25 |
+| Reset | no control output unknown after either reset | none unknown on the RTL and on the synthesized netlist (Icarus) | r25 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS fuxin_sd: 30 passed, with `--release`; every own check passes | r25 |
+| Power at the sustained workload | (reported) | 80.8 mW at TT (sign-off's power; the SRAM share rests on the typical-only fakeram views) | r25 |
 
 ## RTL freeze
 
@@ -78,7 +81,8 @@ The RTL was frozen at run r06 (the one-cycle STATUS clear, the two-stage
 covariance products and the registered LLR head). Later RTL changes need a
 reason from a report, a review finding or a failing test. The only one since
 is commit 34ee7e2, the SLOT_START races of review R48 and R49, found by the
-bench runs slot_reuse and carrier_switch and laid out by run r24. The outline
+bench runs slot_reuse and carrier_switch, laid out by run r24 and, with the
+repeated channel move, by run r25. The outline
 at the freeze is listed below.
 
 | Item | Value |
@@ -136,8 +140,9 @@ does not measure, and each is shown failing once on a faulty input
 | ECO wires | `scripts/wire_compare.tcl` | after the ECO's routing step, at most 100 nets that the repair did not change have other wires, each listed (run inside `make eco`; the aim is none) |
 
 The block has one level, so flat timing across a hierarchy does not apply.
-On r24 every own check passed on the final database and its views but the
-floorplan check, which found one flop in an SRAM channel (open items).
+On r25 every own check passed on the final database and its views (on r24
+every one but the floorplan check, which found one flop in an SRAM
+channel).
 
 ## CI
 
@@ -169,21 +174,20 @@ the time (synthesis 10 min, global placement 12 min on this machine).
 
 ## Open items
 
-- **Channel flop (r24).** One flop, u_matrix_store/read_word[272], lies
-  inside an SRAM pair channel on r24's final database, so the floorplan
-  check fails (`signoff/pending`, key channel_flops). The move after global
-  placement found none, and detailed placement then pushed it in.
-  `flow/channel_legal.tcl` repeats the move after each legalization of the
-  place stage; on r24's database it moved the flop 81 um south and the
-  stage then ended with none in a channel, but no whole build has run with
-  it. The tree stage and the ECO also legalize cells, and are not covered.
+- **Channel move after the tree and ECO stages.** `flow/channel_legal.tcl`
+  runs after each legalization of the place stage only. The tree stage and
+  the ECO also legalize cells; on r25 no flop was in a channel after
+  either, which shows that run's outcome only.
 - **ECO routing retries.** r24's ECO routing stopped twice on a scan enable
   pin of an untouched flop without an access point (DRT-1231) and routed
   on its third and last allowed try; a fourth such pin would stop make.
+  r25's ECO placed no buffer and did not route, so it did not exercise
+  them.
 - **Release 1.4 not made.** Its two release runs of one commit, with the
   record written in a run of its own (signoff refuses `--release` with
   `--record`), have not been made. `runs/signoff.csv` is still r21's, and
-  r24's record check passed against it. The committed views are r24's.
+  the record checks of r24 and r25 passed against it. The committed views
+  are r25's.
 - **Routing repeats not yet shown from two clean builds.** The detailed
   router repeats from one file (r22), but the tree stage wrote the same
   cells and nets in an order that followed memory addresses, and r23's
@@ -212,8 +216,8 @@ the time (synthesis 10 min, global placement 12 min on this machine).
   global-route hook make their wire estimate before reading the
   constraints, as the ECO does since r17; the effect on their port figures
   was not measured apart from the rest of the run.
-- **RTL match.** Passes. 25 of 87,976 compare points rest on 20,000 random
-  cycles, not on a proof (r24).
+- **RTL match.** Passes. 36 of 87,976 compare points rest on 20,000 random
+  cycles, not on a proof (r25; 25 on r24).
 - **Mutants.** Three mutants survive, and the run record r02 shows why none
   can change an output.
 
