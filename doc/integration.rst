@@ -49,16 +49,17 @@ arrivals at adjacent instances comes out of the slack in the table below.
 The checks on the abutted pair are listed in the following table. The pair
 is timed from the early and late models of section 9 and flat from the two
 instances' netlists and SPEF, with the same derates, on every port path of
-both instances. The figures are from the final database of run r19.
+both instances. The figures are from the final database of run r25, whose
+views are the committed ones (run r19: at most 2.34 ps apart).
 
 =================================== =============== ==========================================
-Check                               Bar             Result (run r19)
+Check                               Bar             Result (run r25)
 =================================== =============== ==========================================
 West and east pin offsets, layers   Equal           Equal, 141 of 141
-Bus link, model vs flat             Within 5 ps     Setup 1.93 ps, hold 1.06 ps apart (worst
+Bus link, model vs flat             Within 5 ps     Setup 2.68 ps, hold 2.04 ps apart (worst
                                                     of SS, TT, FF)
-Bus in, bus out, LLR stream, scan   Within 5 ps     Setup 2.34 ps, hold 1.72 ps apart
-AXI4-Lite                           Within 5 ps     Setup 1.25 ps, hold 0.61 ps apart
+Bus in, bus out, LLR stream, scan   Within 5 ps     Setup 2.67 ps, hold 2.38 ps apart
+AXI4-Lite                           Within 5 ps     Setup 1.29 ps, hold 0.58 ps apart
 =================================== =============== ==========================================
 
 Every port path of the pair agrees within 5 ps at SS, TT and FF. On run r16
@@ -101,26 +102,26 @@ synchronizer between them.
 The modem's trunk balances the array by the insertion delay of each instance.
 The limits are 350 ps of insertion and 80 ps of skew on each clock at SS with
 the 5% late derate, and clk_cfg within 30 ps of clk_core. The figures measured
-on the routed, extracted block of run r19 are listed below.
+on the routed, extracted block of run r25 are listed below.
 
 =========== =========== =========== =========== ===========
 Clock       Maximum     Minimum     Mean        Skew
 =========== =========== =========== =========== ===========
-clk_core    330.6 ps    292.0 ps    311.1 ps    38.6 ps
-clk_cfg     313.6 ps    303.5 ps    308.3 ps    10.1 ps
+clk_core    331.3 ps    290.9 ps    310.1 ps    40.3 ps
+clk_cfg     310.4 ps    302.7 ps    305.8 ps    7.7 ps
 =========== =========== =========== =========== ===========
 
-The mean insertion of clk_cfg is 2.8 ps before that of clk_core. The Liberty
+The mean insertion of clk_cfg is 4.3 ps before that of clk_core. The Liberty
 views carry the insertion of each clock pin at each corner as its minimum and
-maximum clock tree path. Those of run r19 (rising edge, no derate) are listed
-below.
+maximum clock tree path. Those of run r25 (rising edge, no derate; the same
+in the early and the late model) are listed below.
 
 =========== ======================= =======================
 Corner      clk_core                clk_cfg
 =========== ======================= =======================
-SS          237.9 to 315.5 ps       252.0 to 302.0 ps
-TT          193.7 to 254.0 ps       192.0 to 230.1 ps
-FF          170.9 to 224.2 ps       160.3 to 191.9 ps
+SS          237.7 to 316.2 ps       251.0 to 298.9 ps
+TT          193.0 to 256.6 ps       191.5 to 227.6 ps
+FF          170.1 to 227.4 ps       159.8 to 189.6 ps
 =========== ======================= =======================
 
 The latencies seen from outside are listed in the following table.
@@ -170,22 +171,23 @@ transaction, so the master must be reset with it or abandon the transaction.
 Full scan uses 80 chains from scan_in[i] to scan_out[i], shifted while scan_en
 is 1. In functional operation scan_en must be held at 0. In the shift mode both
 clocks run at 5.0 ns (200 MHz) with coincident rising edges, and every clock
-gate is open. The chains of run r19 are listed below.
+gate is open. The chains of run r25 are listed below.
 
 =================================== ==========================================
-Item                                Run r19
+Item                                Run r25
 =================================== ==========================================
 Chains                              80, one of them for the 107 clk_cfg flops
-Scan flops                          28,172
-Longest chain                       371 flops (limit 400)
+Scan flops                          28,177
+Longest chain                       366 flops (limit 400)
 Scan outputs                        Each driven by its own BUFx4f port buffer
 =================================== ==========================================
 
 The order of the flops on each chain is that of the final netlist in the views.
-On run r19 every path of the block, the scan ports' included, meets setup
-and hold at every corner in both modes (the worst hold is +0.5 ps at FF, on
-an input path from scan_in[33]; the constraints carry 10 ps of hold
-uncertainty on top).
+On run r25 every path of the block, the scan ports' included, meets setup
+and hold at every corner in both modes (the worst hold is +3.04 ps at FF, on
+a register path from u_cov_accum into u_matrix_unit; on run r19 it was
++0.5 ps on an input path from scan_in[33]; the constraints carry 10 ps of
+hold uncertainty on top).
 
 7 Power and IR drop
 ===================
@@ -202,33 +204,33 @@ Block       M7 pins to the cells and macros         1%      7 mV per rail
 Modem grid  Bumps to the M7 pins of all instances   1%      7 mV per rail
 =========== ======================================= ======= ==============
 
-The static drop of run r19, with ideal supplies at the M7 pins, is listed
-below (r18: 0.49% and 0.60%; r16: 0.44% and 0.40%; r12: 0.98% and 1.00%, set
+The static drop of run r25, with ideal supplies at the M7 pins, is listed
+below (r19: 0.47% and 0.48%; r18: 0.49% and 0.60%; r16: 0.44% and 0.40%; r12: 0.98% and 1.00%, set
 by one strong clock buffer at a rail end, which the flow now moves beside a
 grid stack).
 
 =========== =============== ===============
 Rail        Drop            Share of 0.7 V
 =========== =============== ===============
-VDD         3.29 mV         0.47%
-VSS         3.36 mV         0.48%
+VDD         3.11 mV         0.44%
+VSS         2.85 mV         0.41%
 =========== =============== ===============
 
 The power of one instance under the sustained workload (two slots at 256-QAM
-with two layers, TT corner) is 80.8 mW, as the sign-off of the release run
-r19 reported it (r18: 78.7 mW, with a fifth fewer clock-gate copies). Its
-split by group was read on run r12 (79.2 mW in all) and is listed below; the
-split of r16, r18 and r19 was not read.
+with two layers, TT corner) is 80.8 mW, as the sign-off of run r25 reported
+it (r19: 80.8 mW; r18: 78.7 mW, with a fifth fewer clock-gate copies). Its
+split by group, from the same sign-off report, is listed below against run
+r12's; the split of r16, r18 and r19 was not read.
 
-=================================== ==================================
-Item                                Power (run r12)
-=================================== ==================================
-Clock network                       14.6 mW
-Registers                           9.5 mW
-Other logic                         10.4 mW
-Eight SRAMs                         44.6 mW
-Total                               79.2 mW (r19: 80.8 mW)
-=================================== ==================================
+=================================== ================ ================
+Item                                Run r25          Run r12
+=================================== ================ ================
+Clock network                       16.6 mW          14.6 mW
+Registers                           9.5 mW           9.5 mW
+Other logic                         10.1 mW          10.4 mW
+Eight SRAMs                         44.6 mW          44.6 mW
+Total                               80.8 mW          79.2 mW
+=================================== ================ ================
 
 The SRAM figure rests on the typical-only fakeram models, so it and the total
 are estimates. The activity comes from a simulation without cell delays, so
