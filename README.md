@@ -165,7 +165,10 @@ On b0070d5 (the tree-stage fix cd04655 and its documents) CI passed in
 second ECO round, final stage and views.
 On 145b698 (the commits of run r24 and the place-stage channel move) CI
 passed in 1,735 s (28.9 min) from a clean clone with an empty HOME, on an
-otherwise idle machine; the later commit adds only this sentence.
+otherwise idle machine. On 6f79545 (run r25's views and record) it passed
+in 1,710 s (28.5 min) from a clean clone with an empty HOME, the last
+15 minutes beside the synthesis and placement of another build; the later
+commits change documents only.
 On r18's
 commits one attempt failed in sign-off's mutants check, which could not
 start its bench under load (`prlimit: failed to execute .../workload.sh:
