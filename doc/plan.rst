@@ -1234,6 +1234,13 @@ step, and the release runs of 1.4 come after it. Until the routing repeats,
 the ECO works on whatever routing a run has, and its targets (section 8.7)
 rest on its error against sign-off on that routing, not on the spread.
 
+Run r26 built the design and flow files of run r25 again in another fresh
+clone with an empty build, through detailed routing. Every database, from
+synthesis to the routed one, was the same file as r25's (cmp), so these two
+clean builds routed alike; the master header numbers came out the same
+this time. One pair does not show that every pair will, and the stages
+after routing were not repeated.
+
 9 Module interfaces
 ===================
 

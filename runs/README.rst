@@ -74,6 +74,7 @@ r24   sign-off (floorplan fails)   4        +5.2      0           +3.04     0   
 r25   detailed route               4        -53.4     n/a         -2.7      0         0      n/a       r25_channel_k4.rst
 r25   ECO (Vt swaps), GDS          4        +5.4      0           +3.0      0         0      n/a       r25_channel_k4.rst
 r25   sign-off                     4        +5.4      0           +3.04     0         0      215,521   r25_channel_k4.rst
+r26   detailed route (repeat)      4        n/a       n/a         n/a       0         0      n/a       r26_repeat_k4.rst
 ====  ===========================  =======  ========  ==========  ========  ========  =====  ========  =========================
 
 Hold is the flow's figure with placement parasitics: before the clock tree
@@ -123,7 +124,9 @@ and the floorplan check failed on one flop in an SRAM channel.
 Run r25 is the same sequence on commit 217c204, which repeats the channel
 move after each legalization of the place stage. Its rows read as r24's;
 its ECO changed only Vt flavors and routed nothing, sign-off passed, and
-every own check passed.
+every own check passed. Run r26 is a second clean build of the same design
+and flow files through detailed routing; every database up to the routed
+one is the same file as r25's.
 
 The RTL was frozen at run r06, with a die of 218.916 x 326.160 um, a core of
 214.596 x 321.840 um and 54.00% utilization at the floorplan. Later RTL

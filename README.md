@@ -191,16 +191,13 @@ the time (synthesis 10 min, global placement 12 min on this machine).
   `--record`), have not been made. `runs/signoff.csv` is still r21's, and
   the record checks of r24 and r25 passed against it. The committed views
   are r25's.
-- **Routing repeats not yet shown from two clean builds.** The detailed
-  router repeats from one file (r22), but the tree stage wrote the same
-  cells and nets in an order that followed memory addresses, and r23's
-  routing parted from r22's in the router's first pass (1,204,762 against
-  1,204,636 um). With the fix of cd04655 two tree-stage repeats keep every
-  object in the same order, but number the headers of two masters
-  differently; whether that moves the router, and whether two clean builds
-  now route alike, has not been run (plan 8.8). Address randomization off
-  (setarch -R) repeated only with the same folder and environment, and is
-  not used.
+- **Routing repeats shown on one pair only.** Run r26, a second clean
+  build of r25's design and flow files through detailed routing, gave
+  every database up to the routed one as the same file as r25's
+  ([runs/r26_repeat_k4.rst](runs/r26_repeat_k4.rst), plan 8.8). Two
+  tree-stage repeats on r22 had numbered two masters' headers differently,
+  which the flow does not fix, so one equal pair does not show that every
+  pair routes alike. The stages after routing were not repeated.
 - **Incremental ECO routing moves a few neighbours.** The ECO's routing step (plan 8.6)
   keeps the wires of all but a few untouched nets: 4 of 217,334 on r22's
   routed database (after a DRT-1231 retry) and 5 of 217,335 in r23's make
